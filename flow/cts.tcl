@@ -3,6 +3,7 @@ set_thread_count $::env(THREADS)
 read_libraries {slow fast} $repair_vts
 read_db $::env(BUILD_DIR)/place/marimba_rlm.odb
 read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -453,6 +454,7 @@ detailed_placement
 # the constraints are read again before any repair.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp

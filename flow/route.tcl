@@ -4,6 +4,7 @@ read_libraries {slow fast} $repair_vts
 read_db $::env(BUILD_DIR)/cts/marimba_rlm.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
@@ -72,7 +73,11 @@ write_verilog $out/marimba_rlm.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/marimba_rlm.spef
-read_spef $out/marimba_rlm.spef
+# One extraction serves both corners, but each corner reads it on its own:
+# read once, the fast corner's hold came out a few picoseconds off.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/marimba_rlm.spef
+}
 utl::teeFileBegin $out/summary.rpt
 report_worst_slack -max
 report_worst_slack -min

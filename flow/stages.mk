@@ -2,6 +2,7 @@
 BUILD_DIR ?= build
 FLOORPLAN_INPUT ?= $(BUILD_DIR)/scan/marimba_rlm.odb
 FUNC_SDC ?= constraints/func.sdc
+FLOW_SDC ?= constraints/flow.sdc
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 THREADS ?= 4
 OPENROAD ?= openroad -exit -no_splash -threads $(THREADS)
@@ -26,7 +27,7 @@ stage_stamp = $(shell mkdir -p $(BUILD_DIR)/$(1) && cd $(BUILD_DIR)/$(1) && \
 
 # A failed stage leaves no database behind and shows the end of its log.
 run_stage = @echo "openroad flow/$(1).tcl > $(BUILD_DIR)/$(1)/$(1).log"; \
-  $(FLOW_ENV) $(OPENROAD) -no_init flow/$(1).tcl > $(BUILD_DIR)/$(1)/$(1).log 2>&1 \
+  $(FLOW_ENV) FLOW_SDC=$(FLOW_SDC) $(OPENROAD) -no_init flow/$(1).tcl > $(BUILD_DIR)/$(1)/$(1).log 2>&1 \
   || { rm -f $@; tail -n 40 $(BUILD_DIR)/$(1)/$(1).log; exit 1; }
 
 # STAGES
@@ -43,11 +44,11 @@ $(BUILD_DIR)/place/marimba_rlm.odb: $(BUILD_DIR)/pdn/marimba_rlm.odb $(KIT_LIBS)
 	$(call run_stage,place)
 
 $(BUILD_DIR)/cts/marimba_rlm.odb: $(BUILD_DIR)/place/marimba_rlm.odb $(KIT_LIBS) \
-    $(call stage_stamp,cts,flow/cts.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC))
+    $(call stage_stamp,cts,flow/cts.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC))
 	$(call run_stage,cts)
 
 $(BUILD_DIR)/route/marimba_rlm.odb: $(BUILD_DIR)/cts/marimba_rlm.odb $(KIT_LIBS) \
-    $(call stage_stamp,route,flow/route.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC))
+    $(call stage_stamp,route,flow/route.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC))
 	$(call run_stage,route)
 
 $(BUILD_DIR)/route/marimba_rlm.gds: $(BUILD_DIR)/route/marimba_rlm.odb flow/stream_gds.py

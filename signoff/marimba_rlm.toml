@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/marimba_rlm.v"
-odb = "build/final/marimba_rlm.odb"
-gds = "build/final/marimba_rlm.gds"
+odb = "build/route/marimba_rlm.odb"
+gds = "build/route/marimba_rlm.gds"
 
 # MODES
 [[mode]]
@@ -140,3 +140,37 @@ mode = "func"
 workload = "test=workload"
 from_ns = "search_start_ns"
 to_ns = "search_end_ns"
+
+# Feed points under the modem's bumps, 50 um apart for each rail. Generated
+# by scripts/bump_sources.tcl from the power grid database.
+sources.VDD = [
+  ["M9", 25.76, 17.00], ["M9", 25.76, 25.00], ["M9", 25.76, 33.00], ["M9", 17.12, 17.00], ["M9", 17.12, 25.00], ["M9", 17.12, 33.00],
+  ["M9", 77.60, 17.00], ["M9", 77.60, 25.00], ["M9", 77.60, 33.00], ["M9", 68.96, 17.00], ["M9", 68.96, 25.00], ["M9", 68.96, 33.00],
+  ["M9", 129.44, 17.00], ["M9", 129.44, 25.00], ["M9", 129.44, 33.00], ["M9", 120.80, 17.00], ["M9", 120.80, 25.00], ["M9", 120.80, 33.00],
+  ["M9", 181.28, 17.00], ["M9", 181.28, 25.00], ["M9", 181.28, 33.00], ["M9", 172.64, 17.00], ["M9", 172.64, 25.00], ["M9", 172.64, 33.00],
+  ["M9", 224.48, 17.00], ["M9", 224.48, 25.00], ["M9", 224.48, 33.00],
+  ["M9", 25.76, 67.00], ["M9", 25.76, 75.00], ["M9", 25.76, 83.00], ["M9", 17.12, 67.00], ["M9", 17.12, 75.00], ["M9", 17.12, 83.00],
+  ["M9", 77.60, 67.00], ["M9", 77.60, 75.00], ["M9", 77.60, 83.00], ["M9", 68.96, 67.00], ["M9", 68.96, 75.00], ["M9", 68.96, 83.00],
+  ["M9", 129.44, 67.00], ["M9", 129.44, 75.00], ["M9", 129.44, 83.00], ["M9", 120.80, 67.00], ["M9", 120.80, 75.00], ["M9", 120.80, 83.00],
+  ["M9", 181.28, 67.00], ["M9", 181.28, 75.00], ["M9", 181.28, 83.00], ["M9", 172.64, 67.00], ["M9", 172.64, 75.00], ["M9", 172.64, 83.00],
+  ["M9", 224.48, 67.00], ["M9", 224.48, 75.00], ["M9", 224.48, 83.00],
+  ["M9", 25.76, 117.00], ["M9", 25.76, 125.00], ["M9", 25.76, 133.00], ["M9", 17.12, 117.00], ["M9", 17.12, 125.00], ["M9", 17.12, 133.00],
+  ["M9", 77.60, 117.00], ["M9", 77.60, 125.00], ["M9", 77.60, 133.00], ["M9", 68.96, 117.00], ["M9", 68.96, 125.00], ["M9", 68.96, 133.00],
+  ["M9", 129.44, 117.00], ["M9", 129.44, 125.00], ["M9", 129.44, 133.00], ["M9", 120.80, 117.00], ["M9", 120.80, 125.00], ["M9", 120.80, 133.00],
+  ["M9", 181.28, 117.00], ["M9", 181.28, 125.00], ["M9", 181.28, 133.00], ["M9", 172.64, 117.00], ["M9", 172.64, 125.00], ["M9", 172.64, 133.00],
+  ["M9", 224.48, 117.00], ["M9", 224.48, 125.00], ["M9", 224.48, 133.00],
+]
+sources.VSS = [
+  ["M9", 56.00, 42.00], ["M9", 56.00, 50.00], ["M9", 56.00, 58.00], ["M9", 47.36, 42.00], ["M9", 47.36, 50.00], ["M9", 47.36, 58.00],
+  ["M9", 107.84, 42.00], ["M9", 107.84, 50.00], ["M9", 107.84, 58.00], ["M9", 99.20, 42.00], ["M9", 99.20, 50.00], ["M9", 99.20, 58.00],
+  ["M9", 151.04, 42.00], ["M9", 151.04, 50.00], ["M9", 151.04, 58.00], ["M9", 142.40, 42.00], ["M9", 142.40, 50.00], ["M9", 142.40, 58.00],
+  ["M9", 202.88, 42.00], ["M9", 202.88, 50.00], ["M9", 202.88, 58.00], ["M9", 194.24, 42.00], ["M9", 194.24, 50.00], ["M9", 194.24, 58.00],
+  ["M9", 56.00, 92.00], ["M9", 56.00, 100.00], ["M9", 56.00, 108.00], ["M9", 47.36, 92.00], ["M9", 47.36, 100.00], ["M9", 47.36, 108.00],
+  ["M9", 107.84, 92.00], ["M9", 107.84, 100.00], ["M9", 107.84, 108.00], ["M9", 99.20, 92.00], ["M9", 99.20, 100.00], ["M9", 99.20, 108.00],
+  ["M9", 151.04, 92.00], ["M9", 151.04, 100.00], ["M9", 151.04, 108.00], ["M9", 142.40, 92.00], ["M9", 142.40, 100.00], ["M9", 142.40, 108.00],
+  ["M9", 202.88, 92.00], ["M9", 202.88, 100.00], ["M9", 202.88, 108.00], ["M9", 194.24, 92.00], ["M9", 194.24, 100.00], ["M9", 194.24, 108.00],
+  ["M9", 56.00, 142.00], ["M9", 56.00, 150.00], ["M9", 56.00, 151.34], ["M9", 47.36, 142.00], ["M9", 47.36, 150.00], ["M9", 47.36, 151.34],
+  ["M9", 107.84, 142.00], ["M9", 107.84, 150.00], ["M9", 107.84, 151.34], ["M9", 99.20, 142.00], ["M9", 99.20, 150.00], ["M9", 99.20, 151.34],
+  ["M9", 151.04, 142.00], ["M9", 151.04, 150.00], ["M9", 151.04, 151.34], ["M9", 142.40, 142.00], ["M9", 142.40, 150.00], ["M9", 142.40, 151.34],
+  ["M9", 202.88, 142.00], ["M9", 202.88, 150.00], ["M9", 202.88, 151.34], ["M9", 194.24, 142.00], ["M9", 194.24, 150.00], ["M9", 194.24, 151.34],
+]
