@@ -472,10 +472,8 @@ module marimba_rlm_tb;
   endtask
 
   // RESET RULES AT THE PORTS
-  // The input port must close as soon as a reset is asserted. smp_rf_on and fab_out_valid come
-  // from registers, so they may still be high at the first edge of the reset.
-  logic fab_reset_before;
-  logic smp_side_reset;
+  // fab_in_ready, fab_out_valid and smp_rf_on fall when their reset is asserted, not at the next
+  // edge, so each is checked at every edge of the reset, the first one included.
   int   fab_cycles_after_reset;
   logic request_quiet;
   int   starts_seen;
@@ -485,11 +483,10 @@ module marimba_rlm_tb;
       fail("a word moved on fab_in_data while a core or fabric reset was asserted");
     if ((!core_rst_n || !fab_rst_n) && fab_in_ready)
       fail("fab_in_ready is high during a core or fabric reset");
-    if (!fab_rst_n && fab_reset_before && fab_out_valid)
+    if (!fab_rst_n && fab_out_valid)
       fail("fab_out_valid is high during a fabric reset");
     if (fab_rst_n && fab_cycles_after_reset < 2 && fab_out_valid)
       fail("fab_out_valid rose in the first cycles after a fabric reset");
-    fab_reset_before = !fab_rst_n;
     fab_cycles_after_reset = fab_rst_n ? fab_cycles_after_reset + 1 : 0;
 
     if (starts_sent != starts_seen && core_rst_n && smp_rst_n)
@@ -498,11 +495,10 @@ module marimba_rlm_tb;
   end
 
   always @(posedge smp_clk) begin
-    if ((!core_rst_n || !smp_rst_n) && smp_side_reset && smp_rf_on)
+    if ((!core_rst_n || !smp_rst_n) && smp_rf_on)
       fail("smp_rf_on is high during a core or sample reset");
     if (core_rst_n && smp_rst_n && request_quiet && smp_rf_on)
       fail("smp_rf_on rose after a reset before a start packet was sent");
-    smp_side_reset = !core_rst_n || !smp_rst_n;
   end
 
   always @(negedge core_rst_n or negedge smp_rst_n)
@@ -646,8 +642,6 @@ module marimba_rlm_tb;
     resume_at = 0;
     gap_percent = 30;
     ready_percent = 70;
-    fab_reset_before = 1'b0;
-    smp_side_reset = 1'b0;
     fab_cycles_after_reset = 0;
     request_quiet = 1'b1;
     starts_seen = 0;
