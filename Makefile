@@ -5,7 +5,7 @@ THREADS ?= 4
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth scan check-synth check-place signoff-design signoff-early signoff clean FORCE ci model-test unit
+.PHONY: all synth scan check-synth check-place check-final check-final-selftest signoff-design signoff-early signoff clean FORCE ci model-test unit
 
 export TMPDIR := /tmp
 YOSYS := yosys -q
@@ -83,11 +83,28 @@ signoff-design:
 signoff-early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
-signoff: all
-	signoff run signoff/$(DESIGN).toml
+# The whole sign-off: the rebuild to GDS, the command, then the project's own
+# checks of what the command does not measure.
+SIGNOFF_JOBS ?= 8
+
+signoff: gds
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/full --record
+	$(MAKE) check-floorplan check-final scan-sim xsim
+
+# Clock report, gated share and SLVT share of the routed database. The self
+# test asks for an insertion no tree can give and must see the check fail.
+check-final: $(BUILD_DIR)/route/marimba_rlm.odb
+	$(FLOW_ENV) $(OPENROAD) -no_init scripts/check_final.tcl
+
+check-final-selftest: $(BUILD_DIR)/route/marimba_rlm.odb
+	@if $(FLOW_ENV) MAX_INSERTION_PS=100 CHECK_OUT=$(BUILD_DIR)/signoff $(OPENROAD) -no_init \
+	  scripts/check_final.tcl > $(BUILD_DIR)/signoff/check_final_selftest.log 2>&1; then \
+	  echo "check_final passed a 100 ps insertion target"; exit 1; \
+	else grep FAIL $(BUILD_DIR)/signoff/check_final_selftest.log; fi
 
 # TESTS
 include tests/bench.mk
+include tests/xsim.mk
 include tests/unit/Makefile.search
 include tests/unit/Makefile.symbol
 
@@ -105,6 +122,6 @@ ci: model-test unit
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_ODB) -j 8 --out build/signoff/ci-early
 
 clean:
-	rm -rf build/kit build/synth build/lanes build/scan build/floorplan build/pdn build/place build/cts build/route
+	rm -rf build/xsim build/kit build/synth build/lanes build/scan build/floorplan build/pdn build/place build/cts build/route
 
 FORCE:
