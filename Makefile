@@ -105,6 +105,7 @@ check-final-selftest: $(BUILD_DIR)/route/marimba_rlm.odb
 # TESTS
 include tests/bench.mk
 include tests/xsim.mk
+include tests/scan.mk
 include tests/unit/Makefile.search
 include tests/unit/Makefile.symbol
 

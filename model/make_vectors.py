@@ -211,9 +211,22 @@ def miss():
         run.start(700, stream(run.rng, sinr_db=2.0), tag=0x5003),
         run.start(700, stream(run.rng, cell, 701, sinr_db=3.0), tag=0x5004),
     ]
+
+    # Link configurations name cells other than the one on the air while the taps stay. The PSS
+    # is still found, but the descrambled pairs mostly cancel. The first leaves S just above N,
+    # at table index 3 (the last entry of table word 0), and the second (N_ID1 beyond 335)
+    # leaves S below N.
+    run.send(model.link_config_packet(19661, 26214, 1, 2, 93, 1, 4))
+    reports.append(run.start(700, stream(run.rng, cell, 706, sinr_db=8.0), tag=0x5005))
+    run.send(model.link_config_packet(19661, 26214, 1, 2, 489, 1, 4))
+    reports.append(run.start(700, stream(run.rng, cell, 694, sinr_db=8.0), tag=0x5006))
+
     flags = [(r.miss, r.valid, r.in_sync, r.out_of_sync) for r in reports]
-    assert flags == [(0, 0, 0, 0), (0, 1, 1, 0), (1, 1, 0, 1), (0, 1, 1, 0)], flags
+    assert flags == [(0, 0, 0, 0), (0, 1, 1, 0), (1, 1, 0, 1), (0, 1, 1, 0), (0, 1, 0, 1),
+                     (0, 1, 0, 1)], flags
     assert reports[2].retriggered and all(r.bler for r in (reports[0], reports[1], reports[3]))
+    assert [(r.lag, r.sinr, r.index) for r in reports[4:]] == [(706, -37, 3), (694, -128, 0)]
+    assert reports[5].signal < 0.8 * reports[5].noise
     return run
 
 
@@ -293,9 +306,15 @@ def reset_smp():
     run.configure(cell, drift=16, widening=48, shift=1)
     run.send(model.taps_packet(pss_taps(cell[1])))
     first = run.start(420, stream(run.rng, cell, 417, sinr_db=3.0), tag=0xA001)
+
+    # Qout drops below the filtered BLER before the aborted wake-up, whose report must still
+    # repeat the earlier flags. The next packet puts Qout back.
+    run.send(model.link_config_packet(QIN, 328, 1, 1, *cell))
     aborted = run.start(420, stream(run.rng, cell, 417, sinr_db=3.0), tag=0xA002,
                         kind=ABORTED, reset=SMP_RESET, point=300)
+    run.send(model.link_config_packet(QIN, QOUT, 1, 1, *cell))
     after = run.start(420, stream(run.rng, cell, 430, sinr_db=9.0), tag=0xA003)
+    assert first.filtered > 328 and aborted.out_of_sync == 0
     assert first.in_sync == aborted.in_sync == 1 and aborted.filtered == first.filtered
     assert after.filtered == first.filtered + ((after.bler * 64 - first.filtered) >> 1)
     return run
