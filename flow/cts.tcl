@@ -150,7 +150,7 @@ dict for {name gate} $gates {
 detailed_placement
 
 # TRUNK
-# Large buffers on M6 and M7 under a double-width, double-spacing rule.
+# Large buffers on M6 and M7 under a wide, double-spacing rule.
 # Every clock buffer here and below is SLVT, which takes about 60 ps off the
 # insertion at SS against LVT for a few hundred cells of the SLVT share.
 # The root buffer sits at the pin and the hub buffers at the middle of the
@@ -288,9 +288,11 @@ dict for {name tap} $taps {
 }
 puts "cts: trunk of $trunk_count buffers"
 
-create_ndr -name trunk_2w2s -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# The deck bars M6 and M7 widths that are even multiples of the minimum
+# (M6.W.3, M7.W.3), so the trunk is three times as wide, at double spacing.
+create_ndr -name trunk_3w2s -width {M6 0.096 M7 0.096} -spacing {M6 0.064 M7 0.064}
 foreach net $trunk_nets {
-  assign_ndr -ndr trunk_2w2s -net [$net getName]
+  assign_ndr -ndr trunk_3w2s -net [$net getName]
 }
 global_connect
 

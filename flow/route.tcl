@@ -26,6 +26,7 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

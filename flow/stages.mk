@@ -51,24 +51,30 @@ $(BUILD_DIR)/route/marimba_rlm.odb: $(BUILD_DIR)/cts/marimba_rlm.odb $(KIT_LIBS)
     $(call stage_stamp,route,flow/route.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC))
 	$(call run_stage,route)
 
-$(BUILD_DIR)/route/marimba_rlm.gds: $(BUILD_DIR)/route/marimba_rlm.odb flow/stream_gds.py
-	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD_DIR)/route/marimba_rlm.def \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
-	  --allow-empty 'fake(ram|regfile).*' --out $@ > $(BUILD_DIR)/route/stream.log 2>&1 \
-	  || { rm -f $@; tail -n 20 $(BUILD_DIR)/route/stream.log; exit 1; }
+# The last electrical repairs, on the routed database.
+$(BUILD_DIR)/eco/marimba_rlm.odb: $(BUILD_DIR)/route/marimba_rlm.odb $(KIT_LIBS) \
+    $(call stage_stamp,eco,flow/eco.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC))
+	$(call run_stage,eco)
 
-.PHONY: floorplan pdn place cts route gds check-floorplan layout-picture
+$(BUILD_DIR)/eco/marimba_rlm.gds: $(BUILD_DIR)/eco/marimba_rlm.odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD_DIR)/eco/marimba_rlm.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
+	  --allow-empty 'fake(ram|regfile).*' --out $@ > $(BUILD_DIR)/eco/stream.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(BUILD_DIR)/eco/stream.log; exit 1; }
+
+.PHONY: floorplan pdn place cts route eco gds check-floorplan layout-picture
 floorplan: $(BUILD_DIR)/floorplan/marimba_rlm.odb
 pdn: $(BUILD_DIR)/pdn/marimba_rlm.odb
 place: $(BUILD_DIR)/place/marimba_rlm.odb
 cts: $(BUILD_DIR)/cts/marimba_rlm.odb
 route: $(BUILD_DIR)/route/marimba_rlm.odb
-gds: $(BUILD_DIR)/route/marimba_rlm.gds
+eco: $(BUILD_DIR)/eco/marimba_rlm.odb
+gds: $(BUILD_DIR)/eco/marimba_rlm.gds
 
 # CHECKS AND PICTURE
 check-floorplan: $(BUILD_DIR)/place/marimba_rlm.odb
 	@$(FLOW_ENV) $(OPENROAD) -no_init scripts/check_floorplan.tcl
 
-layout-picture: $(BUILD_DIR)/route/marimba_rlm.odb
+layout-picture: $(BUILD_DIR)/eco/marimba_rlm.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=runs/layout.png \
 	  $(OPENROAD) -no_init flow/picture.tcl

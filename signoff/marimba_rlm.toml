@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/marimba_rlm.v"
-odb = "build/route/marimba_rlm.odb"
-gds = "build/route/marimba_rlm.gds"
+odb = "build/eco/marimba_rlm.odb"
+gds = "build/eco/marimba_rlm.gds"
 
 # MODES
 [[mode]]
@@ -124,6 +124,15 @@ reason = "levels that are held for many cycles: the RF-on request, its echo from
 scheme = "qualified"
 from = ["u_sample_fifo.memory[*][*]_reg", "u_packet_fifo.memory[*][*]_reg", "u_report_fifo.memory[*][*]_reg"]
 reason = "FIFO words, read only after the synchronized write pointer shows them"
+
+# CONSTANT OUTPUTS
+# AI and AQ stay within 256 x 2 x 128 x 128 = 2^23 in magnitude, so each square
+# of their top bits is at most 2^26 and the peak metric at most 2^28. Bits 61
+# and 62 of report word 1 are therefore 0, as they are in every other word.
+[[allow]]
+what = "constant_output"
+names = ["fab_out_data[61]", "fab_out_data[62]"]
+reason = "the peak metric in bits 63:32 of report word 1 never exceeds 2^28, and no other report word uses bits 62:61"
 
 # SCAN
 [[inserted]]

@@ -24,6 +24,7 @@ module dfe_driver #(
   int          position;
   int          phase;
   logic        request_seen;
+  logic        armed;
   int          period;
 
   // SAMPLE FILE
@@ -35,6 +36,7 @@ module dfe_driver #(
     position = 0;
     phase = 0;
     request_seen = 1'b0;
+    armed = 1'b0;
     foreach (taken[i])
       taken[i] = 0;
     foreach (samples[i])
@@ -59,14 +61,19 @@ module dfe_driver #(
     end
   end
 
+  // The request is read only once the first reset has been asserted, because a netlist's
+  // flops may hold any value before it.
+  always @(negedge core_rst_n)
+    armed = 1'b1;
+
   // DRIVE ON THE FALLING EDGE
   // The request rises on a rising edge, so the new wake-up is seen here before its first sample is taken.
   always @(negedge smp_clk) begin
-    if (smp_rf_on && !request_seen && wakeups < WAKES) begin
+    if (armed && smp_rf_on && !request_seen && wakeups < WAKES) begin
       position = first_sample[wakeups];
       wakeups = wakeups + 1;
     end
-    request_seen = smp_rf_on;
+    request_seen = armed && smp_rf_on;
 
     // The pace follows the wake-up in progress, or the first one before it starts.
     period = spacing[wakeups > 0 ? wakeups - 1 : 0];

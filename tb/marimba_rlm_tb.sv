@@ -529,6 +529,22 @@ module marimba_rlm_tb;
       search_ready_ns = $realtime;
   end
 
+  // SYMBOL WINDOW
+  // The four symbols are in the ring once the first request falls, and the FFT and link quality
+  // run from then until the first report word is offered.
+  real symbols_ready_ns = 0.0;
+  real report_ready_ns = 0.0;
+
+  always @(negedge smp_rf_on) begin
+    if (symbols_ready_ns == 0.0 && wakeups == 1 && core_rst_n && smp_rst_n)
+      symbols_ready_ns = $realtime;
+  end
+
+  always @(posedge fab_clk) begin
+    if (report_ready_ns == 0.0 && symbols_ready_ns != 0.0 && fab_out_valid)
+      report_ready_ns = $realtime;
+  end
+
   // RESETS
   task automatic power_up();
     core_rst_n = 1'b1;
@@ -784,6 +800,8 @@ module marimba_rlm_tb;
       $display("FIGURE lag_cycles %0d.%0d", lag_cycles_tenths / 10, lag_cycles_tenths % 10);
       $display("FIGURE search_start_ns %0.1f", search_ready_ns + SEARCH_LATENCY_NS);
       $display("FIGURE search_end_ns %0.1f", search_ready_ns + first_search_cycles * core_period_ns);
+      $display("FIGURE symbols_start_ns %0.1f", symbols_ready_ns);
+      $display("FIGURE symbols_end_ns %0.1f", report_ready_ns);
     end
     if (errors == 0)
       $display("BENCH PASS");
