@@ -93,10 +93,10 @@ signoff: gds
 
 # Clock report, gated share and SLVT share of the routed database. The self
 # test asks for an insertion no tree can give and must see the check fail.
-check-final: $(BUILD_DIR)/route/marimba_rlm.odb
+check-final: $(BUILD_DIR)/eco/marimba_rlm.odb
 	$(FLOW_ENV) $(OPENROAD) -no_init scripts/check_final.tcl
 
-check-final-selftest: $(BUILD_DIR)/route/marimba_rlm.odb
+check-final-selftest: $(BUILD_DIR)/eco/marimba_rlm.odb
 	@if $(FLOW_ENV) MAX_INSERTION_PS=100 CHECK_OUT=$(BUILD_DIR)/signoff $(OPENROAD) -no_init \
 	  scripts/check_final.tcl > $(BUILD_DIR)/signoff/check_final_selftest.log 2>&1; then \
 	  echo "check_final passed a 100 ps insertion target"; exit 1; \
@@ -117,12 +117,19 @@ unit: unit-search unit-symbol
 # CONTINUOUS INTEGRATION
 # The function checks, then the flow to placement, the early sign-off on the
 # placed database and the floorplan check.
-ci: model-test unit
+ci: model-test unit xsim xsim-selftest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
 	$(MAKE) place check-place check-floorplan
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_ODB) -j 8 --out build/signoff/ci-early
+	$(MAKE) build/place/$(DESIGN).v
+	$(MAKE) scan-sim SCAN_NETLIST=build/place/$(DESIGN).v
+
+# The placed netlist already holds the stitched chains, so CI flushes them there.
+build/place/$(DESIGN).v: $(PLACE_ODB)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > build/place/write_netlist.tcl
+	$(OPENROAD) -no_init build/place/write_netlist.tcl > build/place/write_netlist.log 2>&1
 
 clean:
-	rm -rf build/xsim build/kit build/synth build/lanes build/scan build/floorplan build/pdn build/place build/cts build/route
+	rm -rf build/xsim build/kit build/synth build/lanes build/scan build/floorplan build/pdn build/place build/cts build/route build/eco build/scansim
 
 FORCE:

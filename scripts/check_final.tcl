@@ -1,10 +1,10 @@
-# Clock report and cell mix of the routed database, at SS with the route
+# Clock report and cell mix of the final database, at SS with the ECO
 # stage's extracted parasitics. Exits with an error when a target is missed.
 source flow/settings.tcl
 set build $::env(BUILD_DIR)
-set input [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/route/marimba_rlm.odb"}]
-set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$build/route/marimba_rlm.spef"}]
-set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "$build/route"}]
+set input [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/eco/marimba_rlm.odb"}]
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$build/eco/marimba_rlm.spef"}]
+set out [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "$build/eco"}]
 set max_insertion [expr {[info exists ::env(MAX_INSERTION_PS)] ? $::env(MAX_INSERTION_PS) : 350.0}]
 set max_skew 80.0
 set min_gated 0.85

@@ -1,6 +1,6 @@
 # SCAN SHIFT SIMULATION
 
-SCAN_NETLIST ?= build/route/marimba_rlm.v
+SCAN_NETLIST ?= build/eco/marimba_rlm.v
 SCAN_CHAINS ?= build/place/scan_chains.txt
 SCAN_BUILD ?= build/scansim
 SCAN_LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
