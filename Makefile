@@ -89,6 +89,8 @@ SIGNOFF_JOBS ?= 8
 
 signoff: gds
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/full --record
+	signoff run signoff/$(DESIGN).toml --only power,ir -D window=symbols -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/symbols
 	$(MAKE) check-floorplan check-final scan-sim xsim
 
 # Clock report, gated share and SLVT share of the routed database. The self

@@ -304,10 +304,12 @@ The core is a 1.5:1 rectangle, wider than tall, at 54% starting utilization (syn
 and macros over the core area). The macros take 4 x 1,404.5 + 351.1 + 4 x 234.1 = 6,905 um2. The plan
 counted about 6,500 um2 of synthesized cells, which gives about 24,800 um2, or 193 x 129 um.
 
-The trial netlist at 12 lanes has 10,998 um2 of cells after scan insertion (82,277 cells), so the
-core is (10,998 + 6,905) / 0.54 = 33,150 um2. The floorplan stage computes this from the
-netlist and snaps the width to the 0.432 um site and the height to the 2.16 um row pair, which
-gives 223.34 x 149.04 um at 53.8%. The outline is fixed from the netlist at RTL freeze.
+The RTL is frozen at commit 3e5bca4. Its netlist at 12 lanes has 10,998 um2 of cells after scan
+insertion (82,277 cells), so the core is (10,998 + 6,905) / 0.54 = 33,150 um2, and
+sqrt(33,150 / 1.5) = 148.7 um tall by 223.0 um wide. The floorplan stage computes this from the
+netlist and rounds the width up to the 0.432 um site and the height up to the 2.16 um row pair,
+which gives a core of 223.34 x 149.04 um at 53.8% (``make check-floorplan`` checks the ratio and
+the utilization). A ring of 2.16 um brings the die to 227.66 x 153.36 um.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,9 @@
 include = "signoff/marimba_rlm.limits.toml"
 design = "design.json"
 
+[vars]
+window = "search"
+
 [files]
 synth = "build/synth/marimba_rlm.v"
 odb = "build/eco/marimba_rlm.odb"
@@ -142,13 +145,15 @@ stage = "layout"
 reason = "scan flops are swapped in before the floorplan and stitched by location after global placement"
 
 # POWER
-# The workload run prints the start and end of one search, and the ring
-# macros are clocked every cycle between them.
+# The workload run prints two windows: one search, in which the ring macros
+# are clocked every cycle, and the FFT and link quality of the four symbols,
+# in which the FFT banks are clocked too. The search window is signed off;
+# the symbol window runs with -D window=symbols.
 [power]
 mode = "func"
 workload = "test=workload"
-from_ns = "search_start_ns"
-to_ns = "search_end_ns"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
 
 # Feed points under the modem's bumps, 50 um apart for each rail. Generated
 # by scripts/bump_sources.tcl from the power grid database.
