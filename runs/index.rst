@@ -58,3 +58,21 @@ Runs
      - 0
      - 0 router violations; deck not run
      - not measured
+   * - 006 first sign-off
+     - 80f715d
+     - route, GDS, sign-off
+     - +16.2
+     - 0
+     - +4.3
+     - 0
+     - 12 (M6.W.3)
+     - 11,395
+   * - 007 ECO
+     - c7e182b
+     - ECO, GDS, sign-off
+     - +16.0
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 11,409
