@@ -40,15 +40,16 @@ fix taken into the plan, and the test or run that covers it.
      - high
      - Every enable is forced on while the core reset is asserted, and the reset is held two cycles
        after the gates open.
-     - bench run ``reset_core``; gate-level simulation from random starts (sign-off ``gatesim``)
-       and a four-state simulation after each reset, both not run yet
+     - bench run ``reset_core``; gate-level runs from three random starts and from all ones on
+       the synthesized and final netlists (sign-off ``gatesim``, runs/007 and runs/008); the
+       four-state simulation after each reset (``make xsim``)
    * - R5
      - Enable flops at the trunk taps arrive 150 to 260 ps before the leaves and break the skew
        limit.
      - high
      - Enable flops are balanced leaves beside their gates; near gates are padded above the gate.
-     - clock report (skew with the enable flops) and sign-off gating checks in both modes, not
-       run yet because the clock tree is not built on the full design
+     - clock report with the enable flops among the leaves (``make check-final``) and sign-off
+       gating and clock checks in both modes (runs/008)
    * - R6
      - A reset of one domain leaves the other domains' ports open: table words are lost, a report
        stops half sent, a capture gap gives a wrong SINR.
@@ -82,7 +83,8 @@ fix taken into the plan, and the test or run that covers it.
      - Sign-off adds the macro power on top of the Liberty's, counting 7.16 mW for each ring macro.
      - medium
      - 0.85 mW is added to each ring macro only, so a macro clocked every cycle counts 4.0 mW.
-     - sign-off ``power`` and ``ir`` with the window stated in the configuration, not run yet
+     - sign-off ``power`` and ``ir`` with the search window stated in the configuration
+       (runs/008)
    * - S1
      - A core reset in mid-packet returns the decoder to its header state while the L1 controller
        goes on with the rest of the packet, so payload words are decoded as headers.
@@ -111,4 +113,5 @@ fix taken into the plan, and the test or run that covers it.
      - medium
      - Static IR is also run on a window covering an FFT load and transform, and the straps are
        sized from the worse window.
-     - second IR run on the FFT window (planned; no routed database has been analysed yet)
+     - second sign-off ``power`` and ``ir`` pass on the symbol window, which gives the larger
+       drop (``-D window=symbols``, runs/008)

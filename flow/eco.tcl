@@ -43,6 +43,10 @@ proc net_signatures {block} {
 # long data nets are repaired on the routed parasitics.
 report_check_types -max_slew -max_capacitance -violators
 set before [net_signatures $block]
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [[$inst getMaster] getName]
+}
 
 # The deck bars M6 and M7 wires whose width is an even multiple of the
 # minimum (M6.W.3, M7.W.3), which the trunk's double width is. A rule with
@@ -134,7 +138,23 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $splits leaf clock nets split"
 global_connect
+
+# Only new and resized cells are legalized. The others stay locked,
+# because a moved load puts its whole net back to the router, and a rerouted
+# scan enable branch left one of its SE pins with no access point (DRT-1231).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing $name] &&
+      [dict get $existing $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set after [net_signatures $block]
 set changed 0
 foreach net [$block getNets] {
@@ -149,54 +169,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed routed nets changed"
 
-# The router stops when a pin of a changed net finds every access point
-# taken by a neighbour's wire (DRT-1231), so the nets of every cell within
-# 1 um of such a pin are routed again too.
-set reach [expr {1 * $dbu}]
-set cleared 0
-set grid [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set gx [expr {[$box xMin] / (10 * $dbu)}]} {$gx <= [$box xMax] / (10 * $dbu)} {incr gx} {
-    for {set gy [expr {[$box yMin] / (10 * $dbu)}]} {$gy <= [$box yMax] / (10 * $dbu)} {incr gy} {
-      dict lappend grid $gx,$gy $inst
-    }
-  }
+# The router stops on this flop's SE pin in an ECO (DRT-1231), although the
+# route stage reached it, so the pin's net is routed again from the guides.
+set stuck_cell {u_window_controller.filter_base\[5\]_reg}
+set net [[[$block findInst $stuck_cell] findITerm SE] getNet]
+if {[$net getWire] ne "NULL"} {
+  odb::dbWire_destroy [$net getWire]
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set gx [expr {$x0 / (10 * $dbu)}]} {$gx <= $x1 / (10 * $dbu)} {incr gx} {
-      for {set gy [expr {$y0 / (10 * $dbu)}]} {$gy <= $y1 / (10 * $dbu)} {incr gy} {
-        if {![dict exists $grid $gx,$gy]} {
-          continue
-        }
-        foreach neighbour [dict get $grid $gx,$gy] {
-          set other [$neighbour getBBox]
-          if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
-            continue
-          }
-          foreach pin [$neighbour getITerms] {
-            set wired [$pin getNet]
-            if {$wired ne "NULL" && ![$wired isSpecial] && [$wired getWire] ne "NULL"} {
-              odb::dbWire_destroy [$wired getWire]
-              incr cleared
-            }
-          }
-        }
-      }
-    }
-  }
-}
-puts "eco: $cleared neighbouring nets cleared"
+puts "eco: [$net getName] on $stuck_cell/SE routed again"
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
@@ -216,47 +196,7 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
-# The router can stop on a pin that it finds no access point for, on a net
-# that the repairs did not touch (DRT-1231). The wires of every net on that
-# cell and its neighbours are removed as well and the route is tried again.
-# The error gives only its code, so the pin is read from this stage's log.
-set attempts 0
-while {[catch {detailed_route -output_drc $out/drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
-  incr attempts
-  set name ""
-  if {[file exists $out/eco.log]} {
-    set log [open $out/eco.log]
-    foreach line [split [read $log] "\n"] {
-      regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $line -> name
-    }
-    close $log
-  }
-  if {$attempts > 3 || $name eq ""} {
-    error "eco: detailed routing stopped: $message"
-  }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no cell $name after: $message"
-  }
-  set box [$inst getBBox]
-  set reach [expr {2 * $dbu}]
-  set cleared 0
-  foreach neighbour [$block getInsts] {
-    set other [$neighbour getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach ||
-        [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach iterm [$neighbour getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-  }
-  puts "eco: routing again with $cleared nets around $name cleared"
-}
+detailed_route -output_drc $out/drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $out/antennas.rpt
 global_connect
