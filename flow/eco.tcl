@@ -39,8 +39,8 @@ proc net_signatures {block} {
 # REPAIRS
 # Synthesis left one tie-high cell for 272 pins across the die (clock gate
 # and synchronizer set pins and the FFT banks' write masks), whose slew is
-# 6.4 ns. Every load gets a tie cell of its own beside it. Slew misses on
-# long data nets are repaired on the routed parasitics.
+# 6.4 ns. Every load gets a tie cell of its own beside it, and the slew
+# misses on long data nets are repaired as well.
 report_check_types -max_slew -max_capacitance -violators
 set before [net_signatures $block]
 set existing [dict create]
@@ -140,8 +140,7 @@ puts "eco: $splits leaf clock nets split"
 global_connect
 
 # Only new and resized cells are legalized. The others stay locked,
-# because a moved load puts its whole net back to the router, and a rerouted
-# scan enable branch left one of its SE pins with no access point (DRT-1231).
+# because a moved load puts its whole net back to the router.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

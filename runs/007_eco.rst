@@ -42,6 +42,10 @@ with no violation.
      - 51.1 mW / 1.52%
      - 51.2 mW / 1.52%
 
+A second power and IR pass on the symbol window (``-D window=symbols``, the FFT load and
+transform and link quality of the four symbols) gave 39.7 mW and 2.56% (17.9 mV) of drop, more
+than the search window's 1.52% because the FFT banks in the north band are clocked then.
+
 The whole sign-off (``build/signoff/eco1``, 18 min 55 s) passed every check but two: record,
 because ``runs/signoff.csv`` did not exist yet, and mutants, which stays open at 25 of 30. The
 gate-level runs from all ones passed with the corrected testbench.

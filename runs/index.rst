@@ -76,3 +76,12 @@ Runs
      - 0
      - 0
      - 11,409
+   * - 008 rebuild
+     - ad6e143
+     - ECO, GDS, sign-off
+     - +13.1
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 11,409

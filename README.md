@@ -10,45 +10,53 @@ gates and ten scan chains.
 
 <img src="runs/layout.png" width="450" alt="routed layout">
 
-The block is **not signed off**. A first route of the full design (runs/005) meets setup and both
-clock figures by the flow's own extracted timing at SS, with hold 0.47 ps short. Sign-off,
-the shift mode, the fast corner and the IR runs have not been run on it yet.
+The block is **not signed off**. The whole sign-off run on the final database (runs/008) ends
+SIGNOFF OPEN: every check passes except mutants, which stays open in `signoff/pending` at 25
+of 30 (26 needed). The cell count is far above the plan's 50,000.
+
+The RTL is frozen at commit 3e5bca4. Every later RTL change must give its reason.
 
 ## Targets and results
 
+Figures marked sign-off come from `signoff run signoff/marimba_rlm.toml` on the final database
+of runs/008 (commit ad6e143); the others name their run.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 25 ps uncertainty | 888.9 ps | WNS +18.5 ps, TNS 0 after routing, flow's extraction (not sign-off) | runs/005, 6c2d47b |
-| hold at SS and FF | no violation | -0.47 ps at SS after routing, not met; FF not timed | runs/005, 6c2d47b |
-| core_clk insertion | 350 ps or less | 318.2 ps after routing, flow's extraction | runs/005, 6c2d47b |
-| core_clk skew | 80 ps or less | 40.7 ps after routing, flow's extraction | runs/005, 6c2d47b |
-| core flops behind a regional gate | 85% or more | 95.4% after the clock tree (not a final netlist) | runs/004, 6c2d47b |
-| SLVT cells | 25% or less | 0% after placement | runs/002, 5e2b013 |
-| outline | 1.5:1 at 54% | 223.34 x 149.04 um, 53.8% | runs/002, 5e2b013 |
-| signal layers | M1 to M7 | set in the flow; not routed | |
-| static IR drop | 3% per rail | not run | |
-| lanes L | 12 to 16 | 12 | bench run workload, 5e2b013 |
-| lag cycles x L | 1,536 or less | 128 x 12 = 1,536 | bench run workload, 5e2b013 |
-| cells | about 50,000 | 82,181 at synthesis | runs/001, 3e5bca4 |
+| core_clk at SS, 5% OCV, 25 ps uncertainty | 888.9 ps | setup WNS +13.1 ps (func), +266.5 ps (shift at 10 ns), sign-off | runs/008, ad6e143 |
+| hold at SS and FF, both modes | no violation | WNS +1.8 ps (FF), sign-off | runs/008, ad6e143 |
+| core_clk insertion at SS | 350 ps or less | 317.2 ps to the latest leaf, `make check-final`; sign-off's clock latency 275.1 ps | runs/008, ad6e143 |
+| core_clk skew at SS | 80 ps or less | 40.0 ps over every flop and SRAM clock pin, `make check-final`; sign-off's 36.5 ps | runs/008, ad6e143 |
+| core flops behind a regional gate | 85% or more | 95.4% (8395 of 8799) | runs/008, ad6e143 |
+| SLVT cells | 25% or less | 1.1% (929 of 85691 cells) | runs/008, ad6e143 |
+| outline | 1.5:1 at 54% | 223.34 x 149.04 um, 53.8% (`make check-floorplan`) | runs/002, 5e2b013 |
+| signal layers | M1 to M7 | M2 to M7 used, sign-off routing passes | runs/008, ad6e143 |
+| static IR drop, each rail | 3% or less | 1.52% (10.6 mV) in the search window, 2.56% (17.9 mV) in the symbol window | runs/008, ad6e143 |
+| power at 888.9 ps | (no limit) | 51.2 mW in the search window, 39.7 mW in the symbol window | runs/008, ad6e143 |
+| DRC beyond a stock block's / router violations | none | 0 / 0 | runs/008, ad6e143 |
+| lanes L | 12 to 16 | 12 | bench run workload |
+| lag cycles x L | 1,536 or less | 128 x 12 = 1,536 | bench run workload |
+| coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches | runs/008, ad6e143 |
+| mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), not met; 85% (17 of 20) in control, met | runs/008, ad6e143 |
+| cells | about 50,000 | 82,277 at synthesis, 85,691 placed | runs/008, ad6e143 |
 
 The cell count is well above the plan's 50,000 at every lane count that the requirements accept
 (runs/001). The lanes, post processor, tap rotator and FFT butterfly each came out larger than
-their budgets, and no unit has yet been reworked for area.
+their budgets, and no unit has been reworked for area before the freeze. Sign-off's own size
+ceiling (twice the plan) is met.
 
 ## What passes and what is open
 
-- `signoff run signoff/marimba_rlm.toml --only lock,design,bench,coverage` passes. All twelve
-  bench runs pass against the model's expected reports.
-- Mutants: 25 of 30 over all modules (26 needed) and 17 of 20 in control logic. The five
-  survivors change nothing at the ports; the miss stands in `signoff/pending`.
-- `signoff run --early` on the placed database passes lock, placement, exceptions, constrained
-  and sdc.
-- The clock tree (runs/004) gives 335.6 ps of insertion and 51.4 ps of skew, but setup falls
-  to -49.7 ps and hold to -4.2 ps after it.
-- The first route (runs/005) gives setup +18.5 ps, hold -0.47 ps, insertion 318.2 ps and skew
-  40.7 ps from the flow's extracted timing, with no router or antenna violation.
-- Open: the sign-off run on the routed database, shift-mode timing and hold repair, the IR runs in the search and FFT windows, the full sign-off in both modes and corners, the clock report,
-  the scan shift simulation, the four-state simulation after each reset, and RTL freeze.
+- Sign-off (runs/008): SIGNOFF OPEN with 27 checks passed: lock, design, bench, coverage, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Mutants is open. Frozen, antenna, rebuilt, levels, faults and record had nothing to judge (no [frozen] table, no antenna rules in the kit, no rebuilt view, no hardened block, no project fault, and record was written by this run).
+- Open: mutants, 25 of 30 over all modules (26 needed) and 17 of 20 in control logic. The five
+  survivors change nothing at the ports; `signoff/pending` gives the reason for each.
+- The symbol window (FFT load and transform, link quality) runs as a second power and IR pass,
+  `signoff run --only power,ir -D window=symbols`, because the configuration names one window.
+- The project's own checks on the final database pass: the clock report and SLVT share
+  (`make check-final`), the outline (`make check-floorplan`), the scan shift simulation through
+  all ten chains (`make scan-sim`) and the four-state simulation after each reset
+  (`make xsim`). Each has a self test that must see it fail on a spoiled input
+  (`check-final-selftest`, `scan-sim-selftest`, `xsim-selftest`), and each was seen to fail.
 
 ## Layout of the repository
 
@@ -58,12 +66,12 @@ their budgets, and no unit has yet been reworked for area.
 | `rtl/` | SystemVerilog, one module per file; the top is `marimba_rlm` |
 | `model/` | the Python reference model, its tests and the vector generator |
 | `tb/` | the self-checking testbench and the project's own macro and clock-gate models |
-| `tests/` | generated vectors in `tests/cases/`, unit tests of the two engines in `tests/unit/` |
-| `constraints/` | SDC for the functional and shift modes |
-| `flow/` | Yosys and OpenROAD scripts, one a stage, and the stage rules |
-| `scripts/` | the floorplan and scan check run in CI |
+| `tests/` | generated vectors in `tests/cases/`, unit tests of the two engines in `tests/unit/`, the scan shift simulation in `tests/scan/` and the four-state simulation in `tests/xsim/` |
+| `constraints/` | SDC for the functional and shift modes, and the flow's own additions |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, the ECO stage and the stage rules |
+| `scripts/` | the floorplan check, the final clock and cell-mix check, and the bump feed points |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `runs/` | the run table, run records and the layout picture |
+| `runs/` | the run table, run records, `signoff.csv` and the layout picture |
 
 ## Building and testing
 
@@ -72,23 +80,33 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 pytest, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 The test command is `bash .ci/run`. It installs what is missing and runs `make ci`: the model
-tests, the unit tests of the search and symbol engines, `signoff run --only
-lock,design,bench,mutants`, the flow through placement with its endpoint, macro and supply checks,
-`signoff run --early` on the placed database, and the floorplan check.
+tests, the unit tests of the search and symbol engines, the four-state simulation and its self
+test, `signoff run --only lock,design,bench,mutants`, the flow through placement with its
+endpoint, macro and supply checks, `signoff run --early` on the placed database, the floorplan
+check, and the scan shift simulation on the placed netlist.
 
-Other targets: `make synth`, `make scan`, `make place`, `make lanes-N` (synthesis with N lanes),
-`make bench` (all bench runs with Verilator), `make unit`, `make model-test`. A stage reruns when
-the content of its inputs changes. The thread count is pinned at 4 so that runs repeat.
+`make signoff` rebuilds everything to GDS (synthesis, scan, floorplan, power grid, placement,
+clock tree, route, ECO, stream), runs the whole sign-off with `--record`, the symbol-window
+power and IR pass, and the project's own checks. It takes about two and a half hours at 4
+threads. Other targets: `make synth`, `make place`, `make route`, `make eco`, `make gds`,
+`make lanes-N` (synthesis with N lanes), `make bench`, `make unit`, `make model-test`,
+`make layout-picture`. A stage reruns when the content of its inputs changes. The thread count
+is pinned at 4 so that runs repeat.
 
 ## Known weak points
 
 - Immediate assertions in `fft_unit.sv` and `link_quality.sv` are guarded only by `rst`, so they
   can fire at time 0 when flops start from random values before the first reset. RTL bench runs
   start from zeros, and netlists carry no assertions.
+- The four-state simulation runs with assertions off, because Icarus 13 miscounts `$countones`
+  of a concatenation and the ring buffer's assertion then fires falsely.
 - The project's model of `fakeregfile_64x64` takes a set `wmask_in` bit as a write; the kit does
   not state the polarity.
 - The PBCH DMRS sequence of the model is checked against a second implementation only, not
   against a published test vector.
 - The model's check that `tests/cases/` is up to date needs NumPy to give identical
   floating-point results; the files were made with NumPy 2.4.6.
-- The scan chains are stitched at placement, and no shift simulation through them exists yet.
+- The scan shift simulation has no delays; hold on the shift paths is left to sign-off's shift
+  mode.
+- Hold at FF has only a few picoseconds of margin at sign-off, and the trunk, tie cells and one
+  leaf clock net are mended by the ECO stage rather than drawn right by the earlier stages.
