@@ -61,5 +61,25 @@ recorded in ``runs/signoff.csv``. The project's own checks on this database:
 * ``make scan-sim``: all ten chains shift with their length and inversion on the final netlist. ``make scan-sim-selftest`` fails the three spoiled chains.
 * ``make xsim``: no control output and no report field is unknown after power-up or after each reset alone.
 
+The worst paths at sign-off (``timing/func/SS/setup.rpt`` and ``timing/func/FF/hold.rpt``):
+
+.. code-block:: text
+
+   Startpoint: u_search_engine.post.snapshot[89]_reg
+   Endpoint: u_search_engine.post.squares_carry[147]_reg      (func, SS, 33 stages)
+                              -0.0250    1.1158   clock uncertainty
+                              -0.0236    1.1208   library setup time
+                                         1.1208   data required time
+                                        -1.1077   data arrival time
+                                         0.0131   slack (MET)
+
+   Startpoint: u_symbol_engine.quality.log_rule.doubled[24]_reg
+   Endpoint: u_symbol_engine.fft.datapath.sin_held[11]_reg    (func, FF, 24 stages)
+                               0.0100    0.2111   clock uncertainty
+                               0.0065    0.2055   library hold time
+                                         0.2055   data required time
+                                        -0.2073   data arrival time
+                                         0.0018   slack (MET)
+
 Not done: the hold margin at FF is under 2 ps, which leaves nothing for a change of the
 extraction. The cell count (85,691 placed) is well above the plan's 50,000.
