@@ -34,8 +34,8 @@ of runs/008 (commit ad6e143); the others name their run.
 | static IR drop, each rail | 3% or less | 1.52% (10.6 mV) in the search window, 2.56% (17.9 mV) in the symbol window | runs/008, ad6e143 |
 | power at 888.9 ps | (no limit) | 51.2 mW in the search window, 39.7 mW in the symbol window | runs/008, ad6e143 |
 | DRC beyond a stock block's / router violations | none | 0 / 0 | runs/008, ad6e143 |
-| lanes L | 12 to 16 | 12 | bench run workload |
-| lag cycles x L | 1,536 or less | 128 x 12 = 1,536 | bench run workload |
+| lanes L | 12 to 16 | 12 | bench run workload in runs/008, ad6e143 |
+| lag cycles x L | 1,536 or less | 128 x 12 = 1,536 | bench run workload in runs/008, ad6e143 |
 | coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches | runs/008, ad6e143 |
 | mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), not met; 85% (17 of 20) in control, met | runs/008, ad6e143 |
 | cells | about 50,000 | 82,277 at synthesis, 85,691 placed | runs/008, ad6e143 |
