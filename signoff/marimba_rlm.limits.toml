@@ -72,3 +72,18 @@ max = 16
 figure = "lag_cycles_times_lanes"
 value = "bench_lag_cycles * bench_lanes"
 max = 1536
+
+# OUTLINE
+# Fixed at RTL freeze: a 1.5:1 core at 54% starting utilization of the frozen
+# netlist (cells and macros over the core), with its ring, snapped to the site
+# and the row pair.
+[[goal]]
+figure = "die_area_um2"
+min = 34880
+max = 34950
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.49
+max = 1.51
