@@ -503,8 +503,8 @@ Where requests meet
 Resets
 ------
 
-Each reset is asynchronous and active low, and must be held for at least 40 ns. At power-up all
-three are asserted together.
+Each reset is asynchronous and active low, and must be held for at least 40 ns, except for the
+short ``core_rst_n`` pulse below. At power-up all three are asserted together.
 
 .. list-table::
    :header-rows: 1
@@ -534,3 +534,24 @@ After any reset ends, the first word offered on ``fab_in_data`` is taken as a he
 core reset cut a packet, in which case the rest of that packet is dropped first. A start packet
 in the first cycle after a reset ends is taken and runs normally, and a sample in the first
 ``smp_clk`` cycle with ``smp_rf_on`` high is sample 0.
+
+Short core reset pulse
+~~~~~~~~~~~~~~~~~~~~~~
+
+The core logic enters reset only once the block has seen ``core_rst_n`` for 15 ``core_clk``
+cycles, so that the fab side has closed the input link first. A shorter pulse closes the link
+without resetting the core logic. Such a pulse is allowed only while the block is idle: no
+wake-up running, no packet partly taken, and every report taken.
+
+* A pulse shorter than 10 ``core_clk`` cycles (8.9 ns) keeps the configuration, the BLER table,
+  the filter and the rejected-packet count. The synchronizers lengthen the pulse by up to three
+  cycles, which this limit allows for. ``fab_in_ready`` falls as soon as the pulse begins
+  and rises again a few ``fab_clk`` cycles after it ends, and a start packet in the first cycle
+  that it is high runs normally.
+* A pulse from 10 ``core_clk`` cycles up to 40 ns may or may not reset the core, and its
+  outcome is not stated.
+
+In mid-packet, a short pulse makes the fab side drop the rest of the cut packet while the core,
+which is not reset, still waits for it, so the words that follow are taken as its payload. A
+report waiting in the report FIFO would also be dropped by the fab side. For these reasons the
+pulse must not come in mid-packet or while a report waits.

@@ -8,6 +8,10 @@ FFT_SIZE = 256
 TAIL_SAMPLES = 1078
 DEFAULT_LANES = 12
 
+# core_rst_n pulses in core_clk cycles
+PULSE_IGNORED_BELOW = 10
+RESET_LEAST_CYCLES = 45
+
 # Samples are integer arrays of shape (n, 4) in smp_data order (antenna 0 I and Q, then antenna 1).
 
 # PHASE TABLES
@@ -522,6 +526,13 @@ class Block:
         self.filter = Filter()
         self.rejected = 0
         self.flags = (0, 0, 0)
+
+    def core_pulse(self, cycles):
+        """A core_rst_n pulse while the block is idle, with every report taken."""
+        if cycles >= RESET_LEAST_CYCLES:
+            self.core_reset()
+        elif cycles >= PULSE_IGNORED_BELOW:
+            raise ValueError(f"a core_rst_n pulse of {cycles} core_clk cycles has no stated outcome")
 
     def packet(self, kind, count, word, payload):
         """Take one packet; a start packet returns its Start, others None."""

@@ -212,6 +212,20 @@ def test_packets_round_trip():
     assert block.rejected == 1
 
 
+def test_short_core_pulse_keeps_state():
+    block = model.Block()
+    words = model.search_config_packet(7, 16, 48) + [model.header(0x20, 0)]
+    for packet in model.split_packets(words):
+        block.packet(*packet)
+    block.filter.update(100, 1)
+    block.core_pulse(model.PULSE_IGNORED_BELOW - 1)
+    assert (block.config.drift, block.rejected, block.filter.count) == (16, 1, 1)
+    with pytest.raises(ValueError):
+        block.core_pulse(model.PULSE_IGNORED_BELOW)
+    block.core_pulse(model.RESET_LEAST_CYCLES)
+    assert (block.config.drift, block.rejected, block.filter.count) == (0, 0, 0)
+
+
 def test_report_word_layout():
     report = model.Report(tag=0xBEEF, rejected=3, retriggered=1, valid=1, out_of_sync=1,
                           lag=970, hyp=2, lanes=16, metric=0x7FFFFFFF, signal=5, noise=6,

@@ -17,6 +17,7 @@ module marimba_rlm_tb;
   localparam int SMP_RESET = 2;
   localparam int FAB_RESET = 3;
   localparam int FAB_RESET_HELD = 4;
+  localparam int CORE_PULSE = 5;
 
   localparam int RING_SAMPLES = 2048;
   localparam int LAST_LAG = 970;
@@ -249,6 +250,8 @@ module marimba_rlm_tb;
       reset_point[w] = int'(info[4 + 9 * w + 6][31:0]);
       resume_word[w] = int'(info[4 + 9 * w + 7][31:0]);
       spacing[w] = int'(info[4 + 9 * w + 8][31:0]);
+      if (reset_kind[w] == CORE_PULSE && resume_word[w] != start_word[w])
+        $fatal(1, "BENCH FAIL: %s_info.hex resumes wake-up %0d off its start after the pulse", test, w);
     end
 
     count = 0;
@@ -615,11 +618,51 @@ module marimba_rlm_tb;
 
   task automatic run_resets();
     for (int w = 0; w < wake_count; w++) begin
-      if (reset_kind[w] != NO_RESET) begin
+      if (reset_kind[w] != NO_RESET && reset_kind[w] != CORE_PULSE) begin
         limit = w + 1 < wake_count ? start_word[w + 1] : packet_words;
         reset_in_traffic(w);
       end
     end
+    limit = packet_words;
+  endtask
+
+  // SHORT CORE RESET PULSE
+  // The pulse comes while the block is idle, with every word before the start decoded and every
+  // earlier report taken. The start waits on fab_in_data through the pulse and must move on the
+  // first edge at which fab_in_ready is high again.
+  localparam real PULSE_IDLE_NS = 1000.0;
+
+  task automatic core_pulse(int wake);
+    int   earlier;
+    logic moved;
+
+    earlier = 0;
+    for (int w = 0; w < wake; w++)
+      if (wake_kind[w] == FULL || wake_kind[w] == ABORTED)
+        earlier++;
+    limit = start_word[wake];
+    while (!(sent >= start_word[wake] && reports == earlier && partial == 0 && !smp_rf_on))
+      @(posedge fab_clk);
+    #(PULSE_IDLE_NS);
+
+    gap_percent = 0;
+    @(negedge core_clk);
+    $display("core reset pulse of %0d core_clk cycles at %0t, %0d words sent", reset_point[wake], $realtime, sent);
+    core_rst_n = 1'b0;
+    limit = start_word[wake] + 1;
+    #(reset_point[wake] * core_period_ns);
+    core_rst_n = 1'b1;
+
+    moved = 1'b0;
+    while (!moved) begin
+      @(posedge fab_clk);
+      if (fab_in_ready) begin
+        if (!(fab_in_valid && fab_in_data == fabric.packets[start_word[wake]][63:0]))
+          fail("the start packet did not move in the first cycle after the core reset pulse");
+        moved = 1'b1;
+      end
+    end
+    gap_percent = 30;
     limit = packet_words;
   endtask
 
@@ -675,8 +718,11 @@ module marimba_rlm_tb;
     read_case();
     scan_packets();
     for (int w = 0; w < wake_count; w++)
-      if (reset_kind[w] != NO_RESET && first_reset < 0)
+      if (reset_kind[w] != NO_RESET && reset_kind[w] != CORE_PULSE && first_reset < 0)
         first_reset = w;
+    for (int w = 0; w < wake_count; w++)
+      if (reset_kind[w] == CORE_PULSE && first_reset >= 0 && w > first_reset)
+        $fatal(1, "BENCH FAIL: %s has a core reset pulse after its first reset in traffic", test);
     begin
       int first;
       int last;
@@ -703,6 +749,10 @@ module marimba_rlm_tb;
     fork
       hold_lost_reports();
     join_none
+
+    for (int w = 0; w < wake_count; w++)
+      if (reset_kind[w] == CORE_PULSE)
+        core_pulse(w);
 
     if (first_reset >= 0) begin
       fork
