@@ -1,11 +1,11 @@
 DESIGN := marimba_rlm
 LANES ?= 12
-THREADS ?= 4
+THREADS ?= 8
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth scan check-synth check-place check-final check-final-selftest signoff-design signoff-early signoff clean FORCE ci model-test unit
+.PHONY: all synth scan check-synth check-place check-final check-final-selftest mode-slack signoff-design signoff-early signoff clean FORCE ci model-test unit
 
 export TMPDIR := /tmp
 YOSYS := yosys -q
@@ -65,6 +65,7 @@ scan: $(SCAN_ODB)
 
 # FLOORPLAN TO LAYOUT
 include flow/stages.mk
+include flow/reports.mk
 
 # CHECKS
 check-synth: $(SYNTH_NETLIST)
@@ -92,6 +93,7 @@ signoff: gds
 	signoff run signoff/$(DESIGN).toml --only power,ir -D window=symbols -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/symbols
 	$(MAKE) check-floorplan check-final scan-sim xsim
+	$(MAKE) mode-slack pictures clock-report
 
 # Clock report, gated share and SLVT share of the routed database. The self
 # test asks for an insertion no tree can give and must see the check fail.
@@ -103,6 +105,19 @@ check-final-selftest: $(BUILD_DIR)/eco/marimba_rlm.odb
 	  scripts/check_final.tcl > $(BUILD_DIR)/signoff/check_final_selftest.log 2>&1; then \
 	  echo "check_final passed a 100 ps insertion target"; exit 1; \
 	else grep FAIL $(BUILD_DIR)/signoff/check_final_selftest.log; fi
+
+# Setup and hold of the final database by mode and corner, with the flow's
+# own constraints beside sign-off's two modes.
+SLACK_CASES := flow.slow flow.fast func.slow func.fast shift.slow shift.fast
+
+mode-slack:
+	@mkdir -p $(BUILD_DIR)/signoff/slack
+	@for case in $(SLACK_CASES); do \
+	  $(FLOW_ENV) SLACK_MODE=$${case%.*} SLACK_CORNER=$${case#*.} openroad -exit -no_splash -threads 1 \
+	    -no_init scripts/mode_slack.tcl > $(BUILD_DIR)/signoff/slack/$$case.log 2>&1 & \
+	done; wait; \
+	cat $(BUILD_DIR)/signoff/slack/*.log | grep '^slack ' | tee $(BUILD_DIR)/signoff/mode_slack.txt; \
+	test $$(grep -c '^slack ' $(BUILD_DIR)/signoff/mode_slack.txt) -eq 6
 
 # TESTS
 include tests/bench.mk
@@ -120,7 +135,7 @@ unit: unit-search unit-symbol
 # The function checks, then the flow to placement, the early sign-off on the
 # placed database and the floorplan check.
 ci: model-test unit xsim xsim-selftest
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) place check-place check-floorplan
 	signoff run signoff/$(DESIGN).toml --early $(PLACE_ODB) -j 8 --out build/signoff/ci-early
 	$(MAKE) build/place/$(DESIGN).v

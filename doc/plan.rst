@@ -260,6 +260,82 @@ path therefore has
 
 for one wire, which is why the flop is placed beside its gate.
 
+OCV at the trunk's branches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off applies the flat derate to every cell and wire. Late delays are multiplied by 1.05 and
+early ones by 0.95, so a setup check takes the launch clock late and the capture clock early, and a
+hold check the reverse (What is derating, and why does PrimeTime multiply delays by a margin?,
+PDVerse STA Mentor Guide, section Technical Explanation). Up to the last pin that both clock paths
+pass, launch and capture use the same cells and wires, and the gap that the derate opens there is
+not real. Sign-off removes it, and the line "clock reconvergence pessimism" (CRPR) in each report
+equals the late minus the early arrival at that pin. The derate that remains falls on the segments
+below that pin, which launch and capture do not share.
+
+The trunk of the routed database of run 008 goes from the pin through ``clk_trunk_0`` at the SW
+corner and ``clk_trunk_1`` at (65, 45) um to three hub buffers at the die center
+(127, 85 to 87 um):
+
+* ``clk_trunk_2`` feeds ``cg_corr``, ``cg_ring`` and ``cg_cap``,
+* ``clk_trunk_3`` feeds ``cg_lq``, ``cg_fft``, ``cg_cfg`` and the free branches beside ``cg_lq``
+  and ``cg_cfg``,
+* ``clk_trunk_4`` feeds ``cg_tap`` and the free branch beside ``cg_tap``.
+
+Every gate and free branch except ``cg_corr`` then has its own chain of one to six ``BUFx2`` pad
+buffers, which brings its arrival up to the others. A path between two regions therefore shares the
+trunk only to ``clk_trunk_1/Y``, or to the hub buffer's output when both gates hang on one hub
+buffer, and its pad chains, gates and regional trees are unshared. A path inside one region shares
+the regional tree down to the lowest buffer that its two flops have in common. That is the leaf's
+parent only when both flops hang on one leaf buffer.
+
+The table gives, for each mode, corner and check, the worst path in sign-off's reports of run 008
+(commit ad6e143, ``build/signoff/full/timing``) that has a clock path on both sides. ``python3
+scripts/ocv_table.py --rst`` prints it again from a later sign-off run. Shared is the launch
+clock's arrival at the last common pin. The derate cost is an estimate. The reports print derated
+delays, so the script backs out the nominal delay of each unshared segment (delay / 1.05 or / 0.95)
+and takes the difference, which leaves out the change of slew.
+
+.. csv-table::
+   :header: "mode", "corner", "check", "startpoint", "endpoint", "last common pin", "shared ps", "launch unshared ps", "capture unshared ps", "derate cost ps", "CRPR credit ps", "late - early at common pin ps", "slack ps"
+
+   "func", "SS", "setup", "``u_search_engine.post.snapshot[89]_reg``", "``u_search_engine.post.squares_carry[147]_reg``", "``clkbuf_0_clk_corr/Y``", "199.5", "91.5", "80.9", "8.6", "28.6", "28.5", "13.1"
+   "func", "SS", "hold", "``u_window_controller.capture_limit[2]_reg``", "``u_window_controller.fill_need[9]_reg``", "``clk_trunk_3/Y``", "104.7", "156.6", "177.5", "16.7", "17.8", "17.8", "14.1"
+   "func", "FF", "setup", "``u_window_controller.capture_limit[3]_reg``", "``u_capture.buffer_data[64]_reg``", "``clk_trunk_1/Y``", "49.3", "160.2", "125.6", "14.2", "6.5", "6.5", "360.9"
+   "func", "FF", "hold", "``u_symbol_engine.quality.log_rule.doubled[24]_reg``", "``u_symbol_engine.fft.datapath.sin_held[11]_reg``", "``clk_trunk_3/Y``", "75.1", "100.0", "113.8", "10.7", "12.1", "12.2", "1.8"
+   "shift", "SS", "setup", "``u_clock_control.fab_port_reset_sync.reset_reg``", "``u_packet_rx.fab_in_ready_reg``", "``clkbuf_1_1__f_fab_clk/Y``", "129.2", "38.3", "30.1", "3.4", "14.7", "14.7", "2334.9"
+   "shift", "SS", "hold", "``u_window_controller.capture_limit[2]_reg``", "``u_window_controller.fill_need[9]_reg``", "``clk_trunk_3/Y``", "104.7", "156.6", "177.5", "16.7", "17.8", "17.8", "14.1"
+   "shift", "FF", "setup", "``u_clock_control.fab_port_reset_sync.reset_reg``", "``u_packet_rx.fab_in_ready_reg``", "``clkbuf_1_1__f_fab_clk/Y``", "65.7", "26.2", "20.3", "2.3", "7.3", "7.3", "2377.0"
+   "shift", "FF", "hold", "``u_symbol_engine.quality.log_rule.doubled[24]_reg``", "``u_symbol_engine.fft.datapath.sin_held[11]_reg``", "``clk_trunk_3/Y``", "75.1", "100.0", "113.8", "10.7", "12.1", "12.2", "1.8"
+
+* Inside one region the worst path at SS (in ``cg_corr``) shares 199.5 ps down to the region's root
+  buffer, and the derate on its last 81 to 92 ps costs 8.6 ps. CRPR gives back 28.6 ps for the
+  shared part.
+* Between regions the shared part ends on the trunk at 49 to 105 ps, and 100 to 178 ps of each
+  clock path is unshared. The derate costs 10.7 to 16.7 ps there, and CRPR gives back only 6.5 to
+  17.8 ps. The clock tree budget above expects about 10 ps inside one region and 30 ps between
+  regions, and the paths in the table lose no more than that.
+* The pad chains sit below the branch, so each pad buffer that evens out the gates' arrivals adds
+  5% of its delay to every path that leaves its region.
+* Both worst hold paths are scan hops (SI pins) between two branches of ``clk_trunk_3``, from the
+  free branch beside ``cg_lq`` to the one beside ``cg_cfg`` at SS and from ``cg_lq`` to ``cg_fft``
+  at FF. The chains are stitched by location, so a hop can cross a region boundary, and at FF the
+  derate takes 10.7 ps from a hop that has 1.8 ps left. The hops are timed in both modes on the
+  same tree, so the shift hold rows repeat the functional ones.
+* The shift setup reports give the five worst paths of each group and hold no path of the
+  ``core_clk`` pin with a clock path on both sides. The ``scan_clk`` group lists only scan port
+  paths, and the worst path of all (``core_rst_n`` to ``u_clock_control.core_reset_fab_sync``,
+  266.5 ps at SS) is a bound that ignores clock latency. The shift setup rows are therefore the
+  worst ``fab_clk`` recovery path, with more than 2.3 ns of slack.
+
+The flat derate ignores distance and depth. A distance-based derate looks its factor up from the
+diagonal of the box around the path (How does distance-based POCV derating differ from
+single-parameter POCV, and can the two combine?, PDVerse STA Mentor Guide, section Technical
+Explanation), so it would charge the paths between regions, whose unshared clock runs from the die
+center to gates up to 85 um away, more than the paths inside one region. A statistical derate adds
+the stage sigmas in quadrature (Statistical Variation, DenseChip Static Timing Analysis course,
+section Combining sigmas), so a six-buffer pad chain would carry less than six times the margin of
+one buffer. Sign-off uses the flat 5% alone.
+
 Resets and crossings
 --------------------
 
@@ -306,10 +382,13 @@ counted about 6,500 um2 of synthesized cells, which gives about 24,800 um2, or 1
 
 The RTL is frozen at commit 3e5bca4. Its netlist at 12 lanes has 10,998 um2 of cells after scan
 insertion (82,277 cells), so the core is (10,998 + 6,905) / 0.54 = 33,150 um2, and
-sqrt(33,150 / 1.5) = 148.7 um tall by 223.0 um wide. The floorplan stage computes this from the
-netlist and rounds the width up to the 0.432 um site and the height up to the 2.16 um row pair,
-which gives a core of 223.34 x 149.04 um at 53.8% (``make check-floorplan`` checks the ratio and
-the utilization). A ring of 2.16 um brings the die to 227.66 x 153.36 um.
+sqrt(33,150 / 1.5) = 148.7 um tall by 223.0 um wide. Rounding the width up to the 0.432 um site
+and the height up to the 2.16 um row pair gives a core of 223.344 x 149.04 um at 53.8%, and a ring
+of 2.16 um brings the die to 227.66 x 153.36 um (34,915 um2). Since the freeze the floorplan stage
+takes these as fixed figures rather than deriving them from each netlist, so buffers and tie cells
+added by later stages cannot move the outline. Sign-off holds the die area between 34,880 and
+34,950 um2 and the core aspect between 1.49 and 1.51, and ``make check-floorplan`` checks the ratio
+and the utilization.
 
 .. list-table::
    :header-rows: 1
@@ -344,6 +423,24 @@ where the DFE abuts; ``fab_*``, ``core_rst_n`` and ``scan_*`` on the north edge.
 south edges carry no other pin. Macro pins are all on one edge on M4. Channels beside them leave
 room for pin escape and about five hold buffers an input. Signals route on M1 to M7, and routing
 may cross the macros on M5 to M7.
+
+Scan
+----
+
+Ten chains are stitched after global placement: eight on ``core_clk`` of about 1,100 flops each,
+one on ``smp_clk`` and one on ``fab_clk``. A hop from one clock region to another sees the whole
+skew between the two regions as hold time, so each region's flops are taken in one serpentine over
+its own rows, regions follow one another west to east, and the list is cut into eight equal
+chains. A chain then crosses a region boundary only where a region ends, two times at most.
+
+``scan_en`` drives 9,971 pins (every SE pin of the scan flops and of the regional gates). Run 008
+left its buffering to timing repair, which kept one branch of 577 SE pins spread across the die,
+and the router stopped three times on a pin of that net in the ECO stage. The placement stage now
+builds the net as a tree by location: the loads are cut into groups of at most 32 along the longer
+side of their box, each group gets a ``BUFx4`` at its centroid, and the 312 leaf buffers are
+grouped the same way, at most 16 to a ``BUFx8``, which gives 20 and then 2 buffers under the port
+buffer. The net is held constant in both sign-off modes, so only slew and capacitance limits apply
+to it.
 
 Power
 -----

@@ -315,9 +315,12 @@ dict for {name buffer} $free_buffers {
 foreach port {smp_clk fab_clk} {
   lappend tree_nets [[[$block findBTerm $port] getNet] getName]
 }
+# The root of cg_corr's tree drives 16 branches over its 3,666 flops, and as
+# a BUFx12 it gave a 74 ps edge and took 10 ps from the worst setup path of
+# run 008 through launch and capture skew. Every tree's root is a BUFx24.
 clock_tree_synthesis -clk_nets $tree_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -root_buf BUFx12_ASAP7_75t_SL \
+  -root_buf BUFx24_ASAP7_75t_SL \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 40 \
@@ -398,6 +401,92 @@ foreach entry $srams {
   }
   $iterm connect [dict get $sram_nets [$sram getName]]
 }
+
+# LEAF SPAN
+# The builder's cluster diameter is not a hard bound, and one leaf net of
+# cg_lq came out 95 um long with a 70 ps edge at its far end (TT). A leaf
+# net whose sinks spread over more than 50 um is cut along its longer side
+# into runs of at most 50 um. The buffer keeps the run nearest to it, and
+# every other run gets a buffer of the same size on the same input net.
+set splits 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set sinks [lsearch -all -inline -not -exact [$output getITerms] [$inst findITerm Y]]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= 50 * $dbu} {
+      continue
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set runs {}
+    set run {}
+    foreach entry [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]] {
+      if {[llength $run] > 0 && [lindex $entry 1] - [lindex $run 0 1] > 50 * $dbu} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $entry
+    }
+    lappend runs $run
+    set own [lindex [$inst getLocation] $axis]
+    set kept 0
+    set kept_distance 1e18
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      set low [lindex $runs $index 0 1]
+      set high [lindex $runs $index end 1]
+      set distance [expr {$own < $low ? $low - $own : ($own > $high ? $own - $high : 0)}]
+      if {$distance < $kept_distance} {
+        set kept $index
+        set kept_distance $distance
+      }
+    }
+    for {set index 0} {$index < [llength $runs]} {incr index} {
+      if {$index == $kept} {
+        continue
+      }
+      set far [lindex $runs $index]
+      set buffer [odb::dbInst_create $block [$inst getMaster] [$inst getName]_span${pass}_$index]
+      set far_x 0
+      set far_y 0
+      foreach entry $far {
+        lassign [[[lindex $entry 0] getInst] getLocation] fx fy
+        incr far_x $fx
+        incr far_y $fy
+      }
+      $buffer setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block [$buffer getName]_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+      [$buffer findITerm Y] connect $net
+      foreach entry $far {
+        [lindex $entry 0] disconnect
+        [lindex $entry 0] connect $net
+      }
+    }
+    puts [format "cts: [$inst getName] spans %.1f x %.1f um, its %d sinks cut into %d runs" \
+      [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [llength $sinks] [llength $runs]]
+    incr found
+  }
+  incr splits $found
+  if {$found == 0} {
+    break
+  }
+}
+puts "cts: $splits leaf clock nets split"
 global_connect
 detailed_placement
 

@@ -6,26 +6,12 @@ set dbu [$block getDbUnitsPerMicron]
 set out $::env(BUILD_DIR)/floorplan
 file mkdir $out
 
-# OUTLINE FROM THE NETLIST
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-
-# Width snaps to 0.432 um (site and M5 pitch) and height to 2.16 um (row
-# height and M4 pitch), which leaves utilization just under the target.
-set utilization 0.54
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / 0.432) * 0.432}]
-set core_height [expr {ceil($core_width / $aspect / 2.16) * 2.16}]
+# OUTLINE
+# Fixed at RTL freeze from the frozen netlist (cells and macros at 54% of a
+# 1.5:1 core, snapped to the site and the row pair), so that cells added by
+# later stages cannot move it.
+set core_width 223.344
+set core_height 149.04
 set margin 2.16
 set core_lx $margin
 set core_ly $margin
@@ -37,7 +23,18 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -94,6 +94,86 @@ if {$::env(SCAN_STITCH_TCL) ne ""} {
   source $::env(SCAN_STITCH_TCL)
 }
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole die (272 loads on
+# the high one), so every load gets its own beside it.
+repair_tie_fanout -separation 1 [join $tie_high /]
+repair_tie_fanout -separation 1 [join $tie_low /]
+
+# SCAN ENABLE TREE
+# scan_en reaches all 9,964 scan flops. Left to repair_design it kept one
+# branch of 577 SE pins across the die, whose wire later stopped the router,
+# so it is built here by location instead: at most 32 pins to a leaf buffer
+# and 16 buffers to each buffer above it.
+proc split_by_place {items groups} {
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set first [expr {$groups / 2}]
+  set cut [expr {[llength $sorted] * $first / $groups}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+            [split_by_place [lrange $sorted $cut end] [expr {$groups - $first}]]]
+}
+
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set port_loads [$scan_en_net getITerms]
+if {[llength $port_loads] == 1 && [string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  set scan_en_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+set items {}
+foreach iterm [$scan_en_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend items [list $x $y $iterm]
+  }
+}
+set db [ord::get_db]
+set level 0
+foreach {limit master_name} {32 BUFx4_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L 16 BUFx8_ASAP7_75t_L} {
+  if {[llength $items] <= $limit} {
+    break
+  }
+  set master [$db findMaster $master_name]
+  set next {}
+  set index 0
+  foreach group [split_by_place $items [expr {([llength $items] + $limit - 1) / $limit}]] {
+    set name scan_en_tree_${level}_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      lassign $item x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  puts "place: scan_en tree level $level, $index buffers of $master_name for [llength $items] loads"
+  set items $next
+  incr level
+}
+if {[llength $items] > 16} {
+  error "place: scan_en tree still has [llength $items] loads at its root"
+}
+foreach item $items {
+  [lindex $item 2] connect $scan_en_net
+}
+global_connect
+
 # Scan inputs are tied until the chains are stitched, so the endpoint check
 # waits for them.
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks]} {

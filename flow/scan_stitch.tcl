@@ -125,10 +125,10 @@ dict for {clock insts} $scanned {
 }
 
 # ORDER
-# Each clock's registers are cut into vertical strips of equal count, one a
-# chain. A chain runs down the west half of its strip and back up the east
-# half, so that both ends lie near the scan ports on the north edge. Rows are
-# taken four at a time in alternate directions.
+# A hop between two clock regions sees their whole skew as hold time, so each
+# region's registers are taken in one serpentine over its own rows, regions
+# follow one another west to east, and the list is then cut into chains of
+# equal length. Rows are taken four at a time in alternate directions.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band [expr {4 * $row_height}]
 
@@ -157,23 +157,29 @@ dict for {clock count} $scan_chains {
   if {![dict exists $scanned $clock]} {
     error "scan: no scan register is clocked from $clock"
   }
-  set keyed {}
+  set regions [dict create]
   foreach inst [dict get $scanned $clock] {
     if {$inst ni $seconds} {
-      lappend keyed [list [lindex [$inst getLocation] 0] $inst]
+      dict lappend regions [[$inst findITerm CLK] getNet] $inst
     }
   }
-  set by_x {}
-  foreach item [lsort -integer -index 0 $keyed] {
-    lappend by_x [lindex $item 1]
+  set keyed {}
+  dict for {net members} $regions {
+    set sum 0
+    foreach inst $members {
+      incr sum [lindex [$inst getLocation] 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
   }
-  set total [llength $by_x]
+  set by_region {}
+  set downward 1
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend by_region {*}[serpentine [lindex $item 1] $band $downward]
+    set downward [expr {!$downward}]
+  }
+  set total [llength $by_region]
   for {set strip 0} {$strip < $count} {incr strip} {
-    set members [lrange $by_x [expr {$strip * $total / $count}] [expr {($strip + 1) * $total / $count - 1}]]
-    set half [expr {[llength $members] / 2}]
-    set placed [concat \
-      [serpentine [lrange $members 0 [expr {$half - 1}]] $band 1] \
-      [serpentine [lrange $members $half end] $band 0]]
+    set placed [lrange $by_region [expr {$strip * $total / $count}] [expr {($strip + 1) * $total / $count - 1}]]
 
     # Synchronizer stages stay together, so a first stage feeds its own second
     # stage and nothing else, and never drives a scan output.
@@ -257,6 +263,12 @@ dict for {chain entry} $chains {
   foreach inst $order {
     puts $file "  [$inst getName]"
   }
-  puts "scan: chain $chain on $clock, [llength $order] registers"
+  set hops 0
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} {
+      incr hops
+    }
+  }
+  puts "scan: chain $chain on $clock, [llength $order] registers, $hops hops between clock regions"
 }
 close $file

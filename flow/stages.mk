@@ -4,7 +4,7 @@ FLOORPLAN_INPUT ?= $(BUILD_DIR)/scan/marimba_rlm.odb
 FUNC_SDC ?= constraints/func.sdc
 FLOW_SDC ?= constraints/flow.sdc
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
-THREADS ?= 4
+THREADS ?= 8
 OPENROAD ?= openroad -exit -no_splash -threads $(THREADS)
 PYTHON_EXE ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -48,13 +48,28 @@ $(BUILD_DIR)/cts/marimba_rlm.odb: $(BUILD_DIR)/place/marimba_rlm.odb $(KIT_LIBS)
 	$(call run_stage,cts)
 
 $(BUILD_DIR)/route/marimba_rlm.odb: $(BUILD_DIR)/cts/marimba_rlm.odb $(KIT_LIBS) \
-    $(call stage_stamp,route,flow/route.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC))
+    $(call stage_stamp,route,flow/route.tcl flow/finish_route.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC))
 	$(call run_stage,route)
 
-# The last electrical repairs, on the routed database.
+# The last electrical repairs, on the routed database. When the router stops
+# on a pin without access point (DRT-1231), the pins that it names have their
+# nets routed again in a second and a third attempt.
+ECO_LOG = $(BUILD_DIR)/eco/eco.log
+ECO_PINS = $(BUILD_DIR)/eco/reroute_pins.txt
 $(BUILD_DIR)/eco/marimba_rlm.odb: $(BUILD_DIR)/route/marimba_rlm.odb $(KIT_LIBS) \
-    $(call stage_stamp,eco,flow/eco.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC))
-	$(call run_stage,eco)
+    $(call stage_stamp,eco,flow/eco.tcl flow/finish_route.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC))
+	@rm -f $(ECO_PINS); \
+	for attempt in 1 2 3; do \
+	  echo "openroad flow/eco.tcl > $(ECO_LOG) (attempt $$attempt)"; \
+	  $(FLOW_ENV) FLOW_SDC=$(FLOW_SDC) ECO_REROUTE_PINS=$(ECO_PINS) \
+	    $(OPENROAD) -no_init flow/eco.tcl > $(ECO_LOG) 2>&1 && exit 0; \
+	  cp $(ECO_LOG) $(BUILD_DIR)/eco/eco_attempt$$attempt.log; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOG)); \
+	  test -n "$$pins" || break; \
+	  echo "eco: the router found no access point on $$pins"; \
+	  echo "$$pins" >> $(ECO_PINS); \
+	done; \
+	rm -f $@; tail -n 40 $(ECO_LOG); exit 1
 
 $(BUILD_DIR)/eco/marimba_rlm.gds: $(BUILD_DIR)/eco/marimba_rlm.odb flow/stream_gds.py
 	$(PYTHON_EXE) flow/stream_gds.py --def $(BUILD_DIR)/eco/marimba_rlm.def \
@@ -62,7 +77,7 @@ $(BUILD_DIR)/eco/marimba_rlm.gds: $(BUILD_DIR)/eco/marimba_rlm.odb flow/stream_g
 	  --allow-empty 'fake(ram|regfile).*' --out $@ > $(BUILD_DIR)/eco/stream.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(BUILD_DIR)/eco/stream.log; exit 1; }
 
-.PHONY: floorplan pdn place cts route eco gds check-floorplan layout-picture
+.PHONY: floorplan pdn place cts route eco gds check-floorplan
 floorplan: $(BUILD_DIR)/floorplan/marimba_rlm.odb
 pdn: $(BUILD_DIR)/pdn/marimba_rlm.odb
 place: $(BUILD_DIR)/place/marimba_rlm.odb
@@ -71,10 +86,6 @@ route: $(BUILD_DIR)/route/marimba_rlm.odb
 eco: $(BUILD_DIR)/eco/marimba_rlm.odb
 gds: $(BUILD_DIR)/eco/marimba_rlm.gds
 
-# CHECKS AND PICTURE
+# CHECKS
 check-floorplan: $(BUILD_DIR)/place/marimba_rlm.odb
 	@$(FLOW_ENV) $(OPENROAD) -no_init scripts/check_floorplan.tcl
-
-layout-picture: $(BUILD_DIR)/eco/marimba_rlm.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=runs/layout.png \
-	  $(OPENROAD) -no_init flow/picture.tcl
