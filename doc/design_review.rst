@@ -115,3 +115,48 @@ fix taken into the plan, and the test or run that covers it.
        sized from the worse window.
      - second sign-off ``power`` and ``ir`` pass on the symbol window, which gives the larger
        drop (``-D window=symbols``, runs/008)
+   * - C1
+     - ``scan_en`` has no fanout bound. Timing repair left one branch of 577 SE pins across the
+       die, and the ECO stage's router stopped three times (DRT-1231) on a pin of that net.
+     - medium
+     - The placement stage builds ``scan_en`` as a tree by location, 32 SE pins to a leaf buffer
+       and 16 buffers above (plan, section Scan). The ECO stage names no net; a pin that the
+       router reports without access point has its net routed again in a second attempt.
+     - run 011 (place log, ECO log) and sign-off ``electrical`` and ``routing``
+   * - C2
+     - Synthesis leaves one tie-high cell for 272 pins across the die, with a 6.4 ns edge.
+     - medium
+     - Every load gets its own tie cell beside it in the placement stage.
+     - run 011 and sign-off ``electrical``
+   * - C3
+     - The tree builder's cluster diameter is not a hard bound, and one leaf net of ``cg_lq``
+       came out 95 um long with a 70 ps edge at its far end at TT.
+     - medium
+     - The clock tree stage cuts any leaf net wider than 50 um into runs, each on its own buffer.
+     - run 011 (clock tree log) and sign-off ``clocks`` and ``electrical``
+   * - C4
+     - Hold at FF passed by 1.8 ps, set by a hold margin chosen by guess, where a block should
+       keep 4 to 6 ps for flat timing at the modem top.
+     - medium
+     - The route stage's hold margin comes from the table of flow against sign-off slack.
+     - run 010 (table), run 011 (sign-off ``slack``)
+   * - C5
+     - The worst hold paths are scan hops between two clock regions, whose whole skew counts as
+       hold time; chains stitched by location crossed region boundaries many times.
+     - medium
+     - Chains follow the clock regions and cross a boundary only where a region ends.
+     - run 011 (place log, sign-off ``slack`` in shift and func)
+   * - C6
+     - The outline was derived from each netlist, so cells added by later stages could move it.
+     - low
+     - The floorplan stage takes the outline frozen with the RTL as fixed figures.
+     - sign-off ``goals`` (die area and core aspect) in run 011
+   * - C7
+     - A ``core_rst_n`` pulse shorter than the core's 15-cycle reset delay, given in mid-packet,
+       drops the rest of the packet on the fab side while the core still waits for it, so the
+       link jams and no wake-up starts; a report waiting in the FIFO is also lost.
+     - medium
+     - None in the frozen RTL. The interface note allows a short pulse only while the block is
+       idle: under 10 cycles the core keeps its state, and 10 cycles to 40 ns has no stated
+       outcome.
+     - bench run ``reset_core`` (8-cycle pulse before the first start), run 009

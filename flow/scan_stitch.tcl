@@ -125,12 +125,16 @@ dict for {clock insts} $scanned {
 }
 
 # ORDER
-# A hop between two clock regions sees their whole skew as hold time, so each
-# region's registers are taken in one serpentine over its own rows, regions
-# follow one another west to east, and the list is then cut into chains of
-# equal length. Rows are taken four at a time in alternate directions.
+# A hop between two clock regions sees their whole skew as hold time, so the
+# registers are ordered region by region, regions west to east, and the list
+# is then cut into chains of equal length. Inside a region the order runs down
+# and up vertical strips about 14 um wide, as the chains did before they
+# followed the regions, and within a strip rows are taken four at a time in
+# alternate directions. One serpentine across a whole region made the scan
+# wires 6% of the total wire length longer.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band [expr {4 * $row_height}]
+set strip_width [expr {14 * [$block getDbUnitsPerMicron]}]
 
 proc serpentine {insts band downward} {
   set keyed {}
@@ -174,8 +178,15 @@ dict for {clock count} $scan_chains {
   set by_region {}
   set downward 1
   foreach item [lsort -integer -index 0 $keyed] {
-    lappend by_region {*}[serpentine [lindex $item 1] $band $downward]
-    set downward [expr {!$downward}]
+    set by_x [lsort -integer -index 0 [lmap inst [lindex $item 1] {list [lindex [$inst getLocation] 0] $inst}]]
+    set span [expr {[lindex $by_x end 0] - [lindex $by_x 0 0]}]
+    set strips [expr {max(1, round(double($span) / $strip_width))}]
+    set total [llength $by_x]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set members [lmap entry [lrange $by_x [expr {$strip * $total / $strips}] [expr {($strip + 1) * $total / $strips - 1}]] {lindex $entry 1}]
+      lappend by_region {*}[serpentine $members $band $downward]
+      set downward [expr {!$downward}]
+    }
   }
   set total [llength $by_region]
   for {set strip 0} {$strip < $count} {incr strip} {

@@ -85,3 +85,21 @@ Runs
      - 0
      - 0
      - 11,409
+   * - 009 mutant survivors
+     - 34f7081
+     - bench and mutants only
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 010 flow against sign-off
+     - a80dd63 (on run 008's database)
+     - slack tables only
+     - +13.1
+     - 0
+     - +1.8
+     -
+     -
+     -
