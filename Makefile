@@ -66,6 +66,7 @@ scan: $(SCAN_ODB)
 # FLOORPLAN TO LAYOUT
 include flow/stages.mk
 include flow/reports.mk
+include flow/handoff.mk
 
 # CHECKS
 check-synth: $(SYNTH_NETLIST)

@@ -1,0 +1,121 @@
+# HAND-OFF
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_FROM := $(BUILD_DIR)/eco/marimba_rlm
+HANDOFF_VIEWS := func_ss func_tt func_ff shift_ss shift_ff
+HANDOFF_LIBS := $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/marimba_rlm_$(view).lib)
+HANDOFF_SDCS := $(HANDOFF_LIBS:.lib=.sdc)
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/marimba_rlm,.gds .v _physical.v .def .spef .lef) \
+  $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+HANDOFF_ENV = THREADS=$(THREADS) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_FROM).odb \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/marimba_rlm.spef
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_corner = $(if $(filter %_ss,$(1)),slow,$(if $(filter %_ff,$(1)),fast,typical))
+
+# A failed session leaves no output behind and shows the end of its log.
+handoff_run = $(OPENROAD) -no_init $(1) > $(2) 2>&1 || { rm -f $@; tail -n 20 $(2); exit 1; }
+
+.PHONY: handoff handoff-views handoff-check handoff-check-selftest FORCE
+
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES)
+
+# The hand-off reads the ECO stage's files as they stand and does not start
+# the layout stages. Its stamp changes only when one of those files does.
+$(HANDOFF_DIR)/source.txt: FORCE
+	@mkdir -p $(HANDOFF_DIR)/work
+	@for suffix in odb def v spef gds; do \
+	  test -s $(HANDOFF_FROM).$$suffix || { echo "handoff: $(HANDOFF_FROM).$$suffix is missing (make gds)"; exit 1; }; \
+	done
+	@stat -c '%n %s %Y' $(addprefix $(HANDOFF_FROM).,odb def v spef gds) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+# LAYOUT
+$(HANDOFF_DIR)/marimba_rlm.gds: $(HANDOFF_DIR)/source.txt
+	cp $(HANDOFF_FROM).gds $@
+
+# The kit's extraction rules hold one RC corner, so the flow's one
+# extraction serves SS, TT and FF alike.
+$(HANDOFF_DIR)/marimba_rlm.spef: $(HANDOFF_DIR)/source.txt
+	cp $(HANDOFF_FROM).spef $@
+
+$(addprefix $(HANDOFF_DIR)/marimba_rlm,.lef .v _physical.v .def) &: $(HANDOFF_DIR)/source.txt \
+    flow/handoff/layout.tcl flow/settings.tcl
+	$(HANDOFF_ENV) $(call handoff_run,flow/handoff/layout.tcl,$(HANDOFF_DIR)/work/layout.log)
+	@tail -n 1 $(HANDOFF_DIR)/work/layout.log
+
+# CONSTRAINTS AND TIMING VIEWS
+# Each mode and corner has its own session, because with several corners
+# loaded the fast view gets the slow clock-to-output.
+$(HANDOFF_DIR)/marimba_rlm_%.sdc: $(HANDOFF_DIR)/source.txt $(HANDOFF_DIR)/marimba_rlm.spef \
+    flow/handoff/sdc.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+	$(HANDOFF_ENV) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	  HANDOFF_SDC_OUT=$@ HANDOFF_VIEW_SDC_OUT=$(HANDOFF_DIR)/work/$*_view.sdc \
+	  $(call handoff_run,flow/handoff/sdc.tcl,$(HANDOFF_DIR)/work/sdc_$*.log)
+
+$(HANDOFF_DIR)/marimba_rlm_%.lib: $(HANDOFF_DIR)/marimba_rlm_%.sdc flow/handoff/view.tcl
+	$(HANDOFF_ENV) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_LIB_OUT=$@ \
+	  HANDOFF_VIEW_SDC=$(HANDOFF_DIR)/work/$*_view.sdc \
+	  $(call handoff_run,flow/handoff/view.tcl,$(HANDOFF_DIR)/work/view_$*.log)
+
+# The committed copies, which sign-off holds equal to the built ones.
+handoff-views: $(HANDOFF_DIR)/marimba_rlm.lef $(HANDOFF_LIBS)
+	mkdir -p views
+	cp $^ views/
+
+# TIMING VIEW CHECK
+# Port slack at the top of an empty wrapper around each view, under the
+# hand-off constraints with the block's own drivers and loads, against the
+# flat block's under sign-off's. The view leaves out the block's 5% derates
+# (write_timing_model sets them aside), and its clock-to-output arcs carry
+# the late delay only, which hold at the top reads too. A port may therefore
+# read better on the view by 5% of its clock insertion and of its data delay
+# inside the block: 5% of at most 350 and 250 ps gives the 30 ps tolerance.
+# A port whose path inside the block is longer fails, and the view is then
+# optimistic there. The reset ports are left out: their bound ignores clock
+# latency, which a setup arc of the view can't express.
+CHECK_DIR := $(BUILD_DIR)/handoff_check
+CHECK_VIEWS := func_ss func_ff shift_ss shift_ff
+ABSTRACT_TOLERANCE_PS := 30
+ABSTRACT_SKIP := core_rst_n,smp_rst_n,fab_rst_n
+CHECK_ENV = THREADS=$(THREADS) ABSTRACT_ODB=$(HANDOFF_FROM).odb ABSTRACT_SPEF=$(HANDOFF_DIR)/marimba_rlm.spef \
+  ABSTRACT_LEF=$(HANDOFF_DIR)/marimba_rlm.lef
+
+$(CHECK_DIR)/flat_%.txt: $(HANDOFF_DIR)/source.txt $(HANDOFF_DIR)/marimba_rlm.spef \
+    scripts/abstract_slack.tcl constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) ABSTRACT_SIDE=flat ABSTRACT_MODE=$(call handoff_mode,$*) ABSTRACT_CORNER=$(call handoff_corner,$*) \
+	  ABSTRACT_OUT=$@ $(call handoff_run,scripts/abstract_slack.tcl,$(CHECK_DIR)/flat_$*.log)
+
+$(CHECK_DIR)/top_%.txt: $(CHECK_DIR)/marimba_rlm_%.lib $(HANDOFF_DIR)/marimba_rlm.lef \
+    scripts/abstract_slack.tcl scripts/abstract_check.py
+	$(PYTHON_EXE) scripts/abstract_check.py top $< $(CHECK_DIR)/top_$*.v
+	$(CHECK_ENV) ABSTRACT_SIDE=top ABSTRACT_CORNER=$(call handoff_corner,$*) ABSTRACT_LIB=$< \
+	  ABSTRACT_TOP=$(CHECK_DIR)/top_$*.v ABSTRACT_SDC=$(HANDOFF_DIR)/marimba_rlm_$(subst spoiled_,,$*).sdc \
+	  ABSTRACT_OUT=$@ $(call handoff_run,scripts/abstract_slack.tcl,$(CHECK_DIR)/top_$*.log)
+
+$(CHECK_DIR)/marimba_rlm_%.lib: $(HANDOFF_DIR)/marimba_rlm_%.lib
+	@mkdir -p $(CHECK_DIR)
+	cp $< $@
+
+# The copies stay, so that a second run does not time the tops again.
+.SECONDARY: $(foreach view,$(CHECK_VIEWS) spoiled_func_ss,$(CHECK_DIR)/marimba_rlm_$(view).lib)
+
+handoff-check: $(foreach view,$(CHECK_VIEWS),$(CHECK_DIR)/flat_$(view).txt $(CHECK_DIR)/top_$(view).txt)
+	$(PYTHON_EXE) scripts/abstract_check.py compare --tolerance $(ABSTRACT_TOLERANCE_PS) --skip $(ABSTRACT_SKIP) \
+	  $(foreach view,$(CHECK_VIEWS),$(view)=$(CHECK_DIR)/flat_$(view).txt,$(CHECK_DIR)/top_$(view).txt)
+
+# The self test moves the clock-to-output arcs of one port by 40 ps in a
+# copy of the SS view, and the comparison must fail on that port.
+SPOILED_PORT := fab_out_valid
+$(CHECK_DIR)/marimba_rlm_spoiled_func_ss.lib: $(HANDOFF_DIR)/marimba_rlm_func_ss.lib scripts/abstract_check.py
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/abstract_check.py spoil $< $@ --port $(SPOILED_PORT) --shift 40
+
+handoff-check-selftest: $(CHECK_DIR)/flat_func_ss.txt $(CHECK_DIR)/top_spoiled_func_ss.txt
+	@$(PYTHON_EXE) scripts/abstract_check.py compare --tolerance $(ABSTRACT_TOLERANCE_PS) --skip $(ABSTRACT_SKIP) \
+	  spoiled=$(CHECK_DIR)/flat_func_ss.txt,$(CHECK_DIR)/top_spoiled_func_ss.txt > $(CHECK_DIR)/selftest.log; \
+	if grep -E '^FAIL spoiled: $(SPOILED_PORT) ' $(CHECK_DIR)/selftest.log; then \
+	  echo "handoff-check-selftest: the spoiled $(SPOILED_PORT) fails, as it must"; \
+	else cat $(CHECK_DIR)/selftest.log; echo "handoff-check passed a spoiled view at $(SPOILED_PORT)"; exit 1; fi
