@@ -29,7 +29,7 @@ proc net_signatures {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
     }
     dict set signatures [$net getName] [lsort $pins]
   }
@@ -45,6 +45,97 @@ set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
 }
+
+# SETUP ON THE EXTRACTED WIRES
+# The route stage repairs on global-route parasitics, which left one path of
+# run 011 half a picosecond short once extracted. Timing repair has no mode
+# that reads SPEF, so the paths under the margin are mended here on the
+# extracted wires, one stage a path and round: the slowest combinational
+# stage is swapped to a faster threshold flavour, or one drive size up when
+# its edge is slower than 100 ps or no faster flavour is left.
+set setup_margin 5.0
+set masters [dict create]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    dict set masters [$master getName] 1
+  }
+}
+proc faster_cell {name slow_edge} {
+  global masters dont_use
+  if {![regexp {^(.*)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $name -> base size suffix vt]} {
+    return ""
+  }
+  set flavours [dict create R L L SL SL ""]
+  set candidates {}
+  if {!$slow_edge && [dict get $flavours $vt] ne ""} {
+    lappend candidates ${base}x$size${suffix}_ASAP7_75t_[dict get $flavours $vt]
+  }
+  foreach larger {2 3 4 5 6 8 10 11 12 13 16 24} {
+    if {$larger > $size} {
+      lappend candidates ${base}x$larger${suffix}_ASAP7_75t_$vt ${base}x${larger}_ASAP7_75t_$vt
+    }
+  }
+  foreach candidate $candidates {
+    set barred 0
+    foreach pattern $dont_use {
+      if {[string match $pattern $candidate]} {
+        set barred 1
+      }
+    }
+    if {!$barred && [dict exists $masters $candidate]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+set sized 0
+for {set round 0} {$round < 10} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count 50 \
+    -endpoint_path_count 1 -slack_max $setup_margin]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set changed_round 0
+  foreach end $ends {
+    set best ""
+    set best_delay 0.0
+    set previous ""
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set inst [get_cells -of_objects $pin]
+        set cell [get_property $inst ref_name]
+        set delay [expr {$arrival - [lindex $previous 1]}]
+        if {![string match {SDF*} $cell] && ![string match {DFF*} $cell] &&
+            ![string match {ICG*} $cell] && $delay > $best_delay} {
+          set slow_edge [expr {[get_property $pin slew_max] > 100.0}]
+          set candidate [faster_cell $cell $slow_edge]
+          if {$candidate ne ""} {
+            set best [list $inst $candidate]
+            set best_delay $delay
+          }
+        }
+      }
+      set previous [list $pin $arrival]
+    }
+    if {$best ne ""} {
+      lassign $best inst candidate
+      puts [format "eco: %s %s -> %s (%.1f ps stage, slack %.2f ps)" [get_full_name $inst] \
+        [get_property $inst ref_name] $candidate $best_delay [get_property $end slack]]
+      replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+      incr sized
+      incr changed_round
+    }
+  }
+  if {$changed_round == 0} {
+    break
+  }
+}
+puts "eco: $sized cells sized on the extracted wires"
+report_worst_slack -max
+report_worst_slack -min
 
 # The deck bars M6 and M7 wires whose width is an even multiple of the
 # minimum (M6.W.3, M7.W.3). A rule with such a width gets three times the
