@@ -134,6 +134,116 @@ for {set round 0} {$round < 10} {incr round} {
   }
 }
 puts "eco: $sized cells sized on the extracted wires"
+
+# SLEW ON THE EXTRACTED WIRES
+# Slew repair below works on placement estimates, which left a BUFx10 with 89
+# loads at 324 ps against the 320 ps limit in run 011, most of it wire. A
+# buffer that drives 32 loads or more and whose slowest load edge passes
+# 300 ps on the extracted wires gets a copy on its own input net, which
+# takes the half of the loads farther from it.
+set dbu [$block getDbUnitsPerMicron]
+set cloned 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 33} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= 300.0} {
+    continue
+  }
+  set inst [$driver getInst]
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set half [expr {[llength $ordered] / 2}]
+  if {[lindex [$inst getLocation] $axis] < [lindex $ordered $half 1]} {
+    set far [lrange $ordered $half end]
+  } else {
+    set far [lrange $ordered 0 [expr {$half - 1}]]
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy]
+  set far_x 0
+  set far_y 0
+  foreach entry $far {
+    lassign [[[lindex $entry 0] getInst] getLocation] x y
+    incr far_x $x
+    incr far_y $y
+  }
+  $copy setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block [$copy getName]_net]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach entry $far {
+    [lindex $entry 0] disconnect
+    [lindex $entry 0] connect $copy_net
+  }
+  puts [format "eco: %s (%s, %d loads, %.1f ps edge) gives %d loads to %s" [$inst getName] \
+    [[$inst getMaster] getName] [llength $loads] $worst [llength $far] [$copy getName]]
+  incr cloned
+}
+puts "eco: $cloned buffers copied for slew on the extracted wires"
+
+# HOLD ON THE EXTRACTED WIRES
+# Hold repair in the route stage stopped 1 ps short of its margin, and the
+# extracted wires took another 10 ps, which left 4.9 ps at FF in run 011. A
+# data or scan-in pin under 8 ps of hold at FF gets a BUFx2 in front of it,
+# where its setup slack leaves at least 50 ps.
+set hold_margin 8.0
+set hold_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set short {}
+foreach end [find_timing_paths -path_delay min -corner fast -group_path_count 500 \
+    -endpoint_path_count 1 -slack_max $hold_margin] {
+  set pin [get_property $end endpoint]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL" && [[$iterm getMTerm] getName] in {D SI}} {
+    lappend short [list $iterm [get_full_name $pin] [get_property $end slack] $pin]
+  }
+}
+set short [lmap entry $short {
+  lreplace $entry 3 3 [get_property [lindex $entry 3] slack_max]
+}]
+
+# Timing paths go stale once the netlist changes, so every pin is taken
+# first and the buffers are added afterwards.
+set padded 0
+foreach entry $short {
+  lassign $entry iterm name hold setup
+  if {$setup < 50.0} {
+    puts [format "eco: %s keeps %.2f ps of hold, its setup slack is %.1f ps" $name $hold $setup]
+    continue
+  }
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $hold_master hold_eco_$padded]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set buffer_net [odb::dbNet_create $block hold_eco_${padded}_net]
+  $iterm disconnect
+  $iterm connect $buffer_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffer_net
+  incr padded
+}
+puts "eco: $padded hold buffers on the extracted wires"
 report_worst_slack -max
 report_worst_slack -min
 
