@@ -159,8 +159,11 @@ foreach net [$block getNets] {
   if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
+  # One name at a time, because a list of names with escaped brackets
+  # reaches get_pins escaped twice and matches nothing.
   set worst 0.0
-  foreach pin [get_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]] {
+  foreach iterm $loads {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   if {$worst <= 300.0} {
