@@ -46,6 +46,13 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
 }
 
+# Cells and nets added from here on are known to the incremental router,
+# which routes them from guides of their own. The hold buffers of the first
+# try of run 011 were added before it started, and four of their nets were
+# left open.
+remove_fillers
+global_route -start_incremental
+
 # SETUP ON THE EXTRACTED WIRES
 # The route stage repairs on global-route parasitics, which left one path of
 # run 011 half a picosecond short once extracted. Timing repair has no mode
@@ -278,9 +285,6 @@ foreach rule [$block getNonDefaultRules] {
   }
 }
 puts "eco: $redrawn nets under a widened rule"
-remove_fillers
-global_route -start_incremental
-
 # The incremental router gives no parasitics until it ends, so the slew
 # repair works on placement estimates.
 estimate_parasitics -placement
