@@ -144,6 +144,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the floorplan and stitched by location after global placement"
 
+# HAND-OFF VIEWS
+# make handoff builds them from the ECO stage's database, and make
+# handoff-views copies them to views/.
+[[rebuilt]]
+committed = "views/marimba_rlm.lef"
+built = "build/handoff/marimba_rlm.lef"
+
+[[rebuilt]]
+committed = "views/marimba_rlm_*.lib"
+built = "build/handoff/marimba_rlm_*.lib"
+
 # POWER
 # The workload run prints two windows: one search, in which the ring macros
 # are clocked every cycle, and the FFT and link quality of the four symbols,
