@@ -114,8 +114,9 @@ $(CHECK_DIR)/marimba_rlm_spoiled_func_ss.lib: $(HANDOFF_DIR)/marimba_rlm_func_ss
 	$(PYTHON_EXE) scripts/abstract_check.py spoil $< $@ --port $(SPOILED_PORT) --shift 40
 
 handoff-check-selftest: $(CHECK_DIR)/flat_func_ss.txt $(CHECK_DIR)/top_spoiled_func_ss.txt
-	@$(PYTHON_EXE) scripts/abstract_check.py compare --tolerance $(ABSTRACT_TOLERANCE_PS) --skip $(ABSTRACT_SKIP) \
-	  spoiled=$(CHECK_DIR)/flat_func_ss.txt,$(CHECK_DIR)/top_spoiled_func_ss.txt > $(CHECK_DIR)/selftest.log; \
+	@if $(PYTHON_EXE) scripts/abstract_check.py compare --tolerance $(ABSTRACT_TOLERANCE_PS) --skip $(ABSTRACT_SKIP) \
+	  spoiled=$(CHECK_DIR)/flat_func_ss.txt,$(CHECK_DIR)/top_spoiled_func_ss.txt > $(CHECK_DIR)/selftest.log; then \
+	  cat $(CHECK_DIR)/selftest.log; echo "handoff-check passed a spoiled view"; exit 1; fi; \
 	if grep -E '^FAIL spoiled: $(SPOILED_PORT) ' $(CHECK_DIR)/selftest.log; then \
 	  echo "handoff-check-selftest: the spoiled $(SPOILED_PORT) fails, as it must"; \
 	else cat $(CHECK_DIR)/selftest.log; echo "handoff-check passed a spoiled view at $(SPOILED_PORT)"; exit 1; fi
