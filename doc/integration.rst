@@ -7,16 +7,15 @@ gives what the modem top needs to place, clock, power, reset and test it. What t
 the interface note (Marimba-RLM interface), and the reasons behind the floorplan and the clock tree
 are in the plan (Marimba-RLM design plan).
 
-Unless a table says otherwise, its figures come from the routed database of run 008
-(commit ad6e143) and from the whole sign-off run on it (``build/signoff/full``). The block is
-not signed off at that run, because the mutants check stays open while every other check passes
-(see the README). A later rebuild replaces these figures, and each table names the run that it was
-taken from.
+Unless a table says otherwise, its figures come from the routed database of run 011
+(commit 8db7877), a rebuild from a clean checkout, and from the whole sign-off run on it
+(``build/signoff/full``), which gives SIGNOFF PASS with 27 checks passed. Each table names the
+run that it was taken from.
 
 Outline and layers
 ------------------
 
-.. list-table:: Run 008, commit ad6e143
+.. list-table:: Outline, run 011 (commit 8db7877)
    :header-rows: 1
 
    * - item
@@ -52,7 +51,7 @@ pins (none on ``core_clk``). Every output leaves a register through a ``BUFx2_AS
 buffer. The last column gives the capacitance that the modem's driver sees at each input (first
 buffer and wire) and the wire inside the block behind each output, from the block's SPEF at SS.
 
-.. list-table:: Pins, run 008 (commit ad6e143)
+.. list-table:: Pins, run 011 (commit 8db7877)
    :header-rows: 1
 
    * - pins
@@ -78,7 +77,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``smp_clk``
      - clock
      - 4
-     - 5.6 to 5.9
+     - 7.5 to 8.0
    * - ``smp_valid``
      - in
      - E, M4
@@ -94,7 +93,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - asynchronous
      - reset, see Resets
      - 4
-     - 2.8 to 2.9
+     - 3.1 to 3.2
    * - ``smp_rf_on``
      - out
      - E, M4
@@ -102,7 +101,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``smp_clk``
      - 6,500
      - 4
-     - 2.9
+     - 2.5
    * - ``smp_data[63:0]``
      - in
      - E, M4
@@ -110,7 +109,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``smp_clk``
      - 7,300
      - 4
-     - 0.7 to 11.3
+     - 0.6 to 11.3
    * - ``scan_en``
      - in
      - N, M5
@@ -118,7 +117,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - none
      - held at 0 in func, 1 in shift
      - 10
-     - 1.0 to 1.3
+     - 0.7 to 0.8
    * - ``scan_in[9:0]``
      - in
      - N, M5
@@ -126,7 +125,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - see Scan
      - see Scan
      - 10
-     - 0.7 to 8.7
+     - 1.2 to 10.3
    * - ``core_rst_n``
      - in
      - N, M5
@@ -134,7 +133,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - asynchronous
      - reset, see Resets
      - 10
-     - 3.3 to 3.4
+     - 3.1 to 3.2
    * - ``scan_out[9:0]``
      - out
      - N, M5
@@ -142,7 +141,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - see Scan
      - see Scan
      - 10
-     - 0.3 to 0.4
+     - 0.3 to 0.5
    * - ``fab_in_data[63:0]``
      - in
      - N, M5
@@ -150,7 +149,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``fab_clk``
      - 1,300
      - 10
-     - 0.8 to 10.4
+     - 0.7 to 10.4
    * - ``fab_in_ready``
      - out
      - N, M5
@@ -158,7 +157,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``fab_clk``
      - 1,300
      - 10
-     - 0.3
+     - 0.4
    * - ``fab_in_valid``
      - in
      - N, M5
@@ -166,7 +165,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``fab_clk``
      - 1,300
      - 10
-     - 0.7 to 0.9
+     - 0.8 to 0.9
    * - ``fab_out_data[63:0]``
      - out
      - N, M5
@@ -174,7 +173,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``fab_clk``
      - 1,300
      - 10
-     - 0.3 to 3.9
+     - 0.2 to 3.9
    * - ``fab_out_ready``
      - in
      - N, M5
@@ -182,7 +181,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``fab_clk``
      - 1,300
      - 10
-     - 1.5 to 1.6
+     - 1.8 to 1.9
    * - ``fab_out_valid``
      - out
      - N, M5
@@ -190,7 +189,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``fab_clk``
      - 1,300
      - 10
-     - 1.6
+     - 1.0
    * - ``fab_rst_n``
      - in
      - N, M5
@@ -206,7 +205,7 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``fab_clk``
      - clock
      - 10
-     - 6.2 to 6.5
+     - 7.1 to 7.7
    * - ``VDD``, ``VSS``
      - inout
      - M9
@@ -233,7 +232,7 @@ midpoint of the early and late arrival at each register clock pin, averaged over
 the clock (SRAM clock pins are left out). The specification allows 350 ps of ``core_clk`` insertion
 at SS.
 
-.. list-table:: Clock arrival in ps, sign-off of run 008 (commit ad6e143)
+.. list-table:: Clock arrival in ps, sign-off of run 011 (commit 8db7877)
    :header-rows: 1
 
    * - clock
@@ -245,26 +244,26 @@ at SS.
    * - ``core_clk``, ``scan_clk``
      - 888.9, 10,000
      - 25
-     - 275.1
-     - 216.1
-     - 184.7
+     - 274.5
+     - 218.6
+     - 189.2
    * - ``smp_clk``
      - 16,276
      - 490
-     - 130.4
-     - 94.2
-     - 74.9
+     - 136.6
+     - 99.6
+     - 80.4
    * - ``fab_clk``
      - 2,500
      - 75
-     - 158.5
-     - 112.0
-     - 86.8
+     - 159.8
+     - 114.1
+     - 89.7
 
-Hold uncertainty is 10 ps on every clock. At SS the ``core_clk`` leaves span 277.2 to 317.2 ps with
-the late derate and the flow's extraction (40.0 ps of skew, ``make check-final``), and sign-off
-gives 36.5 ps of skew. Sign-off's port skew at the registers behind the ports is 14.1 ps on
-``core_clk``, 8.6 ps on ``smp_clk`` and 6.3 ps on ``fab_clk`` at SS. The three functional clocks
+Hold uncertainty is 10 ps on every clock. At SS the ``core_clk`` leaves span 275.3 to 319.4 ps with
+the late derate and the flow's extraction (44.2 ps of skew, the ECO stage's clock report), and
+sign-off gives 38.3 ps of skew. Sign-off's port skew at the registers behind the ports is 12.6 ps
+on ``core_clk``, 8.0 ps on ``smp_clk`` and 7.0 ps on ``fab_clk`` at SS. The three functional clocks
 are asynchronous to one another, and every crossing is inside the block.
 
 Resets
@@ -300,13 +299,39 @@ clocks must run while a reset is held.
      - configuration, BLER table, filter
 
 Every reset must be held for at least 40 ns, which is the shortest pulse that the block honours
-as a reset. A ``core_rst_n`` pulse shorter than 10 ``core_clk`` cycles (8.9 ns) only closes the
-input link for a moment and keeps the core's state. It is allowed only while the block is idle.
-A start packet in the first cycle after any reset ends runs normally.
+as a reset. A start packet in the first cycle after any reset ends runs normally.
 
 At power-up all three resets are asserted together and held for at least 40 ns, during which the
 RTL needs all three clocks to run. The tap store comes up undefined and must be loaded with a taps
 packet before the first wake-up.
+
+The core logic is reset only after ``core_rst_n`` has been low for 15 ``core_clk`` cycles, so
+that the fab side has closed the input link first. A shorter pulse closes the link and may leave
+the core as it was (Marimba-RLM interface, section Short core reset pulse).
+
+.. list-table:: ``core_rst_n`` pulses (Marimba-RLM interface, section Short core reset pulse)
+   :header-rows: 1
+
+   * - low for
+     - allowed
+     - outcome
+   * - less than 10 ``core_clk`` cycles (8.9 ns)
+     - only while the block is idle: no wake-up running, no packet partly taken and every report
+       taken
+     - the core keeps its state. ``fab_in_ready`` falls at once and rises a few ``fab_clk``
+       cycles after the pulse ends
+   * - 10 ``core_clk`` cycles to 40 ns
+     - never
+     - not stated, the core may or may not be reset
+   * - 40 ns or more
+     - always
+     - a core reset, as in the table above
+
+The 10-cycle limit already allows for the up to three cycles by which the synchronizers lengthen
+the pulse. A short pulse must not come in mid-packet or while a report waits, because it jams the
+input link. The fab side drops the rest of the cut packet, but the core, which is not reset,
+still waits for it and takes the words that follow as its payload. A waiting report would be
+dropped by the fab side as well.
 
 The following are not settled:
 
@@ -315,95 +340,144 @@ The following are not settled:
   clock, and no other order has been simulated.
 * Clocks during reset. The RTL needs them, as above, but the interface note does not say so, and
   a power-up with a clock stopped has not been simulated.
-* A ``core_rst_n`` pulse from 10 ``core_clk`` cycles to 40 ns may or may not reset the core.
 
 Scan
 ----
 
 In shift mode ``scan_en`` is held high, which also forces every regional gate on through the
 gates' SE input. Chains 0 to 7 shift on ``scan_clk``, at 100 MHz on the ``core_clk`` pin, while
-``smp_clk`` and ``fab_clk`` run as in functional operation and shift chains 8 and 9. The chains
-below were traced from ``scan_out`` back to ``scan_in`` through the final netlist
-(``build/eco/marimba_rlm.v``) and agree with ``build/place/scan_chains.txt``. Every stage is an
-``SDFH`` flop, which has only a QN output, so a chain of odd length returns its input inverted.
+``smp_clk`` and ``fab_clk`` run as in functional operation and shift chains 8 and 9. Every stage
+is an ``SDFH`` flop, which has only a QN output, so a chain of odd length returns its input
+inverted.
 
-.. list-table:: Scan chains, run 008 (commit ad6e143)
+The chains follow the clock regions, because a hop from one region to another sees the whole
+skew between the two regions as hold time. The placement stage orders the registers of each clock
+region by region from west to east, and inside a region down and up strips about 14 um wide, and
+then cuts the list into chains. A ``core_clk`` chain crosses between regions at most twice, and
+the ``smp_clk`` and ``fab_clk`` chains never do. The chains below were traced from ``scan_out``
+back to ``scan_in`` through the final netlist (``build/eco/marimba_rlm.v``) and agree with the
+order in ``build/place/scan_chains.txt``. The hops are those that the placement log reports.
+
+.. list-table:: Scan chains, run 011 (commit 8db7877)
    :header-rows: 1
 
    * - chain
      - clock in func
      - clock in shift
      - length
+     - hops between regions
      - ``scan_out`` gives
      - budget max in / out (ps)
    * - 0
      - ``core_clk``
      - ``scan_clk``
      - 1,097
+     - 1
      - inverted
      - 300 func, 4,000 shift
    * - 1
      - ``core_clk``
      - ``scan_clk``
      - 1,098
+     - 0
      - true
      - 300 func, 4,000 shift
    * - 2
      - ``core_clk``
      - ``scan_clk``
      - 1,097
+     - 0
      - inverted
      - 300 func, 4,000 shift
    * - 3
      - ``core_clk``
      - ``scan_clk``
      - 1,098
+     - 1
      - true
      - 300 func, 4,000 shift
    * - 4
      - ``core_clk``
      - ``scan_clk``
-     - 1,108
+     - 1,098
+     - 0
      - true
      - 300 func, 4,000 shift
    * - 5
      - ``core_clk``
      - ``scan_clk``
-     - 1,098
-     - true
+     - 1,113
+     - 2
+     - inverted
      - 300 func, 4,000 shift
    * - 6
      - ``core_clk``
      - ``scan_clk``
      - 1,098
+     - 2
      - true
      - 300 func, 4,000 shift
    * - 7
      - ``core_clk``
      - ``scan_clk``
-     - 1,103
-     - inverted
+     - 1,098
+     - 1
+     - true
      - 300 func, 4,000 shift
    * - 8
      - ``smp_clk``
      - ``smp_clk``
      - 543
+     - 0
      - inverted
      - 4,000
    * - 9
      - ``fab_clk``
      - ``fab_clk``
      - 624
+     - 0
      - true
      - 1,300
 
 The chains hold 9,964 of the 9,979 registers. The 15 left out have an asynchronous set or clear,
 which no ASAP7 scan flop has. They are the twelve flops of the six reset synchronizers and the port
 registers of ``smp_rf_on``, ``fab_in_ready`` and ``fab_out_valid``. The two modes are functional
-and shift, and no separate capture mode is constrained. ``scan_en`` is held constant in both modes
-and is not timed, so the time that it needs to settle before the first shift edge or a capture edge
-is not established. Its net is slow (283 ps of slew at the worst SE pin at SS, against a limit of
-320 ps).
+and shift, and no separate capture mode is constrained.
+
+``scan_en`` drives 9,971 SE pins, those of the 9,964 scan flops and of the seven regional gates.
+The placement stage builds its tree by location: the pins are cut into groups of at most 32
+along the longer side of their box, each group gets a ``BUFx4_ASAP7_75t_L`` at its centroid, and
+the buffers are grouped the same way, at most 16 to a ``BUFx8_ASAP7_75t_L``.
+
+.. list-table:: ``scan_en`` tree, run 011 (commit 8db7877)
+   :header-rows: 1
+
+   * - level
+     - cell
+     - buffers
+     - loads each
+   * - leaf
+     - ``BUFx4_ASAP7_75t_L``
+     - 312
+     - at most 32 SE pins
+   * - second
+     - ``BUFx8_ASAP7_75t_L``
+     - 20
+     - at most 16 leaf buffers
+   * - top
+     - ``BUFx8_ASAP7_75t_L``
+     - 2
+     - 10 second-level buffers each
+
+The port buffer drives the two top buffers through a ``BUFx6f`` and, for one of them, a ``BUFx5``
+that timing repair added. ``scan_en`` is held constant in both modes and is not timed, so
+sign-off checks only the slew and capacitance of its tree, and the time that it needs to settle
+before the first shift edge or a capture edge is not signed off. We timed the tree once in
+OpenSTA outside the flow, on the database and SPEF of run 011 at SS with the 5% late derate and a
+``BUFx2_ASAP7_75t_R`` driver. The latest SE pin (``u_clock_control.enable[6]_reg/SE``) switches
+443 ps after the port, and the worst slew at an SE pin is 227 ps, against a limit of 320 ps. The
+same query on run 008, whose ``scan_en`` was buffered by timing repair alone, gave 2,300 ps and
+283 ps.
 
 Power
 -----
@@ -415,7 +489,7 @@ strap of its rail beneath it. Sign-off feeds the grid at three points along the 
 strap (``[power]`` in ``signoff/marimba_rlm.toml``, written by ``scripts/bump_sources.tcl``).
 These bump positions are our assumption and must be checked against the modem's bump map.
 
-.. list-table:: M9 supply pins and feed points, run 008 (commit ad6e143)
+.. list-table:: M9 supply pins and feed points, run 011 (commit 8db7877)
    :header-rows: 1
 
    * - rail
@@ -425,13 +499,13 @@ These bump positions are our assumption and must be checked against the modem's 
      - bumps
      - feed points
    * - ``VDD``
-     - 7.68 to 224.48
+     - 8.48 to 224.48
      - 1.6, 8.64
      - 2.15 to 151.21
      - 15
      - 81
    * - ``VSS``
-     - 3.36 to 220.16
+     - 4.16 to 220.16
      - 1.6, 8.64
      - 2.15 to 151.84
      - 12
@@ -442,7 +516,7 @@ because the modem's grid above it has its own budget and the two drops add. Sign
 at TT from the activity of the testbench's sustained workload and runs two windows, the search
 (ring macros clocked every cycle) and the symbol window (FFT banks clocked as well).
 
-.. list-table:: Power and static IR drop at TT, sign-off of run 008 (commit ad6e143)
+.. list-table:: Power and static IR drop at TT, sign-off of run 011 (commit 8db7877)
    :header-rows: 1
 
    * - window
@@ -453,22 +527,24 @@ at TT from the activity of the testbench's sustained workload and runs two windo
      - ``VDD`` drop
      - ``VSS`` drop
    * - search
-     - 51.2
+     - 51.8
      - 19.8
-     - 6.1
+     - 6.7
      - 1.2
-     - 7.7 mV (1.10%)
-     - 10.6 mV (1.52%)
+     - 10.8 mV (1.54%)
+     - 10.8 mV (1.55%)
    * - symbols
-     - 39.7
+     - 40.1
      - 30.1
-     - 2.8
+     - 3.1
      - 1.2
      - 17.9 mV (2.56%)
      - 14.5 mV (2.07%)
 
 Sign-off takes the percentages against 0.7 V, the TT supply. Against the specification's 0.63 V
 at SS the worst drop (17.9 mV in the symbol window, at an FFT bank) is 2.84%, still within 3%.
+In the search window the worst drop on both rails is at the root buffer of the free branch beside
+``cg_lq`` (a ``BUFx24``, at 167, 76 um).
 The symbol window is run as ``signoff run --only power,ir -D window=symbols``
 (``build/signoff/symbols``).
 
@@ -480,60 +556,117 @@ The DFE abuts the east edge at x = 227.664 um. All 68 of its signals (``smp_clk`
 and no other signal pin is on that edge. The nearest supply straps are ``VDD`` at x = 224.48 um
 and ``VSS`` at 220.16 um, both inside the die. ``smp_clk`` comes from the DFE with its data, so
 the 7,300 ps input budget and the 6,500 ps output budget count from the DFE's own clock as it
-arrives at the block's reference register (130.4 ps after the pin at SS). Sign-off assumes the
+arrives at the block's reference register (136.6 ps after the pin at SS). Sign-off assumes the
 DFE drives each pin from a ``BUFx2_ASAP7_75t_R`` with 4 fF of wire.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off views into ``build/handoff/`` from the routed database, and
-the LEF abstract and the Liberty timing abstract go into ``views/``, where they are committed.
-The target is new, so the file names, the targets and every figure in this section are to be
-confirmed by its first complete run.
+``make handoff`` writes the hand-off files into ``build/handoff/`` from the ECO stage's routed
+database and SPEF as they stand, without starting a layout stage (``make gds`` builds those).
+Every file is written in an OpenROAD session of its own, one for the layout files and one for
+each mode and corner of the constraints and the timing views, because with several corners
+loaded the fast view takes the slow clock-to-output delays. ``make handoff-views`` copies the LEF
+abstract and the five Liberty views into ``views/``, where they are committed, and sign-off holds
+the committed copies equal to the built ones. The copies in ``views/`` are those of run 011.
 
-.. list-table::
+.. list-table:: Hand-off files
    :header-rows: 1
 
    * - view
      - file
-     - target
      - contents
    * - GDS
-     - ``build/eco/marimba_rlm.gds``
-     - ``make gds``
-     - the routed block with the kit's cells and macros
+     - ``build/handoff/marimba_rlm.gds``
+     - the routed block with the kit's cells. The fakeram macros are empty cells, because the
+       kit has no layout for them
    * - LEF abstract
      - ``views/marimba_rlm.lef``
-     - ``make handoff``
-     - outline, every signal pin on its layer at the die edge, the M9 supply pins and
-       obstructions on M1 to M7
-   * - Liberty timing abstract
-     - ``views/marimba_rlm_func_ss.lib`` and the other corners
-     - ``make handoff``
-     - the block's port timing from the routed database and its SPEF, written with no driving
-       cell on any input, because the modem adds its own driver
+     - outline, every signal pin on its layer at the die edge, the M9 supply pins, and one
+       obstruction over the core on each of M1 to M7
+   * - Liberty timing views
+     - ``views/marimba_rlm_func_ss.lib``, ``_func_tt``, ``_func_ff``, ``_shift_ss``,
+       ``_shift_ff``
+     - port timing of the routed block with its SPEF, one view for each mode and corner
    * - netlist
      - ``build/handoff/marimba_rlm.v``
-     - ``make handoff``
-     - without taps, fill and decaps
+     - without taps, fill and decaps (LEF classes CORE WELLTAP and CORE SPACER)
    * - netlist with physical cells
      - ``build/handoff/marimba_rlm_physical.v``
-     - ``make handoff``
      - every cell, for LVS at the top
    * - DEF
      - ``build/handoff/marimba_rlm.def``
-     - ``make handoff``
      - placement and routing
    * - SPEF
-     - ``build/eco/marimba_rlm.spef``
-     - ``make eco``
-     - parasitics of the one RC rule set
-   * - SDC, func and shift
-     - ``build/handoff/marimba_rlm_func_ss.sdc`` and the other modes and corners
-     - ``make handoff``
-     - the mode's constraints standing alone, without ``/opt/signoff/sdc.tcl``, each port delay
-       written as a number from the edge at the clock pin (the reference register's arrival
-       added), one copy for each corner
+     - ``build/handoff/marimba_rlm.spef``
+     - one extraction for every corner, because the kit's extraction rules hold one RC corner
+   * - SDC
+     - ``build/handoff/marimba_rlm_func_ss.sdc`` and the same four names as the Liberty views
+     - the mode's constraints standing alone. Every port delay is a plain number from the edge
+       at the clock pin, with the reference register's arrival at that corner added (late for
+       ``-max``, early for ``-min``), so each corner has its own copy
+
+The Liberty views are written without ``set_driving_cell``. Instead every input gets a
+``set_input_transition`` equal to the slew of the block's own ``BUFx2_ASAP7_75t_R`` driver, because
+``write_timing_model`` would otherwise add the driving cell's delay to every arc and the modem's
+driver would add it again. The setup and hold values of a view therefore hold at that slew only.
+
+``make handoff-check`` places each of the four SS and FF views in an empty top, times its ports
+under the hand-off constraints with the block's drivers and loads, and compares the slack at every
+port with that of the flat block under sign-off's constraints. A difference of more than 30 ps
+fails. The reset ports are left out, because their bound ignores clock latency, which a setup arc
+of a view cannot carry. ``make handoff-check-selftest`` moves the clock-to-output arcs of
+``fab_out_valid`` by 40 ps in a copy of the SS view and must see the comparison fail there.
+
+On run 011's database the check fails on two inputs at SS in both modes, and this stands as a
+miss. A view leaves the block's 5% derates out (``write_timing_model`` sets them aside), so
+an input reads better on the view by 5% of its path inside the block and of its clock's insertion,
+and these two have the longest paths inside. The path inside is the delay from the pin to the
+register at SS with the derate, without the modem's driver.
+
+.. list-table:: ``make handoff-check`` misses, SS views of run 011 (commit 8db7877)
+   :header-rows: 1
+
+   * - port
+     - check
+     - path inside the block (ps)
+     - slack flat (ps)
+     - slack on the view (ps)
+     - view better by (ps)
+   * - ``fab_in_valid``
+     - setup
+     - 676
+     - 355.8
+     - 394.6
+     - 38.8
+   * - ``smp_valid``
+     - setup
+     - 628
+     - 7,783.7
+     - 7,820.0
+     - 36.3
+
+The views are optimistic in other ways as well, within the check's tolerance:
+
+* The clock-to-output arcs carry the late delay only, which output hold at the top reads too.
+  Output hold reads 8.9 to 23.6 ps better on the view at SS (``scan_out[7]`` and ``scan_out[2]``
+  most) and 4.3 to 13.3 ps better at FF. Against its own arc the difference is at most 6.5%
+  (``fab_out_data[60]``, 13.7 ps on 212 ps at SS).
+* Input hold reads up to 25.3 ps better at SS and 14.7 ps better at FF (``scan_in[5]``).
+* The top sees each input as a lumped pin capacitance rather than the wire behind it, which
+  makes the modem's driver up to 4 ps faster.
+* The SPEF has the same wire capacitance at SS, TT and FF.
+
+The modem must add its own margin for these when it times against the views:
+
+* input setup, 5% of the path inside the block plus 5% of the clock's insertion, and 4 ps for
+  the lumped capacitance. That is 46 ps on ``fab_in_valid`` and 42 ps on ``smp_valid`` at SS, and
+  30 ps (the check's tolerance) on every other input. A late derate on the view's setup arcs
+  (``-cell_check``) is no substitute, because most of those arcs are short or negative (the scan
+  inputs), and a factor of 1.07 would leave 139 of the 141 inputs short at SS,
+* output hold, ``set_timing_derate -early -cell_delay 0.93`` on the block's instance, which takes
+  7% off every clock-to-output arc, or else 24 ps at SS and 14 ps at FF on every output,
+* input hold, 26 ps at SS and 15 ps at FF on every input.
 
 Estimates and unchecked items
 -----------------------------
@@ -542,10 +675,12 @@ Estimates and unchecked items
   corner, and their power is what Liberty gives plus 0.85 mW on each ring macro. Every timing
   figure through a macro, the power and the IR drop are therefore estimates.
 * The kit has no antenna rules, so antennas are not checked.
-* One RC rule set serves every corner, so the wire capacitance is 63.66 pF at SS and at FF.
+* One RC rule set serves every corner, so the wire capacitance is 66.07 pF at SS and at FF.
 * Power comes from a simulation without cell delays, so glitch power is left out.
 * The drivers, loads and bump positions above are assumptions of this block, not the modem's
   figures.
-* Hold at FF has 1.8 ps of margin at sign-off, on a scan hop between two regions.
-* ``scan_en`` is not timed, and no capture mode is constrained.
-* The hand-off views have not yet been built and checked by ``make handoff``.
+* Hold at FF has 8.4 ps of margin at sign-off, on a scan hop inside the ``cg_corr`` region.
+* ``scan_en`` is not timed by sign-off (443 ps at SS from one query outside the flow), and no
+  capture mode is constrained.
+* The Liberty views leave out the 5% derates, and ``make handoff-check`` fails on the setup of
+  ``fab_in_valid`` and ``smp_valid`` (see Hand-off views).

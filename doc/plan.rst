@@ -272,7 +272,7 @@ not real. Sign-off removes it, and the line "clock reconvergence pessimism" (CRP
 equals the late minus the early arrival at that pin. The derate that remains falls on the segments
 below that pin, which launch and capture do not share.
 
-The trunk of the routed database of run 008 goes from the pin through ``clk_trunk_0`` at the SW
+The trunk of the routed database of run 011 goes from the pin through ``clk_trunk_0`` at the SW
 corner and ``clk_trunk_1`` at (65, 45) um to three hub buffers at the die center
 (127, 85 to 87 um):
 
@@ -282,14 +282,15 @@ corner and ``clk_trunk_1`` at (65, 45) um to three hub buffers at the die center
 * ``clk_trunk_4`` feeds ``cg_tap`` and the free branch beside ``cg_tap``.
 
 Every gate and free branch except ``cg_corr`` then has its own chain of one to six ``BUFx2`` pad
-buffers, which brings its arrival up to the others. A path between two regions therefore shares the
-trunk only to ``clk_trunk_1/Y``, or to the hub buffer's output when both gates hang on one hub
-buffer, and its pad chains, gates and regional trees are unshared. A path inside one region shares
-the regional tree down to the lowest buffer that its two flops have in common. That is the leaf's
-parent only when both flops hang on one leaf buffer.
+buffers, which brings its arrival up to the others, and every regional tree starts on a
+``BUFx24``. A path between two regions therefore shares the trunk only to ``clk_trunk_1/Y``, or to
+the hub buffer's output when both gates hang on one hub buffer, and its pad chains, gates and
+regional trees are unshared. A path inside one region shares the regional tree down to the lowest
+buffer that its two flops have in common. That is the leaf's parent only when both flops hang on
+one leaf buffer.
 
-The table gives, for each mode, corner and check, the worst path in sign-off's reports of run 008
-(commit ad6e143, ``build/signoff/full/timing``) that has a clock path on both sides. ``python3
+The table gives, for each mode, corner and check, the worst path in sign-off's reports of run 011
+(commit 8db7877, ``build/signoff/full/timing``) that has a clock path on both sides. ``python3
 scripts/ocv_table.py --rst`` prints it again from a later sign-off run. Shared is the launch
 clock's arrival at the last common pin. The derate cost is an estimate. The reports print derated
 delays, so the script backs out the nominal delay of each unshared segment (delay / 1.05 or / 0.95)
@@ -298,34 +299,39 @@ and takes the difference, which leaves out the change of slew.
 .. csv-table::
    :header: "mode", "corner", "check", "startpoint", "endpoint", "last common pin", "shared ps", "launch unshared ps", "capture unshared ps", "derate cost ps", "CRPR credit ps", "late - early at common pin ps", "slack ps"
 
-   "func", "SS", "setup", "``u_search_engine.post.snapshot[89]_reg``", "``u_search_engine.post.squares_carry[147]_reg``", "``clkbuf_0_clk_corr/Y``", "199.5", "91.5", "80.9", "8.6", "28.6", "28.5", "13.1"
-   "func", "SS", "hold", "``u_window_controller.capture_limit[2]_reg``", "``u_window_controller.fill_need[9]_reg``", "``clk_trunk_3/Y``", "104.7", "156.6", "177.5", "16.7", "17.8", "17.8", "14.1"
-   "func", "FF", "setup", "``u_window_controller.capture_limit[3]_reg``", "``u_capture.buffer_data[64]_reg``", "``clk_trunk_1/Y``", "49.3", "160.2", "125.6", "14.2", "6.5", "6.5", "360.9"
-   "func", "FF", "hold", "``u_symbol_engine.quality.log_rule.doubled[24]_reg``", "``u_symbol_engine.fft.datapath.sin_held[11]_reg``", "``clk_trunk_3/Y``", "75.1", "100.0", "113.8", "10.7", "12.1", "12.2", "1.8"
-   "shift", "SS", "setup", "``u_clock_control.fab_port_reset_sync.reset_reg``", "``u_packet_rx.fab_in_ready_reg``", "``clkbuf_1_1__f_fab_clk/Y``", "129.2", "38.3", "30.1", "3.4", "14.7", "14.7", "2334.9"
-   "shift", "SS", "hold", "``u_window_controller.capture_limit[2]_reg``", "``u_window_controller.fill_need[9]_reg``", "``clk_trunk_3/Y``", "104.7", "156.6", "177.5", "16.7", "17.8", "17.8", "14.1"
-   "shift", "FF", "setup", "``u_clock_control.fab_port_reset_sync.reset_reg``", "``u_packet_rx.fab_in_ready_reg``", "``clkbuf_1_1__f_fab_clk/Y``", "65.7", "26.2", "20.3", "2.3", "7.3", "7.3", "2377.0"
-   "shift", "FF", "hold", "``u_symbol_engine.quality.log_rule.doubled[24]_reg``", "``u_symbol_engine.fft.datapath.sin_held[11]_reg``", "``clk_trunk_3/Y``", "75.1", "100.0", "113.8", "10.7", "12.1", "12.2", "1.8"
+   "func", "SS", "setup", "``u_search_engine.fetch.line[298]_reg``", "``u_search_engine.lanes[5].correlator.product_qi[15]_reg``", "``clkbuf_0_clk_corr/Y``", "199.4", "96.3", "75.6", "8.6", "29.7", "29.7", "14.6"
+   "func", "SS", "hold", "``u_search_engine.post.partial_sum[33]_reg``", "``u_search_engine.post.snapshot[1]_reg``", "``clkbuf_0_clk_corr/Y``", "169.7", "84.5", "94.6", "9.0", "29.7", "29.7", "36.4"
+   "func", "FF", "setup", "``u_sample_fifo.read_pointer[0]_reg``", "``u_capture.pair_first[5]_reg``", "``clk_trunk_1/Y``", "49.6", "145.7", "126.7", "13.6", "6.6", "6.5", "360.8"
+   "func", "FF", "hold", "``u_search_engine.lanes[9].correlator.low_i[8]_reg``", "``u_search_engine.lanes[8].correlator.product_ii[10]_reg``", "``clkbuf_0_clk_corr/Y``", "114.5", "52.5", "73.9", "6.3", "18.6", "18.6", "8.4"
+   "shift", "SS", "setup", "``u_clock_control.core_reset_fab_reset_sync.reset_reg``", "``u_packet_rx.fab_in_ready_reg``", "``clkbuf_1_1__f_fab_clk/Y``", "132.9", "36.5", "29.2", "3.3", "15.9", "15.9", "2260.9"
+   "shift", "SS", "hold", "``u_search_engine.post.partial_sum[33]_reg``", "``u_search_engine.post.snapshot[1]_reg``", "``clkbuf_0_clk_corr/Y``", "169.7", "84.5", "94.6", "9.0", "29.7", "29.7", "36.4"
+   "shift", "FF", "setup", "``u_clock_control.core_reset_fab_reset_sync.reset_reg``", "``u_packet_rx.fab_in_ready_reg``", "``clkbuf_1_1__f_fab_clk/Y``", "69.6", "25.3", "20.0", "2.3", "8.3", "8.2", "2340.8"
+   "shift", "FF", "hold", "``u_search_engine.lanes[9].correlator.low_i[8]_reg``", "``u_search_engine.lanes[8].correlator.product_ii[10]_reg``", "``clkbuf_0_clk_corr/Y``", "114.5", "52.5", "73.9", "6.3", "18.6", "18.6", "8.4"
 
-* Inside one region the worst path at SS (in ``cg_corr``) shares 199.5 ps down to the region's root
-  buffer, and the derate on its last 81 to 92 ps costs 8.6 ps. CRPR gives back 28.6 ps for the
-  shared part.
-* Between regions the shared part ends on the trunk at 49 to 105 ps, and 100 to 178 ps of each
-  clock path is unshared. The derate costs 10.7 to 16.7 ps there, and CRPR gives back only 6.5 to
-  17.8 ps. The clock tree budget above expects about 10 ps inside one region and 30 ps between
+* Inside one region the worst setup path at SS (in ``cg_corr``) shares 199.4 ps down to the
+  region's root buffer, and the derate on its last 76 to 96 ps costs 8.6 ps. CRPR gives back
+  29.7 ps for the shared part.
+* Between regions the worst path with a clock path on both sides is the FF setup row, from the
+  sample FIFO to the capture unit. It shares the trunk only to ``clk_trunk_1/Y`` at 49.6 ps, and
+  127 to 146 ps of each clock path is unshared. The derate costs 13.6 ps there, and CRPR gives back
+  only 6.6 ps. The clock tree budget above expects about 10 ps inside one region and 30 ps between
   regions, and the paths in the table lose no more than that.
 * The pad chains sit below the branch, so each pad buffer that evens out the gates' arrivals adds
   5% of its delay to every path that leaves its region.
-* Both worst hold paths are scan hops (SI pins) between two branches of ``clk_trunk_3``, from the
-  free branch beside ``cg_lq`` to the one beside ``cg_cfg`` at SS and from ``cg_lq`` to ``cg_fft``
-  at FF. The chains are stitched by location, so a hop can cross a region boundary, and at FF the
-  derate takes 10.7 ps from a hop that has 1.8 ps left. The hops are timed in both modes on the
-  same tree, so the shift hold rows repeat the functional ones.
+* Both worst hold paths are scan hops (SI pins) inside ``cg_corr``, between two second-level
+  branches of its tree, so they share the clock down to ``clkbuf_0_clk_corr/Y`` only. At SS the hop
+  runs from ``post.partial_sum[33]`` to ``post.snapshot[1]``, at FF from a register of lane 9 to
+  one of lane 8. At FF the derate takes 6.3 ps from a hop that has 8.4 ps left. Since the chains
+  follow the clock regions, the five worst ``core_clk`` hold paths at FF all stay inside one
+  region. Hops between regions remain, and at SS two of them, from the free branch beside
+  ``cg_lq`` to those beside ``cg_tap`` and ``cg_cfg``, come within 0.5 ps of the worst (36.5 and
+  36.9 ps). The hops are timed in both modes on the same tree, so the shift hold rows repeat the
+  functional ones.
 * The shift setup reports give the five worst paths of each group and hold no path of the
   ``core_clk`` pin with a clock path on both sides. The ``scan_clk`` group lists only scan port
   paths, and the worst path of all (``core_rst_n`` to ``u_clock_control.core_reset_fab_sync``,
-  266.5 ps at SS) is a bound that ignores clock latency. The shift setup rows are therefore the
-  worst ``fab_clk`` recovery path, with more than 2.3 ns of slack.
+  260.1 ps at SS) is a bound that ignores clock latency. The shift setup rows are therefore the
+  worst ``fab_clk`` recovery path, with more than 2.2 ns of slack.
 
 The flat derate ignores distance and depth. A distance-based derate looks its factor up from the
 diagonal of the box around the path (How does distance-based POCV derating differ from
@@ -429,9 +435,12 @@ Scan
 
 Ten chains are stitched after global placement: eight on ``core_clk`` of about 1,100 flops each,
 one on ``smp_clk`` and one on ``fab_clk``. A hop from one clock region to another sees the whole
-skew between the two regions as hold time, so each region's flops are taken in one serpentine over
-its own rows, regions follow one another west to east, and the list is cut into eight equal
-chains. A chain then crosses a region boundary only where a region ends, two times at most.
+skew between the two regions as hold time, so the flops are ordered region by region, regions
+west to east, and the list is cut into eight equal chains. Inside a region the order runs down
+and up vertical strips about 14 um wide, four rows at a time in alternate directions, because one
+serpentine across a whole region lengthened the scan wires and cost 17 ps of setup after the
+clock tree. A chain then crosses a region boundary only where a region ends: run 011's chains
+cross 0 to 2 times, six times in all.
 
 ``scan_en`` drives 9,971 pins (every SE pin of the scan flops and of the regional gates). Run 008
 left its buffering to timing repair, which kept one branch of 577 SE pins spread across the die,

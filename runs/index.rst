@@ -103,3 +103,12 @@ Runs
      -
      -
      -
+   * - 011 clean rebuild and closure
+     - fd5def7 to route, 8db7877 ECO and sign-off, b26f99c release
+     - clean rebuild, ECO, GDS, sign-off PASS, release PASS
+     - +14.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,710
