@@ -160,3 +160,11 @@ fix taken into the plan, and the test or run that covers it.
        idle: under 10 cycles the core keeps its state, and 10 cycles to 40 ns has no stated
        outcome.
      - bench run ``reset_core`` (8-cycle pulse before the first start), run 009
+   * - C8
+     - The route stage repairs on global-route parasitics, and once extracted one path missed
+       setup by 0.5 ps and one buffer of 89 loads had a 324.6 ps edge against 320 ps.
+     - high
+     - The ECO stage mends setup, slew and hold on the extracted wires (one stage a path, a copy
+       of a slow buffer, hold buffers under 8 ps), with the incremental global route started
+       before any cell is added, so that the new nets get guides.
+     - run 011 (tries 2 to 4) and sign-off ``slack``, ``electrical``, ``routing`` and ``lvs``

@@ -111,6 +111,16 @@ Closure by class
      - 26 of 30 (run 009, 34f7081), control 17 of 20
 
 
+Clock
+-----
+
+``make clock-report`` gives, on the final database, 319.4 ps of insertion and 44.2 ps of skew at
+SS and 222.3 ps and 36.1 ps at FF over every flop and SRAM clock pin of ``core_clk``
+(``runs/clock_report.txt``, with each gate's arrival and its leaves). Sign-off's own figures are
+274.5 ps of latency and 38.3 ps of skew. The trunk and the seven regional gates:
+
+.. image:: clock_trunk.png
+
 Worst paths
 -----------
 

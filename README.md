@@ -71,7 +71,8 @@ that 3% allows.
   600 ps long. Both have over 350 ps of slack. The integration notes say what margin to add.
 - The closure by class (setup, hold, clock gating, slew, capacitance, fanout, router, DRC,
   antenna, LVS, IR, equivalence, mutants), with figures before and after, is in
-  `runs/011_closure.rst`. The clock report at SS and FF is `runs/clock_report.txt`, and the
+  `runs/011_closure.rst`. The clock report at SS and FF is `runs/clock_report.txt` (insertion
+  319.4 ps and skew 44.2 ps at SS, 222.3 ps and 36.1 ps at FF), and the
   clock trunk with its seven regional gates is drawn in `runs/clock_trunk.png`.
 
 ## Hand-off views
