@@ -70,8 +70,8 @@ that 3% allows.
   `write_timing_model` sets the 5% derates aside and their paths inside the block are over
   600 ps long. Both have over 350 ps of slack. The integration notes say what margin to add.
 - The closure by class (setup, hold, clock gating, slew, capacitance, fanout, router, DRC,
-  antenna, LVS, IR, equivalence, mutants), with figures before and after, is in
-  `runs/011_closure.rst`. The clock report at SS and FF is `runs/clock_report.txt` (insertion
+  antenna, LVS, IR, equivalence, mutants), with figures before and after, is in the record of
+  run 011. The clock report at SS and FF is in `runs/` (insertion
   319.4 ps and skew 44.2 ps at SS, 222.3 ps and 36.1 ps at FF), and the
   clock trunk with its seven regional gates is drawn in `runs/clock_trunk.png`.
 
@@ -80,7 +80,7 @@ that 3% allows.
 `make handoff` builds the views for chip integration from the ECO stage's database into
 `build/handoff/`. The LEF abstract and the Liberty timing abstracts are also committed in
 `views/` (copied by `make handoff-views`), and sign-off holds them equal to the rebuilt ones
-(`[[rebuilt]]`). How to use them is in `doc/integration.rst`.
+(`[[rebuilt]]`). How to use them is in the integration notes (Marimba-RLM integration notes, section Hand-off views).
 
 | view | file | committed |
 |---|---|---|
@@ -142,8 +142,8 @@ repeat.
 
 - A `core_rst_n` pulse shorter than the core's 15-cycle reset delay, given in mid-packet, jams
   the input link, and one given while a report waits drops that report. The RTL is frozen, so the
-  interface note allows a short pulse only while the block is idle (`doc/interface.rst`, Short
-  core reset pulse).
+  interface note allows a short pulse only while the block is idle (Marimba-RLM interface, section
+  Short core reset pulse).
 - Four mutant survivors (1, 21, 22 and 29) change nothing that a test can see at the ports
   (run 009). Sign-off's `patience` setting did not lengthen the 20 s CPU limits of the mutants
   proof and analysis.
