@@ -167,3 +167,7 @@ repeat.
   floating-point results; the files were made with NumPy 2.4.6.
 - The scan shift simulation has no delays; hold on the shift paths is left to sign-off's shift
   mode.
+- The thread count is part of every stage's stamp, and the stamps are written whenever the
+  Makefile is read. Any `make` with another `THREADS`, even of a target outside the flow such as
+  `make handoff-check THREADS=1`, marks every stage stale, and the next `make` at 8 threads
+  rebuilds from the floorplan.
