@@ -124,9 +124,12 @@ The test command is `bash .ci/run`. It installs what is missing and runs `make c
 tests, the unit tests of the search and symbol engines, the four-state simulation and its self
 test, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement with
 its endpoint, macro and supply checks, `signoff run --early` on the placed database, the floorplan
-check, and the scan shift simulation on the placed netlist. From a clean clone with an empty HOME it passed in 23 min 10 s at commit 056996a,
-with a whole sign-off running beside it on the same machine (19 min 13 s at a80dd63, beside two
-flow runs). Coverage joined CI at a80dd63.
+check, and the scan shift simulation on the placed netlist. From a clean clone with an empty HOME it passed in 26 min 38 s at commit 70beea2, with
+nothing else running, which is above the 20 minutes aimed at. The placement stage takes 13.5 min
+of it, against 9 min before the `scan_en` tree, the tie cells and the region-ordered chains moved
+into it, and the checks before it about 6 min. Earlier passes took 19 min 13 s (a80dd63) and
+23 min 10 s (056996a), each beside other runs on the same machine, so those times are not
+comparable. Coverage joined CI at a80dd63.
 
 `make signoff` rebuilds everything to GDS (synthesis, scan, floorplan, power grid, placement,
 clock tree, route, ECO, stream), runs the whole sign-off with `--record`, the symbol-window
