@@ -10,9 +10,12 @@ gates and ten scan chains.
 
 <img src="runs/layout.png" width="640" alt="final layout, cells coloured by unit">
 
-The block is **signed off**. The whole sign-off of the final database, rebuilt by `make signoff`
-from a clean checkout (run 011, commit 8db7877), ends SIGNOFF PASS with 27 checks passed and
-none open. Release 1.0 is commit b26f99c, which adds the hand-off views to that database's
+The block passes sign-off. The whole sign-off of the final database, rebuilt by `make signoff`
+from a clean checkout (run 011, commit 8db7877), ends SIGNOFF PASS with 27 checks passed, and
+the project's own checks of the block (clock report, outline, scan shift, four-state simulation)
+pass. One own check of the hand-off timing views, `make handoff-check`, fails on two inputs and
+stands in `signoff/pending`, so the Liberty views go out with a stated margin rather than as
+exact. Release 1.0 is commit b26f99c, which adds the hand-off views to that database's
 commit: `signoff run signoff/marimba_rlm.toml --release` there ended SIGNOFF PASS with 29 checks
 passed (rebuilt and record among them) and nothing open, and `make handoff` was run from the
 same checkout. The figures below come from run 011.
@@ -53,7 +56,7 @@ that 3% allows.
 
 ## What is closed and what is open
 
-- Sign-off (run 011): SIGNOFF PASS with 27 checks passed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Lock, frozen, antenna, rebuilt, levels, faults and record had nothing to judge: the clean checkout has no locked copy of the limits (`signoff lock` in the working checkout passes), no `[frozen]` table, no antenna rules in the kit, the views were not yet committed at that run, no hardened block, no project fault, and record was written by this run. `signoff/pending` is empty.
+- Sign-off (run 011): SIGNOFF PASS with 27 checks passed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Lock, frozen, antenna, rebuilt, levels, faults and record had nothing to judge: the clean checkout has no locked copy of the limits (`signoff lock` in the working checkout passes), no `[frozen]` table, no antenna rules in the kit, the views were not yet committed at that run, no hardened block, no project fault, and record was written by this run. `signoff/pending` lists only the hand-off view check below.
 - The `[[rebuilt]]` check of the committed views: at the release run (b26f99c) the committed LEF equals the rebuilt one and
   no entry of the five Liberty views differs.
 - The symbol window (FFT load and transform, link quality) runs as a second power and IR pass,
@@ -65,7 +68,7 @@ that 3% allows.
   each reset (`make xsim`) all pass. `make handoff-check` fails on two inputs (below). Each has a self test that
   must see it fail on a spoiled input (`check-final-selftest`, `scan-sim-selftest`,
   `xsim-selftest`, `handoff-check-selftest`), and each was seen to fail.
-- Listed miss: `make handoff-check` fails on two inputs. `fab_in_valid` and `smp_valid` read
+- Listed miss, in `signoff/pending`: `make handoff-check` fails on two inputs. `fab_in_valid` and `smp_valid` read
   38.8 and 36.3 ps better on the SS views than flat (tolerance 30 ps), because
   `write_timing_model` sets the 5% derates aside and their paths inside the block are over
   600 ps long. Both have over 350 ps of slack. The integration notes say what margin to add.
