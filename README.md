@@ -18,7 +18,7 @@ stands in `signoff/pending`, so the Liberty views go out with a stated margin ra
 exact. Release 1.0 is commit b26f99c, which adds the hand-off views to that database's
 commit: `signoff run signoff/marimba_rlm.toml --release` there ended SIGNOFF PASS with 29 checks
 passed (rebuilt and record among them) and nothing open, and `make handoff` was run from the
-same checkout. The figures below come from run 011.
+same checkout. The hand-off check's row was added to `signoff/pending` after that run. The figures below come from run 011.
 
 The RTL is frozen at commit 3e5bca4. No RTL has changed since.
 
