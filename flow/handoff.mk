@@ -54,9 +54,18 @@ $(HANDOFF_DIR)/marimba_rlm_%.sdc: $(HANDOFF_DIR)/source.txt $(HANDOFF_DIR)/marim
 	  HANDOFF_SDC_OUT=$@ HANDOFF_VIEW_SDC_OUT=$(HANDOFF_DIR)/work/$*_view.sdc \
 	  $(call handoff_run,flow/handoff/sdc.tcl,$(HANDOFF_DIR)/work/sdc_$*.log)
 
-$(HANDOFF_DIR)/marimba_rlm_%.lib: $(HANDOFF_DIR)/marimba_rlm_%.sdc flow/handoff/view.tcl
+# A view's tables come from the block's own timing under sign-off's derates:
+# setup and hold of each input over its slew, and late and early
+# clock-to-output delays over the load. OpenSTA keeps a net's reduced
+# parasitics when its load changes, so each load reads the output nets'
+# SPEF again.
+$(HANDOFF_DIR)/work/output_nets.spef: $(HANDOFF_DIR)/marimba_rlm.spef flow/handoff/output_nets.py
+	$(PYTHON_EXE) flow/handoff/output_nets.py $< $@
+
+$(HANDOFF_DIR)/marimba_rlm_%.lib: $(HANDOFF_DIR)/marimba_rlm_%.sdc $(HANDOFF_DIR)/work/output_nets.spef \
+    flow/handoff/view.tcl
 	$(HANDOFF_ENV) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_LIB_OUT=$@ \
-	  HANDOFF_VIEW_SDC=$(HANDOFF_DIR)/work/$*_view.sdc \
+	  HANDOFF_VIEW_SDC=$(HANDOFF_DIR)/work/$*_view.sdc HANDOFF_OUTPUT_SPEF=$(HANDOFF_DIR)/work/output_nets.spef \
 	  $(call handoff_run,flow/handoff/view.tcl,$(HANDOFF_DIR)/work/view_$*.log)
 
 # The committed copies, which sign-off holds equal to the built ones.

@@ -19,6 +19,11 @@ if {$::env(ABSTRACT_SIDE) eq "flat"} {
   read_verilog $::env(ABSTRACT_TOP)
   link_design marimba_top
   read_sdc $::env(ABSTRACT_SDC)
+
+  # The view's arcs already carry the block's derates, so the block's
+  # instance is not derated again, as at the modem top.
+  set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+  set_timing_derate -cell_delay -late 1.0 [get_cells u_block]
 }
 
 # PORT SLACK

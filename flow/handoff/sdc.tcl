@@ -27,12 +27,10 @@ foreach {key pin} [lsort -stride 2 -index 0 [array get ::clock_arrival::chosen]]
 }
 
 # INPUT SLEWS
-# The view's copy has no driving cells, because write_timing_model adds a
-# port's driving cell to every arc from it and the modem's own driver adds
-# that delay again at the top. It sets the slew that the driving cell gives
-# at each input instead: the view's setup and hold arcs are single numbers
-# taken at that slew, and a zero slew makes the delay cells on the scan
-# inputs and the clock roots look fast.
+# The view's copy has no driving cells, because the modem's own driver adds
+# its delay at the top. Each input gets the slew that the sign-off driver
+# gives there instead. The view sweeps the data inputs' slews, and the clock
+# inputs keep these, because the clock roots' delay depends on them.
 set slews [dict create]
 foreach port [all_inputs] {
   foreach side {max min} {
@@ -48,8 +46,10 @@ dict for {key ports} $slews {
 }
 
 # PLAIN COPY
-# Every port delay gets its reference arrival as a number. A line that
-# names the sign-off installation in any other way stops the run.
+# Every port delay gets its reference arrival as a number. In the view's
+# copy every port delay is zero instead, so that a port's slack there is the
+# room inside the block that the view's arcs must carry. A line that names
+# the sign-off installation in any other way stops the run.
 set lines {}
 set view_lines {}
 set clock ""
@@ -72,7 +72,7 @@ foreach line [split [read $input] \n] {
       set arrival [expr {$side eq "-max" ? $late : $early}]
       set delay [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
       lappend lines [format "%s -clock %s %s %.2f %s" $command $clock $side $delay $ports]
-      lappend view_lines [lindex $lines end]
+      lappend view_lines [format "%s -clock %s %s 0 %s" $command $clock $side $ports]
     }
     continue
   }
