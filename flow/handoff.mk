@@ -76,18 +76,16 @@ handoff-views: $(HANDOFF_DIR)/marimba_rlm.lef $(HANDOFF_LIBS)
 # TIMING VIEW CHECK
 # Port slack at the top of an empty wrapper around each view, under the
 # hand-off constraints with the block's own drivers and loads, against the
-# flat block's under sign-off's. The view leaves out the block's 5% derates
-# (write_timing_model sets them aside), and its clock-to-output arcs carry
-# the late delay only, which hold at the top reads too. A port may therefore
-# read better on the view by 5% of its clock insertion and of its data delay
-# inside the block: 5% of at most 350 and 250 ps gives the 30 ps tolerance.
-# A port whose path inside the block is longer fails, and the view is then
-# optimistic there. The reset ports are left out: their bound ignores clock
-# latency, which a setup arc of the view can't express.
+# flat block's under sign-off's. The view's arcs carry the block's derates,
+# so the top does not derate the block's instance again, as the modem must
+# not. What remains is the top's lumped pin capacitance and the interpolation
+# between grid points, a few ps. Views from write_timing_model, without
+# derates and early arcs, fail 289 port checks of each SS view at 10 ps.
+# The resets are compared too, because their arcs leave out clock latency
+# as their bound does.
 CHECK_DIR := $(BUILD_DIR)/handoff_check
 CHECK_VIEWS := func_ss func_ff shift_ss shift_ff
-ABSTRACT_TOLERANCE_PS := 30
-ABSTRACT_SKIP := core_rst_n,smp_rst_n,fab_rst_n
+ABSTRACT_TOLERANCE_PS := 10
 CHECK_ENV = THREADS=$(THREADS) ABSTRACT_ODB=$(HANDOFF_FROM).odb ABSTRACT_SPEF=$(HANDOFF_DIR)/marimba_rlm.spef \
   ABSTRACT_LEF=$(HANDOFF_DIR)/marimba_rlm.lef
 
@@ -112,18 +110,18 @@ $(CHECK_DIR)/marimba_rlm_%.lib: $(HANDOFF_DIR)/marimba_rlm_%.lib
 .SECONDARY: $(foreach view,$(CHECK_VIEWS) spoiled_func_ss,$(CHECK_DIR)/marimba_rlm_$(view).lib)
 
 handoff-check: $(foreach view,$(CHECK_VIEWS),$(CHECK_DIR)/flat_$(view).txt $(CHECK_DIR)/top_$(view).txt)
-	$(PYTHON_EXE) scripts/abstract_check.py compare --tolerance $(ABSTRACT_TOLERANCE_PS) --skip $(ABSTRACT_SKIP) \
+	$(PYTHON_EXE) scripts/abstract_check.py compare --tolerance $(ABSTRACT_TOLERANCE_PS) \
 	  $(foreach view,$(CHECK_VIEWS),$(view)=$(CHECK_DIR)/flat_$(view).txt,$(CHECK_DIR)/top_$(view).txt)
 
-# The self test moves the clock-to-output arcs of one port by 40 ps in a
+# The self test moves the clock-to-output arcs of one port by 15 ps in a
 # copy of the SS view, and the comparison must fail on that port.
 SPOILED_PORT := fab_out_valid
 $(CHECK_DIR)/marimba_rlm_spoiled_func_ss.lib: $(HANDOFF_DIR)/marimba_rlm_func_ss.lib scripts/abstract_check.py
 	@mkdir -p $(CHECK_DIR)
-	$(PYTHON_EXE) scripts/abstract_check.py spoil $< $@ --port $(SPOILED_PORT) --shift 40
+	$(PYTHON_EXE) scripts/abstract_check.py spoil $< $@ --port $(SPOILED_PORT) --shift 15
 
 handoff-check-selftest: $(CHECK_DIR)/flat_func_ss.txt $(CHECK_DIR)/top_spoiled_func_ss.txt
-	@if $(PYTHON_EXE) scripts/abstract_check.py compare --tolerance $(ABSTRACT_TOLERANCE_PS) --skip $(ABSTRACT_SKIP) \
+	@if $(PYTHON_EXE) scripts/abstract_check.py compare --tolerance $(ABSTRACT_TOLERANCE_PS) \
 	  spoiled=$(CHECK_DIR)/flat_func_ss.txt,$(CHECK_DIR)/top_spoiled_func_ss.txt > $(CHECK_DIR)/selftest.log; then \
 	  cat $(CHECK_DIR)/selftest.log; echo "handoff-check passed a spoiled view"; exit 1; fi; \
 	if grep -E '^FAIL spoiled: $(SPOILED_PORT) ' $(CHECK_DIR)/selftest.log; then \

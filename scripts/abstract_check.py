@@ -73,7 +73,7 @@ def read_slacks(path):
     return slacks
 
 
-def compare(pairs, tolerance, skip):
+def compare(pairs, tolerance):
     worst = (0.0, '', '', '')
     failures = []
     for name, flat_path, top_path in pairs:
@@ -84,7 +84,7 @@ def compare(pairs, tolerance, skip):
             continue
         largest = {'setup': (0.0, ''), 'hold': (0.0, '')}
         timed = 0
-        for port in sorted(set(flat) - skip):
+        for port in sorted(flat):
             for index, check in enumerate(('setup', 'hold')):
                 flat_slack = flat[port][index]
                 top_slack = top[port][index]
@@ -127,7 +127,6 @@ def main():
     spoiled.add_argument('--shift', type=float, required=True)
     compared = commands.add_parser('compare')
     compared.add_argument('--tolerance', type=float, required=True)
-    compared.add_argument('--skip', default='', help='ports left out, separated by commas')
     compared.add_argument('views', nargs='+', help='NAME=FLAT,VIEW')
     args = parser.parse_args()
     if args.command == 'top':
@@ -139,7 +138,7 @@ def main():
         for view in args.views:
             name, files = view.split('=')
             pairs.append((name, *files.split(',')))
-        if not compare(pairs, args.tolerance, set(filter(None, args.skip.split(',')))):
+        if not compare(pairs, args.tolerance):
             print('abstract check FAIL')
             sys.exit(1)
         print('abstract check PASS')
