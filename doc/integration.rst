@@ -568,7 +568,8 @@ Every file is written in an OpenROAD session of its own, one for the layout file
 each mode and corner of the constraints and the timing views, because with several corners
 loaded the fast view takes the slow clock-to-output delays. ``make handoff-views`` copies the LEF
 abstract and the five Liberty views into ``views/``, where they are committed, and sign-off holds
-the committed copies equal to the built ones. The copies in ``views/`` are those of run 011.
+the committed copies equal to the built ones. The copies in ``views/`` are those of run 011,
+written by ``write_timing_model``, and the next release build replaces them.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -587,7 +588,8 @@ the committed copies equal to the built ones. The copies in ``views/`` are those
    * - Liberty timing views
      - ``views/marimba_rlm_func_ss.lib``, ``_func_tt``, ``_func_ff``, ``_shift_ss``,
        ``_shift_ff``
-     - port timing of the routed block with its SPEF, one view for each mode and corner
+     - port timing of the routed block with its SPEF and sign-off's derates, one view for each
+       mode and corner
    * - netlist
      - ``build/handoff/marimba_rlm.v``
      - without taps, fill and decaps (LEF classes CORE WELLTAP and CORE SPACER)
@@ -606,67 +608,107 @@ the committed copies equal to the built ones. The copies in ``views/`` are those
        at the clock pin, with the reference register's arrival at that corner added (late for
        ``-max``, early for ``-min``), so each corner has its own copy
 
-The Liberty views are written without ``set_driving_cell``. Instead every input gets a
-``set_input_transition`` equal to the slew of the block's own ``BUFx2_ASAP7_75t_R`` driver, because
-``write_timing_model`` would otherwise add the driving cell's delay to every arc and the modem's
-driver would add it again. The setup and hold values of a view therefore hold at that slew only.
+The Liberty views are not written by ``write_timing_model``, because that command sets every
+timing derate aside and keeps only the late clock-to-output delay. We write the tables from the
+routed block's own timing instead, in a session with one corner loaded and sign-off's constraints,
+derates included. There every port delay is zero and every input has an ideal slew in place of a
+driving cell, so the slack at a port is the room that the view's arc must carry. A view contains:
 
-``make handoff-check`` places each of the four SS and FF views in an empty top, times its ports
-under the hand-off constraints with the block's drivers and loads, and compares the slack at every
-port with that of the flat block under sign-off's constraints. A difference of more than 30 ps
-fails. The reset ports are left out, because their bound ignores clock latency, which a setup arc
-of a view cannot carry. ``make handoff-check-selftest`` moves the clock-to-output arcs of
-``fab_out_valid`` by 40 ps in a copy of the SS view and must see the comparison fail there.
+* a setup and a hold arc from each data input to its clock, for data rising and falling, indexed
+  by the slew at the pin,
+* a setup arc from each reset input to every clock whose synchronizers it reaches. It carries the
+  path and the check without clock latency, because the reset's bound ignores latency as well,
+* a late and an early clock-to-output arc on each output, indexed by the load,
+* the earliest and the latest clock insertion at the block's registers, as ``min_clock_tree_path``
+  and ``max_clock_tree_path`` arcs of each clock pin,
+* the capacitance of each pin's net inside the block, and the cell area (18,474.9 um2, the sum of
+  the cells' Liberty areas).
 
-On run 011's database the check fails on two inputs at SS in both modes, and this stands as a
-miss. A view leaves the block's 5% derates out (``write_timing_model`` sets them aside), so
-an input reads better on the view by 5% of its path inside the block and of its clock's insertion,
-and these two have the longest paths inside. The path inside is the delay from the pin to the
-register at SS with the derate, without the modem's driver.
+Every arc includes the 5% derates and the SRAM macros' 10%, so the modem must not derate the
+block's instance again. At the top this takes two lines (``u_block`` stands for the instance):
 
-.. list-table:: ``make handoff-check`` misses, SS views of run 011 (commit 8db7877)
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+   set_timing_derate -cell_delay -late 1.0 [get_cells u_block]
+
+The late and early arcs of an output are two ``rising_edge`` timing groups from the same clock
+pin. OpenSTA keeps only one of two timing groups that differ in their tables alone, so they are
+told apart by ``sdf_cond`` ("late" and "early"). A timer that keeps both takes the larger delay
+for setup and the smaller for hold. A timer adds an output pin's own capacitance to the load on
+it, so each output table is indexed by the outside load plus the pin's capacitance.
+
+The tables span the slews and loads that the modem top can present at the two signal edges. The
+DFE abuts the east edge, so its drivers see little more than the block's own pin, while the
+fabric's repeaters on the north edge drive some wire. Sign-off's own ``BUFx2_ASAP7_75t_R`` with
+4 fF or 10 fF of wire gives 31 to 159 ps at SS and 15 to 68 ps at FF. Outside the range a timer
+extrapolates.
+
+.. list-table:: Range of the Liberty views' tables
    :header-rows: 1
 
-   * - port
-     - check
-     - path inside the block (ps)
-     - slack flat (ps)
-     - slack on the view (ps)
-     - view better by (ps)
-   * - ``fab_in_valid``
-     - setup
-     - 676
-     - 355.8
-     - 394.6
-     - 38.8
-   * - ``smp_valid``
-     - setup
-     - 628
-     - 7,783.7
-     - 7,820.0
-     - 36.3
+   * - axis
+     - points
+     - range covers
+   * - input slew at the pin
+     - 5, 10, 20, 40, 80, 160, 240 ps
+     - a ``BUFx12_ASAP7_75t_R`` on a short wire at FF (about 9 ps) up to a ``BUFx2_ASAP7_75t_R``
+       on 10 fF of wire and the largest pin of the block (11.3 fF, ``smp_data[39]``) at SS
+       (about 160 ps), with room above
+   * - load outside an output pin
+     - 0.5, 1, 2, 4, 7, 10, 15, 20 fF
+     - one small gate input (0.5 fF for a ``BUFx2`` input) up to a repeater input
+       (2.2 fF for a ``BUFx12f``) with 18 fF of wire
 
-The views are optimistic in other ways as well, within the check's tolerance:
+The clock pins are not swept. Their arcs hold at the slew that sign-off's driver gives at each
+clock pin, and the modem's clock tree must reach the pins with a similar slew.
 
-* The clock-to-output arcs carry the late delay only, which output hold at the top reads too.
-  Output hold reads 8.9 to 23.6 ps better on the view at SS (``scan_out[7]`` and ``scan_out[2]``
-  most) and 4.3 to 13.3 ps better at FF. Against its own arc the difference is at most 6.5%
-  (``fab_out_data[60]``, 13.7 ps on 212 ps at SS).
-* Input hold reads up to 25.3 ps better at SS and 14.7 ps better at FF (``scan_in[5]``).
-* The top sees each input as a lumped pin capacitance rather than the wire behind it, which
-  makes the modem's driver up to 4 ps faster.
-* The SPEF has the same wire capacitance at SS, TT and FF.
+``make handoff-check`` places each of the four SS and FF views in an empty top, times its ports
+under the hand-off constraints with sign-off's drivers and loads and with the block's instance not
+derated, and compares the setup and hold slack at every port with that of the flat block under
+sign-off's constraints. A difference of more than 10 ps fails. The reset ports are compared as
+well. ``make handoff-check-selftest`` moves the clock-to-output arcs of ``fab_out_valid`` by
+15 ps in a copy of the SS view and must see the comparison fail there. The TT view is written in
+the same way but is not compared.
 
-The modem must add its own margin for these when it times against the views:
+On release 1.0's database the check passes, and every port is within 3.1 ps of flat. The table
+gives the largest difference of each view (view slack less flat slack, so a positive figure
+reads better on the view). Before is ``write_timing_model``'s views of run 011 with the reset
+ports left out. Counted with the resets at 10 ps, those views failed 289 port checks of each SS
+view and 30 of each FF view.
 
-* input setup, 5% of the path inside the block plus 5% of the clock's insertion, and 4 ps for
-  the lumped capacitance. That is 46 ps on ``fab_in_valid`` and 42 ps on ``smp_valid`` at SS, and
-  30 ps (the check's tolerance) on every other input. A late derate on the view's setup arcs
-  (``-cell_check``) is no substitute, because most of those arcs are short or negative (the scan
-  inputs), and a factor of 1.07 would leave 139 of the 141 inputs short at SS,
-* output hold, ``set_timing_derate -early -cell_delay 0.93`` on the block's instance, which takes
-  7% off every clock-to-output arc, or else 24 ps at SS and 14 ps at FF on every output,
-* input hold, 26 ps at SS and 15 ps at FF on every input.
+.. list-table:: ``make handoff-check``, largest difference per view (ps)
+   :header-rows: 1
+
+   * - view
+     - setup before
+     - setup now
+     - hold before
+     - hold now
+   * - func_ss
+     - +38.8 (``fab_in_valid``)
+     - +3.1 (``scan_in[5]``)
+     - +25.3 (``scan_in[5]``)
+     - +2.2 (``smp_rf_on``)
+   * - func_ff
+     - +21.9 (``fab_in_valid``)
+     - -1.7 (``smp_data[39]``)
+     - +14.7 (``scan_in[5]``)
+     - +2.1 (``smp_data[39]``)
+   * - shift_ss
+     - +38.8 (``fab_in_valid``)
+     - +3.1 (``scan_in[5]``)
+     - +25.3 (``scan_in[5]``)
+     - +2.2 (``smp_rf_on``)
+   * - shift_ff
+     - +21.9 (``fab_in_valid``)
+     - -1.7 (``smp_data[39]``)
+     - +14.7 (``scan_in[5]``)
+     - +2.1 (``smp_data[39]``)
+
+What remains is that the top's driver sees each input pin as one lumped capacitance rather than
+the wired net behind it, and that a timer interpolates between the grid points. The modem needs
+no margin for the views beyond these few picoseconds.
 
 Estimates and unchecked items
 -----------------------------
@@ -682,5 +724,6 @@ Estimates and unchecked items
 * Hold at FF has 8.4 ps of margin at sign-off, on a scan hop inside the ``cg_corr`` region.
 * ``scan_en`` is not timed by sign-off (443 ps at SS from one query outside the flow), and no
   capture mode is constrained.
-* The Liberty views leave out the 5% derates, and ``make handoff-check`` fails on the setup of
-  ``fab_in_valid`` and ``smp_valid`` (see Hand-off views).
+* The Liberty views are compared with flat timing at SS and FF only, and only as OpenSTA reads
+  them. The TT view is not compared, and sign-off has not yet read the views written this way.
+* The views' clock pins hold at sign-off's driver slew only (see Hand-off views).
