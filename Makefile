@@ -5,7 +5,7 @@ THREADS ?= 8
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth scan check-synth check-place check-final check-final-selftest mode-slack signoff-design signoff-early signoff clean FORCE ci model-test unit
+.PHONY: all synth scan check-synth check-global-place check-final check-final-selftest mode-slack signoff-design signoff-early signoff clean FORCE ci model-test unit
 
 export TMPDIR := /tmp
 YOSYS := yosys -q
@@ -21,8 +21,8 @@ SCAN_ODB := build/scan/$(DESIGN).odb
 FLOORPLAN_INPUT := $(SCAN_ODB)
 FLOORPLAN_ODB := build/floorplan/$(DESIGN).odb
 PDN_ODB := build/pdn/$(DESIGN).odb
+GLOBAL_PLACE_ODB := build/global_place/$(DESIGN).odb
 PLACE_ODB := build/place/$(DESIGN).odb
-SCAN_CHAINS := build/place/scan_chains.txt
 
 all: place
 
@@ -59,7 +59,7 @@ build/scan/inputs.sha: FORCE $(KIT_LIBS) $(SYNTH_NETLIST)
 	$(call stamp,,$(SYNTH_NETLIST) flow/scan.tcl flow/settings.tcl $(KIT_LIBS))
 
 $(SCAN_ODB): build/scan/inputs.sha
-	SCAN_DIR=build/scan SYNTH_NETLIST=$(SYNTH_NETLIST) $(OPENROAD) -log build/scan/scan.log flow/scan.tcl
+	SCAN_DIR=build/scan SYNTH_NETLIST=$(SYNTH_NETLIST) $(FLOW_OPENROAD) -log build/scan/scan.log flow/scan.tcl
 
 scan: $(SCAN_ODB)
 
@@ -72,12 +72,12 @@ include flow/handoff.mk
 check-synth: $(SYNTH_NETLIST)
 	CHECK_INPUT=$(SYNTH_NETLIST) CHECK_DIR=build/synth CHECK_MODE=func $(OPENROAD) -log build/synth/check_func.log flow/check_setup.tcl
 
-check-place: $(PLACE_ODB)
-	CHECK_INPUT=$(PLACE_ODB) CHECK_DIR=build/place CHECK_MODE=func $(OPENROAD) -log build/place/check_func.log flow/check_setup.tcl
-	CHECK_INPUT=$(PLACE_ODB) CHECK_DIR=build/place CHECK_MODE=shift $(OPENROAD) -log build/place/check_shift.log flow/check_setup.tcl
+check-global-place: $(GLOBAL_PLACE_ODB)
+	CHECK_INPUT=$(GLOBAL_PLACE_ODB) CHECK_DIR=build/global_place CHECK_MODE=func $(OPENROAD) -log build/global_place/check_func.log flow/check_setup.tcl
+	CHECK_INPUT=$(GLOBAL_PLACE_ODB) CHECK_DIR=build/global_place CHECK_MODE=shift $(OPENROAD) -log build/global_place/check_shift.log flow/check_setup.tcl
 
 # SIGN-OFF
-EARLY_INPUT ?= $(PLACE_ODB)
+EARLY_INPUT ?= $(GLOBAL_PLACE_ODB)
 
 signoff-design:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
@@ -85,15 +85,17 @@ signoff-design:
 signoff-early: $(EARLY_INPUT)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
-# The whole sign-off: the rebuild to GDS, the command, then the project's own
-# checks of what the command does not measure.
+# The whole sign-off: the rebuild to GDS and the hand-off views that the
+# command compares, the command, then the project's own checks of what the
+# command does not measure.
 SIGNOFF_JOBS ?= 8
 
 signoff: gds
+	$(MAKE) handoff
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/full --record
 	signoff run signoff/$(DESIGN).toml --only power,ir -D window=symbols -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/symbols
-	$(MAKE) check-floorplan check-final scan-sim xsim
+	$(MAKE) check-floorplan check-floorplan-selftest check-final scan-sim xsim
 	$(MAKE) mode-slack pictures clock-report
 
 # Clock report, gated share and SLVT share of the routed database. The self
@@ -133,21 +135,24 @@ model-test:
 unit: unit-search unit-symbol
 
 # CONTINUOUS INTEGRATION
-# The function checks, then the flow to placement, the early sign-off on the
-# placed database and the floorplan check.
+# The function checks, then the flow through global placement, with the
+# endpoint, constraint, macro and supply checks, the early sign-off, the
+# floorplan check and the scan flush on that database.
 ci: model-test unit xsim xsim-selftest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) place check-place check-floorplan
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_ODB) -j 8 --out build/signoff/ci-early
-	$(MAKE) build/place/$(DESIGN).v
-	$(MAKE) scan-sim SCAN_NETLIST=build/place/$(DESIGN).v
+	$(MAKE) global-place check-global-place
+	$(MAKE) check-floorplan check-floorplan-selftest CHECK_DB=$(GLOBAL_PLACE_ODB) CHECK_LEGALIZED=0
+	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACE_ODB) -j 8 --out build/signoff/ci-early
+	$(MAKE) build/global_place/$(DESIGN).v
+	$(MAKE) scan-sim SCAN_NETLIST=build/global_place/$(DESIGN).v
 
-# The placed netlist already holds the stitched chains, so CI flushes them there.
-build/place/$(DESIGN).v: $(PLACE_ODB)
-	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > build/place/write_netlist.tcl
-	$(OPENROAD) -no_init build/place/write_netlist.tcl > build/place/write_netlist.log 2>&1
+# Chains are stitched in global placement, so CI flushes them there.
+build/global_place/$(DESIGN).v: $(GLOBAL_PLACE_ODB)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > build/global_place/write_netlist.tcl
+	$(OPENROAD) -no_init build/global_place/write_netlist.tcl > build/global_place/write_netlist.log 2>&1
 
 clean:
-	rm -rf build/xsim build/kit build/synth build/lanes build/scan build/floorplan build/pdn build/place build/cts build/route build/eco build/scansim
+	rm -rf build/xsim build/kit build/synth build/lanes build/scan build/floorplan build/pdn build/global_place \
+	  build/place build/cts build/route build/eco build/scansim build/handoff build/handoff_check build/selftest
 
 FORCE:

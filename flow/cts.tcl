@@ -9,6 +9,7 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/buffer_loads.tcl
 
 set out $::env(BUILD_DIR)/cts
 file mkdir $out
@@ -458,24 +459,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
         continue
       }
       set far [lindex $runs $index]
-      set buffer [odb::dbInst_create $block [$inst getMaster] [$inst getName]_span${pass}_$index]
-      set far_x 0
-      set far_y 0
-      foreach entry $far {
-        lassign [[[lindex $entry 0] getInst] getLocation] fx fy
-        incr far_x $fx
-        incr far_y $fy
-      }
-      $buffer setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block [$buffer getName]_net]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-      [$buffer findITerm Y] connect $net
-      foreach entry $far {
-        [lindex $entry 0] disconnect
-        [lindex $entry 0] connect $net
-      }
+      buffer_loads $block [$inst getMaster] [$inst getName]_span${pass}_$index [lmap entry $far {lindex $entry 0}] \
+        [[$inst findITerm A] getNet] CLOCK
     }
     puts [format "cts: [$inst getName] spans %.1f x %.1f um, its %d sinks cut into %d runs" \
       [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] [llength $sinks] [llength $runs]]

@@ -10,6 +10,7 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/buffer_loads.tcl
 
 set out $::env(BUILD_DIR)/eco
 file mkdir $out
@@ -148,7 +149,6 @@ puts "eco: $sized cells sized on the extracted wires"
 # buffer that drives 32 loads or more and whose slowest load edge passes
 # 300 ps on the extracted wires gets a copy on its own input net, which
 # takes the half of the loads farther from it.
-set dbu [$block getDbUnitsPerMicron]
 set cloned 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 33} {
@@ -188,23 +188,8 @@ foreach net [$block getNets] {
   } else {
     set far [lrange $ordered 0 [expr {$half - 1}]]
   }
-  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy]
-  set far_x 0
-  set far_y 0
-  foreach entry $far {
-    lassign [[[lindex $entry 0] getInst] getLocation] x y
-    incr far_x $x
-    incr far_y $y
-  }
-  $copy setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  set copy_net [odb::dbNet_create $block [$copy getName]_net]
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach entry $far {
-    [lindex $entry 0] disconnect
-    [lindex $entry 0] connect $copy_net
-  }
+  set copy [buffer_loads $block [$inst getMaster] [$inst getName]_copy [lmap entry $far {lindex $entry 0}] \
+    [[$inst findITerm A] getNet]]
   puts [format "eco: %s (%s, %d loads, %.1f ps edge) gives %d loads to %s" [$inst getName] \
     [[$inst getMaster] getName] [llength $loads] $worst [llength $far] [$copy getName]]
   incr cloned

@@ -3,51 +3,39 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
-set core [$block getCoreArea]
+source $::env(FLOW_DIR)/pin_map.tcl
 
-# CLOCK AT THE SW CORNER
-place_pin -pin_name core_clk -layer M5 -location {3.0 0} -pin_size {0.024 0.192} \
-  -force_to_die_boundary
+# PLACE BY MAP
+# Every pin is fixed here (FIRM, which DEF writes as FIXED), at the
+# floorplan, so that no later stage can move it. A signal port that the map
+# leaves out stops the stage.
+set mapped {}
+foreach {edge layer first ports} $pin_map {
+  set position $first
+  foreach name [pin_map_ports $ports] {
+    set depth [expr {$name eq "core_clk" ? 0.192 : 0.084}]
+    switch $edge {
+      north { set location [list $position [expr {$die_height - $depth / 2}]] }
+      south { set location [list $position [expr {$depth / 2}]] }
+      east  { set location [list [expr {$die_width - $depth / 2}] $position] }
+    }
+    set size [expr {$edge eq "east" ? [list $depth 0.024] : [list 0.024 $depth]}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
+      -force_to_die_boundary
+    lappend mapped $name
+    set position [expr {$position + $pin_pitch}]
+  }
+}
 
-# PORTS BY EDGE
-set east {}
-set north_west {}
-set north_east {}
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $name eq "core_clk"} {
+  if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  switch -glob -- $name {
-    smp_* { lappend east $name }
-    fab_* { lappend north_east $name }
-    scan_* - core_rst_n { lappend north_west $name }
-    default { error "pins: no edge planned for port $name" }
+  if {[$bterm getName] ni $mapped} {
+    error "pins: port [$bterm getName] is not in the pin map"
+  }
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
   }
 }
-
-# smp ports stay level with the ring, where capture sits on the east edge
-set ring_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    set ring_top [expr {max($ring_top, double([[$inst getBBox] yMax]) / $dbu)}]
-  }
-}
-set_io_pin_constraint -pin_names $east -region right:[expr {[$core yMin] / $dbu}]-$ring_top
-set_io_pin_constraint -pin_names $north_west \
-  -region top:[expr {0.05 * $die_width}]-[expr {0.45 * $die_width}]
-set_io_pin_constraint -pin_names $north_east \
-  -region top:[expr {0.50 * $die_width}]-[expr {$die_width - 3.0}]
-
-# North pins skip the stretch above macros that touch the north edge,
-# because their wires would have to cross the macro to reach any cell.
-set excludes {-exclude left:* -exclude bottom:*}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box yMax] >= [$core yMax] - 2 * $dbu} {
-    lappend excludes -exclude \
-      top:[expr {double([$box xMin]) / $dbu - 1.0}]-[expr {double([$box xMax]) / $dbu + 1.0}]
-  }
-}
-
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excludes
+puts "pins: [llength $mapped] ports placed by the pin map and fixed"

@@ -48,7 +48,7 @@ if {$utilization < 53.0 || $utilization > 54.0} {
   pass [format "starting utilization %.1f%%" $utilization]
 }
 
-read_db $build/place/marimba_rlm.odb
+read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 if {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ne $floorplan_core ||
@@ -152,70 +152,99 @@ if {$failures == $before} {
   pass "[llength $macros] macros placed as planned"
 }
 
-# Keep-out: no standard cell inside the 2 um halo around a macro.
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
+# KEEP-OUTS
+# No row reaches into the 2 um halo around a macro, so legalization keeps
+# every cell out of it. Cells themselves are judged once they are legalized:
+# global placement still spreads them over macros and halos.
+proc in_halo {box} {
+  global macros halo
   foreach macro $macros {
     set mbox [$macro getBBox]
     if {[$box xMax] > [$mbox xMin] - $halo && [$box xMin] < [$mbox xMax] + $halo &&
         [$box yMax] > [$mbox yMin] - $halo && [$box yMin] < [$mbox yMax] + $halo} {
-      incr intruders
+      return 1
     }
   }
+  return 0
 }
-if {$intruders} {
-  fail "$intruders cells inside a macro keep-out"
+
+set rows 0
+foreach row [$block getRows] {
+  incr rows [in_halo [$row getBBox]]
+}
+if {$rows} {
+  fail "$rows rows reach into a macro keep-out"
 } else {
-  pass "macro keep-outs clear"
+  pass "no row reaches into a macro keep-out"
+}
+
+if {$::env(CHECK_LEGALIZED)} {
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced]} {
+      incr intruders [in_halo [$inst getBBox]]
+    }
+  }
+  if {$intruders} {
+    fail "$intruders cells inside a macro keep-out"
+  } else {
+    pass "no cell inside a macro keep-out"
+  }
+} else {
+  puts "note: cells not legalized yet, so only the rows are held to the keep-outs"
 }
 
 # PINS
+# Every signal port stands where the pin map puts it: its edge, its layer,
+# its position in the group's order, and fixed.
+source $flow/pin_map.tcl
 set before $failures
 set die [$block getDieArea]
+set mapped {}
+foreach {edge layer first ports} $pin_map {
+  set position [expr {round($first * $dbu)}]
+  foreach name [pin_map_ports $ports] {
+    lappend mapped $name
+    set bterm [$block findBTerm $name]
+    set wanted [format "%s %s at %.3f um" $edge $layer [um $position]]
+    set position [expr {$position + round($pin_pitch * $dbu)}]
+    if {$bterm eq "NULL"} {
+      fail "the pin map names $name, which is no port"
+      continue
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+      fail "port $name has [llength $bpins] pins, expected one with one shape"
+      continue
+    }
+    set bpin [lindex $bpins 0]
+    set box [lindex [$bpin getBoxes] 0]
+    switch $edge {
+      north { set placed [expr {[$box yMax] == [$die yMax]}]; set along [expr {([$box xMin] + [$box xMax]) / 2}] }
+      south { set placed [expr {[$box yMin] == [$die yMin]}]; set along [expr {([$box xMin] + [$box xMax]) / 2}] }
+      east  { set placed [expr {[$box xMax] == [$die xMax]}]; set along [expr {([$box yMin] + [$box yMax]) / 2}] }
+    }
+    set seen [format "%.3f um" [um $along]]
+    if {!$placed || [[$box getTechLayer] getName] ne $layer || $along != $position - round($pin_pitch * $dbu)} {
+      fail "port $name stands [[$box getTechLayer] getName] at $seen, expected $wanted"
+    }
+    if {[$bpin getPlacementStatus] ne "FIRM"} {
+      fail "port $name is [$bpin getPlacementStatus], not fixed"
+    }
+  }
+}
 set pins 0
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
   incr pins
-  set bpins [$bterm getBPins]
-  if {![llength $bpins]} {
-    fail "port $name is not placed"
-    continue
-  }
-  set box [lindex [[lindex $bpins 0] getBoxes] 0]
-  set layer [[$box getTechLayer] getName]
-  if {[$box yMin] <= [$die yMin]} {
-    set edge south
-  } elseif {[$box yMax] >= [$die yMax]} {
-    set edge north
-  } elseif {[$box xMin] <= [$die xMin]} {
-    set edge west
-  } else {
-    set edge east
-  }
-  switch -glob -- $name {
-    core_clk { set wanted south }
-    smp_* { set wanted east }
-    default { set wanted north }
-  }
-  if {$edge ne $wanted} {
-    fail "port $name is on the $edge edge, expected $wanted"
-  }
-  if {$name eq "core_clk" && [$box xMax] - [$die xMin] > 5 * $dbu} {
-    fail [format "core_clk stands %.2f um from the SW corner" [um [expr {[$box xMax] - [$die xMin]}]]]
-  }
-  if {$layer ni {M4 M5 M6 M7}} {
-    fail "port $name is on $layer"
+  if {[$bterm getName] ni $mapped} {
+    fail "port [$bterm getName] is not in the pin map"
   }
 }
 if {$failures == $before} {
-  pass "$pins ports on their planned edges"
+  pass "$pins ports fixed where the pin map puts them"
 }
 
 # ROUTING LAYERS

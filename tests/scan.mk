@@ -1,7 +1,7 @@
 # SCAN SHIFT SIMULATION
 
 SCAN_NETLIST ?= build/eco/marimba_rlm.v
-SCAN_CHAINS ?= build/place/scan_chains.txt
+SCAN_CHAINS ?= build/global_place/scan_chains.txt
 SCAN_BUILD ?= build/scansim
 SCAN_LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(SCAN_LIBERTY_DIR)/asap7sc7p5t_, \
