@@ -135,16 +135,25 @@ model-test:
 unit: unit-search unit-symbol
 
 # CONTINUOUS INTEGRATION
-# The function checks, then the flow through global placement, with the
-# endpoint, constraint, macro and supply checks, the early sign-off, the
-# floorplan check and the scan flush on that database.
-ci: model-test unit xsim xsim-selftest
+# The function checks and the flow through global placement run side by
+# side. The flow is held to its endpoint, constraint, macro and supply
+# checks, the early sign-off, the floorplan check and the scan flush on the
+# globally placed database.
+.PHONY: ci-function ci-flow
+
+ci:
+	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
+
+ci-function:
+	$(MAKE) -j1 model-test unit xsim xsim-selftest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) global-place check-global-place
-	$(MAKE) check-floorplan check-floorplan-selftest CHECK_DB=$(GLOBAL_PLACE_ODB) CHECK_LEGALIZED=0
+
+ci-flow:
+	$(MAKE) -j1 global-place check-global-place
+	$(MAKE) -j1 check-floorplan check-floorplan-selftest CHECK_DB=$(GLOBAL_PLACE_ODB) CHECK_LEGALIZED=0
 	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACE_ODB) -j 8 --out build/signoff/ci-early
-	$(MAKE) build/global_place/$(DESIGN).v
-	$(MAKE) scan-sim SCAN_NETLIST=build/global_place/$(DESIGN).v
+	$(MAKE) -j1 build/global_place/$(DESIGN).v
+	$(MAKE) -j1 scan-sim SCAN_NETLIST=build/global_place/$(DESIGN).v
 
 # Chains are stitched in global placement, so CI flushes them there.
 build/global_place/$(DESIGN).v: $(GLOBAL_PLACE_ODB)

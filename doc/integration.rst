@@ -38,8 +38,80 @@ Pins
 
 Every signal pin is 0.024 x 0.084 um on a 0.096 um pitch, with its center 0.042 um inside the die
 edge (north pins at y = 153.318 um, east pins at x = 227.622 um). ``core_clk`` is 0.024 x 0.192 um
-and touches the south edge. The bits of a bus are not placed in index order, so the place of each
-bit must be taken from the LEF abstract or the DEF.
+and touches the south edge.
+
+The pins are placed by a fixed map (``flow/pin_map.tcl``) at the floorplan and are never moved
+by a later stage, so their places stay the same from release to release. Every bus is contiguous
+and in index order, bit 0 first: from west to east on the north edge and from south to north on
+the east edge. ``smp_data`` keeps the grouping of the interface specification (section Sample
+bus). The floorplan check (``make check-floorplan``) holds every pin of the database to the map
+by edge, layer, position and fixed status.
+
+.. list-table:: Pin map
+   :header-rows: 1
+
+   * - group, in order
+     - edge, layer
+     - position of the pin centers (um)
+     - note
+
+   * - ``core_clk``
+     - south, M5
+     - x 2.988
+     - near the SW corner
+   * - ``core_rst_n``, ``scan_en``
+     - north, M5
+     - x 100.476, 100.572
+     -
+   * - ``scan_in[0:9]``
+     - north, M5
+     - x 100.668 to 101.532
+     - bit 0 first
+   * - ``scan_out[0:9]``
+     - north, M5
+     - x 101.628 to 102.492
+     - bit 0 first
+   * - ``fab_in_data[0:63]``
+     - north, M5
+     - x 113.916 to 119.964
+     - bit 0 first
+   * - ``fab_in_valid``, ``fab_in_ready``
+     - north, M5
+     - x 120.060, 120.156
+     -
+   * - ``fab_clk``, ``fab_rst_n``
+     - north, M5
+     - x 120.252, 120.348
+     - between the two links
+   * - ``fab_out_data[0:63]``
+     - north, M5
+     - x 120.444 to 126.492
+     - bit 0 first
+   * - ``fab_out_valid``, ``fab_out_ready``
+     - north, M5
+     - x 126.588, 126.684
+     -
+   * - ``smp_clk``, ``smp_valid``, ``smp_rst_n``, ``smp_rf_on``
+     - east, M4
+     - y 79.644 to 79.932
+     - in that order, south of the bus
+   * - ``smp_data[0:15]``
+     - east, M4
+     - y 80.028 to 81.468
+     - antenna 0 I
+   * - ``smp_data[16:31]``
+     - east, M4
+     - y 81.564 to 83.004
+     - antenna 0 Q
+   * - ``smp_data[32:47]``
+     - east, M4
+     - y 83.100 to 84.540
+     - antenna 1 I
+   * - ``smp_data[48:63]``
+     - east, M4
+     - y 84.636 to 86.076
+     - antenna 1 Q
+
 
 The budgets are those of ``constraints/func.sdc`` and ``constraints/shift.sdc``. An input budget
 is the latest arrival at the pin after the clock edge, and an output budget is the time that the
@@ -51,13 +123,12 @@ pins (none on ``core_clk``). Every output leaves a register through a ``BUFx2_AS
 buffer. The last column gives the capacitance that the modem's driver sees at each input (first
 buffer and wire) and the wire inside the block behind each output, from the block's SPEF at SS.
 
-.. list-table:: Pins, run 011 (commit 8db7877)
+.. list-table:: Pin budgets (capacitance inside from run 011, commit 8db7877)
    :header-rows: 1
 
    * - pins
      - dir
      - edge, layer
-     - position (um)
      - clock
      - budget max (ps)
      - outside load (fF)
@@ -65,7 +136,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``core_clk``
      - in
      - S, M5
-     - x 2.988
      - ``core_clk``, ``scan_clk`` in shift
      - clock
      - 0
@@ -73,7 +143,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``smp_clk``
      - in
      - E, M4
-     - y 79.644
      - ``smp_clk``
      - clock
      - 4
@@ -81,7 +150,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``smp_valid``
      - in
      - E, M4
-     - y 79.740
      - ``smp_clk``
      - 7,300
      - 4
@@ -89,7 +157,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``smp_rst_n``
      - in
      - E, M4
-     - y 79.836
      - asynchronous
      - reset, see Resets
      - 4
@@ -97,7 +164,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``smp_rf_on``
      - out
      - E, M4
-     - y 79.932
      - ``smp_clk``
      - 6,500
      - 4
@@ -105,7 +171,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``smp_data[63:0]``
      - in
      - E, M4
-     - y 80.028 to 86.076
      - ``smp_clk``
      - 7,300
      - 4
@@ -113,7 +178,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``scan_en``
      - in
      - N, M5
-     - x 76.380
      - none
      - held at 0 in func, 1 in shift
      - 10
@@ -121,7 +185,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``scan_in[9:0]``
      - in
      - N, M5
-     - x 100.476 to 101.340
      - see Scan
      - see Scan
      - 10
@@ -129,7 +192,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``core_rst_n``
      - in
      - N, M5
-     - x 101.436
      - asynchronous
      - reset, see Resets
      - 10
@@ -137,7 +199,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``scan_out[9:0]``
      - out
      - N, M5
-     - x 101.532 to 102.396
      - see Scan
      - see Scan
      - 10
@@ -145,7 +206,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``fab_in_data[63:0]``
      - in
      - N, M5
-     - x 113.916 to 119.964
      - ``fab_clk``
      - 1,300
      - 10
@@ -153,7 +213,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``fab_in_ready``
      - out
      - N, M5
-     - x 120.060
      - ``fab_clk``
      - 1,300
      - 10
@@ -161,7 +220,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``fab_in_valid``
      - in
      - N, M5
-     - x 120.156
      - ``fab_clk``
      - 1,300
      - 10
@@ -169,7 +227,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``fab_out_data[63:0]``
      - out
      - N, M5
-     - x 120.252 to 126.300
      - ``fab_clk``
      - 1,300
      - 10
@@ -177,7 +234,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``fab_out_ready``
      - in
      - N, M5
-     - x 126.396
      - ``fab_clk``
      - 1,300
      - 10
@@ -185,7 +241,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``fab_out_valid``
      - out
      - N, M5
-     - x 126.492
      - ``fab_clk``
      - 1,300
      - 10
@@ -193,7 +248,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``fab_rst_n``
      - in
      - N, M5
-     - x 126.588
      - asynchronous
      - reset, see Resets
      - 10
@@ -201,7 +255,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``fab_clk``
      - in
      - N, M5
-     - x 126.684
      - ``fab_clk``
      - clock
      - 10
@@ -209,7 +262,6 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
    * - ``VDD``, ``VSS``
      - inout
      - M9
-     - see Power
      -
      -
      -
@@ -356,7 +408,7 @@ region by region from west to east, and inside a region down and up strips about
 then cuts the list into chains. A ``core_clk`` chain crosses between regions at most twice, and
 the ``smp_clk`` and ``fab_clk`` chains never do. The chains below were traced from ``scan_out``
 back to ``scan_in`` through the final netlist (``build/eco/marimba_rlm.v``) and agree with the
-order in ``build/place/scan_chains.txt``. The hops are those that the placement log reports.
+order in ``build/global_place/scan_chains.txt``. The hops are those that the global placement log reports.
 
 .. list-table:: Scan chains, run 011 (commit 8db7877)
    :header-rows: 1

@@ -426,7 +426,13 @@ and the utilization.
 
 Pins: ``core_clk`` on the south edge within 5 um of the SW corner; ``smp_*`` on the east edge,
 where the DFE abuts; ``fab_*``, ``core_rst_n`` and ``scan_*`` on the north edge. The west and
-south edges carry no other pin. Macro pins are all on one edge on M4. Channels beside them leave
+south edges carry no other pin. The pins follow a fixed map (the integration notes, section Pins),
+set at the floorplan and never moved by a later stage, because the DFE and the fabric's repeaters
+are drawn against it. Each bus is contiguous and in index order at a 0.096 um pitch. The sample
+bus stands level with the top of the ring, next to the capture logic, and the fabric links stand
+west of the FFT banks, whose north edge carries no pin. Set at the floorplan, the pins cost the
+fabric inputs 19 ps of setup slack at global placement against pins placed after a first
+placement, out of 390 ps left (release 1.1, run 013). Macro pins are all on one edge on M4. Channels beside them leave
 room for pin escape and about five hold buffers an input. Signals route on M1 to M7, and routing
 may cross the macros on M5 to M7.
 
@@ -444,8 +450,8 @@ cross 0 to 2 times, six times in all.
 
 ``scan_en`` drives 9,971 pins (every SE pin of the scan flops and of the regional gates). Run 008
 left its buffering to timing repair, which kept one branch of 577 SE pins spread across the die,
-and the router stopped three times on a pin of that net in the ECO stage. The placement stage now
-builds the net as a tree by location: the loads are cut into groups of at most 32 along the longer
+and the router stopped three times on a pin of that net in the ECO stage. The global placement
+stage now builds the net as a tree by location: the loads are cut into groups of at most 32 along the longer
 side of their box, each group gets a ``BUFx4`` at its centroid, and the 312 leaf buffers are
 grouped the same way, at most 16 to a ``BUFx8``, which gives 20 and then 2 buffers under the port
 buffer. The net is held constant in both sign-off modes, so only slew and capacitance limits apply
