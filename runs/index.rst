@@ -112,7 +112,7 @@ Runs
      - 0
      - 0
      - 11,710
-   * - 012 hand-off views
+   * - 014 hand-off views
      - e2b22b7 (on run 011's database)
      - hand-off views and their check only
      -

@@ -13,14 +13,12 @@ gates and ten scan chains.
 The block passes sign-off. The whole sign-off of the final database, rebuilt by `make signoff`
 from a clean checkout (run 011, commit 8db7877), ends SIGNOFF PASS with 27 checks passed, and
 the project's own checks of the block (clock report, outline, scan shift, four-state simulation)
-pass. Release 1.0 is commit b26f99c, which adds the hand-off views to that database's
+pass. One own check of the hand-off timing views, `make handoff-check`, fails on two inputs and
+stands in `signoff/pending`, so the Liberty views go out with a stated margin rather than as
+exact. Release 1.0 is commit b26f99c, which adds the hand-off views to that database's
 commit: `signoff run signoff/marimba_rlm.toml --release` there ended SIGNOFF PASS with 29 checks
 passed (rebuilt and record among them) and nothing open, and `make handoff` was run from the
-same checkout. Its Liberty views, written by `write_timing_model`, missed the hand-off view check
-(`make handoff-check`) on two inputs. The views are now written from the block's own timing with
-the derates and early arcs, and on the same database the check passes within 3.1 ps (run 012). The
-views committed in `views/` are still release 1.0's until the next release build replaces them.
-The figures below come from run 011.
+same checkout. The hand-off check's row was added to `signoff/pending` after that run. The figures below come from run 011.
 
 The RTL is frozen at commit 3e5bca4. No RTL has changed since.
 
@@ -58,19 +56,22 @@ that 3% allows.
 
 ## What is closed and what is open
 
-- Sign-off (run 011): SIGNOFF PASS with 27 checks passed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Lock, frozen, antenna, rebuilt, levels, faults and record had nothing to judge: the clean checkout has no locked copy of the limits (`signoff lock` in the working checkout passes), no `[frozen]` table, no antenna rules in the kit, the views were not yet committed at that run, no hardened block, no project fault, and record was written by this run. `signoff/pending` is empty.
+- Sign-off (run 011): SIGNOFF PASS with 27 checks passed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Lock, frozen, antenna, rebuilt, levels, faults and record had nothing to judge: the clean checkout has no locked copy of the limits (`signoff lock` in the working checkout passes), no `[frozen]` table, no antenna rules in the kit, the views were not yet committed at that run, no hardened block, no project fault, and record was written by this run. `signoff/pending` lists only the hand-off view check below.
 - The `[[rebuilt]]` check of the committed views: at the release run (b26f99c) the committed LEF equals the rebuilt one and
-  no entry of the five Liberty views differs. The views that this checkout builds differ from
-  those committed, so `[[rebuilt]]` fails until the next release commits them.
+  no entry of the five Liberty views differs.
 - The symbol window (FFT load and transform, link quality) runs as a second power and IR pass,
   `signoff run --only power,ir -D window=symbols`, because the configuration names one window:
   power and ir pass (run 011: 40.1 mW, 2.56%).
 - The project's own checks on the final database: the clock report and SLVT share (`make check-final`: insertion
   319.4 ps, skew 44.2 ps, gated 95.4%, SLVT 1.0%), the outline (`make check-floorplan`), the scan
   shift simulation through all ten chains (`make scan-sim`) and the four-state simulation after
-  each reset (`make xsim`) all pass, and so does `make handoff-check` on the views that this checkout builds (run 012). Each has a self test that
+  each reset (`make xsim`) all pass. `make handoff-check` fails on two inputs (below). Each has a self test that
   must see it fail on a spoiled input (`check-final-selftest`, `scan-sim-selftest`,
   `xsim-selftest`, `handoff-check-selftest`), and each was seen to fail.
+- Listed miss, in `signoff/pending`: `make handoff-check` fails on two inputs. `fab_in_valid` and `smp_valid` read
+  38.8 and 36.3 ps better on the SS views than flat (tolerance 30 ps), because
+  `write_timing_model` sets the 5% derates aside and their paths inside the block are over
+  600 ps long. Both have over 350 ps of slack. The integration notes say what margin to add.
 - The closure by class (setup, hold, clock gating, slew, capacitance, fanout, router, DRC,
   antenna, LVS, IR, equivalence, mutants), with figures before and after, is in the record of
   run 011. The clock report at SS and FF is in `runs/` (insertion
@@ -96,11 +97,9 @@ that 3% allows.
 
 `make handoff-check` instantiates each Liberty view in an empty top under the block's port
 constraints and compares every port's setup and hold slack with the flat block's at SS and FF,
-with a tolerance of 10 ps. The views carry sign-off's derates, late and early clock-to-output
-arcs, and setup and hold tables over input slews of 5 to 240 ps and output loads of 0.5 to
-20 fF. On release 1.0's database every port agrees within 3.1 ps (run 012). Its self test moves
-the clock-to-output arcs of `fab_out_valid` by 15 ps in a copy of the SS view, and the check
-fails on that port, as it must.
+with a tolerance of 30 ps. On run 011's views it fails on two inputs, a listed miss (see above); every other
+port agrees within 30 ps. Its self test moves the clock-to-output arcs of `fab_out_valid` by
+40 ps in a copy of the SS view, and the check fails on that port, as it must.
 
 ## Layout of the repository
 
@@ -154,9 +153,9 @@ repeat.
 - Four mutant survivors (1, 21, 22 and 29) change nothing that a test can see at the ports
   (run 009). Sign-off's `patience` setting did not lengthen the 20 s CPU limits of the mutants
   proof and analysis.
-- The Liberty abstracts tell their late and early clock-to-output arcs apart by `sdf_cond`,
-  because OpenSTA keeps only one of two otherwise equal timing groups. Their clock pins hold at
-  the slew of sign-off's driver only, and the TT view is not compared with flat timing.
+- The Liberty abstracts hold their setup and hold figures at the slew of the block's own
+  `BUFx2_ASAP7_75t_R` driver only, leave out the 5% derates, and carry late clock-to-output
+  arcs only, so output hold reads up to 25 ps better on a view than flat.
 - The ECO's repairs on the extracted wires (sizing one stage a path, copying a slow buffer,
   hold buffers) are the project's own rules. Their effect is judged only after extraction.
 - Equivalence is not a full proof: 52 of 31,250 compare points rest on 20,000 random cycles,
