@@ -7,10 +7,11 @@ gives what the modem top needs to place, clock, power, reset and test it. What t
 the interface note (Marimba-RLM interface), and the reasons behind the floorplan and the clock tree
 are in the plan (Marimba-RLM design plan).
 
-Unless a table says otherwise, its figures come from the routed database of run 011
-(commit 8db7877), a rebuild from a clean checkout, and from the whole sign-off run on it
-(``build/signoff/full``), which gives SIGNOFF PASS with 27 checks passed. Each table names the
-run that it was taken from.
+Each table names the run that it was taken from. Release 1.1 is run 013 (commit 913fbdc), a
+rebuild from a clean checkout by ``make signoff`` whose whole sign-off (``build/signoff/full``)
+gives SIGNOFF PASS with 29 checks passed. Tables still marked run 011 (release 1.0) were not
+measured again on release 1.1. The pins moved between the two releases, so their figures differ
+in detail, and the outline, macros and power grid are the same.
 
 Outline and layers
 ------------------
@@ -284,7 +285,7 @@ midpoint of the early and late arrival at each register clock pin, averaged over
 the clock (SRAM clock pins are left out). The specification allows 350 ps of ``core_clk`` insertion
 at SS.
 
-.. list-table:: Clock arrival in ps, sign-off of run 011 (commit 8db7877)
+.. list-table:: Clock arrival in ps, sign-off of run 013 (commit 913fbdc)
    :header-rows: 1
 
    * - clock
@@ -296,26 +297,26 @@ at SS.
    * - ``core_clk``, ``scan_clk``
      - 888.9, 10,000
      - 25
-     - 274.5
-     - 218.6
-     - 189.2
+     - 273.3
+     - 217.1
+     - 187.7
    * - ``smp_clk``
      - 16,276
      - 490
-     - 136.6
-     - 99.6
-     - 80.4
+     - 137.4
+     - 100.3
+     - 81.0
    * - ``fab_clk``
      - 2,500
      - 75
-     - 159.8
-     - 114.1
-     - 89.7
+     - 158.9
+     - 113.5
+     - 89.3
 
-Hold uncertainty is 10 ps on every clock. At SS the ``core_clk`` leaves span 275.3 to 319.4 ps with
-the late derate and the flow's extraction (44.2 ps of skew, the ECO stage's clock report), and
-sign-off gives 38.3 ps of skew. Sign-off's port skew at the registers behind the ports is 12.6 ps
-on ``core_clk``, 8.0 ps on ``smp_clk`` and 7.0 ps on ``fab_clk`` at SS. The three functional clocks
+Hold uncertainty is 10 ps on every clock. At SS the latest ``core_clk`` leaf sees 319.1 ps with
+the late derate and the flow's extraction (42.0 ps of skew, the ECO stage's clock report of run
+013), and sign-off gives 38.5 ps of skew. Sign-off's port skew at the registers behind the ports
+is 8.0 ps on ``core_clk``, 5.9 ps on ``smp_clk`` and 7.7 ps on ``fab_clk`` at SS. The three functional clocks
 are asynchronous to one another, and every crossing is inside the block.
 
 Resets
@@ -568,7 +569,7 @@ because the modem's grid above it has its own budget and the two drops add. Sign
 at TT from the activity of the testbench's sustained workload and runs two windows, the search
 (ring macros clocked every cycle) and the symbol window (FFT banks clocked as well).
 
-.. list-table:: Power and static IR drop at TT, sign-off of run 011 (commit 8db7877)
+.. list-table:: Power and static IR drop at TT, sign-off of run 013 (commit 913fbdc)
    :header-rows: 1
 
    * - window
@@ -581,22 +582,22 @@ at TT from the activity of the testbench's sustained workload and runs two windo
    * - search
      - 51.8
      - 19.8
-     - 6.7
+     - 6.6
      - 1.2
-     - 10.8 mV (1.54%)
-     - 10.8 mV (1.55%)
+     - 7.4 mV (1.05%)
+     - 11.9 mV (1.70%)
    * - symbols
-     - 40.1
+     - 40.0
      - 30.1
-     - 3.1
+     - 3.0
      - 1.2
-     - 17.9 mV (2.56%)
-     - 14.5 mV (2.07%)
+     - 18.0 mV (2.57%)
+     - 14.5 mV (2.08%)
 
 Sign-off takes the percentages against 0.7 V, the TT supply. Against the specification's 0.63 V
-at SS the worst drop (17.9 mV in the symbol window, at an FFT bank) is 2.84%, still within 3%.
-In the search window the worst drop on both rails is at the root buffer of the free branch beside
-``cg_lq`` (a ``BUFx24``, at 167, 76 um).
+at SS the worst drop (18.0 mV in the symbol window, at an FFT bank) is 2.86%, still within 3%.
+In the search window the worst drop is on ``VSS`` at a clock buffer of the ring's tree (at 167,
+26 um).
 The symbol window is run as ``signoff run --only power,ir -D window=symbols``
 (``build/signoff/symbols``).
 
@@ -620,8 +621,9 @@ Every file is written in an OpenROAD session of its own, one for the layout file
 each mode and corner of the constraints and the timing views, because with several corners
 loaded the fast view takes the slow clock-to-output delays. ``make handoff-views`` copies the LEF
 abstract and the five Liberty views into ``views/``, where they are committed, and sign-off holds
-the committed copies equal to the built ones. The copies in ``views/`` are those of run 011,
-written by ``write_timing_model``, and the next release build replaces them.
+the committed copies equal to the built ones. The tag release-1.1 holds views of run 013's
+database written by ``write_timing_model``. The copies in ``views/`` after it are views of the
+same database written by the view script described below, and the next release carries them.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -723,7 +725,11 @@ well. ``make handoff-check-selftest`` moves the clock-to-output arcs of ``fab_ou
 15 ps in a copy of the SS view and must see the comparison fail there. The TT view is written in
 the same way but is not compared.
 
-On release 1.0's database the check passes, and every port is within 3.1 ps of flat. The table
+On release 1.0's database the check passes, and every port is within 3.1 ps of flat. On release
+1.1's database (run 013) it passes too, with the largest difference 4.1 ps (``smp_data[0]`` hold
+at FF), and the ``write_timing_model`` views of the tag release-1.1 fail it at 30 ps on three
+inputs (``smp_valid`` 40.3 ps, ``fab_in_valid`` 39.6 ps and ``fab_out_ready`` 30.2 ps better on
+the SS view than flat). The table
 gives the largest difference of each view (view slack less flat slack, so a positive figure
 reads better on the view). Before is ``write_timing_model``'s views of run 011 with the reset
 ports left out. Counted with the resets at 10 ps, those views failed 289 port checks of each SS

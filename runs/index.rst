@@ -112,6 +112,24 @@ Runs
      - 0
      - 0
      - 11,710
+   * - 012 release 1.0 from a clean clone
+     - 77f808a
+     - clean rebuild, sign-off FAIL (rebuilt: views not built)
+     - +14.6
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 11,710
+   * - 013 release 1.1, fixed pin map
+     - 913fbdc (adfd422 stopped in its ECO stage)
+     - clean rebuild, ECO, GDS, sign-off PASS, release PASS
+     - +7.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 11,683
    * - 014 hand-off views
      - e2b22b7 (on run 011's database)
      - hand-off views and their check only

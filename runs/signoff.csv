@@ -5,18 +5,18 @@ marimba_rlm,bench_search_end_ns,54567
 marimba_rlm,bench_search_start_ns,46624
 marimba_rlm,bench_symbols_end_ns,150136
 marimba_rlm,bench_symbols_start_ns,145755
-marimba_rlm,cell_area_um2,11709.9
+marimba_rlm,cell_area_um2,11682.8
 marimba_rlm,core_area_um2,33287.2
 marimba_rlm,core_aspect,1.49855
 marimba_rlm,die_area_um2,34914.6
 marimba_rlm,excepted_endpoints,4620
 marimba_rlm,exceptions,22
-marimba_rlm,hold_slack_ns,0.008423
+marimba_rlm,hold_slack_ns,0.006867
 marimba_rlm,lag_cycles_times_lanes,1536
 marimba_rlm,max_delays_ns,13.3889
 marimba_rlm,period_ns,0.8889
-marimba_rlm,power_mw,51.788
-marimba_rlm,setup_slack_ns,0.014604
+marimba_rlm,power_mw,51.7937
+marimba_rlm,setup_slack_ns,0.007089
 marimba_rlm,synth_cells,82277
 marimba_rlm,timed_endpoints,41854
-marimba_rlm,wire_length_um,411079
+marimba_rlm,wire_length_um,414732
