@@ -156,10 +156,13 @@ fix taken into the plan, and the test or run that covers it.
        drops the rest of the packet on the fab side while the core still waits for it, so the
        link jams and no wake-up starts; a report waiting in the FIFO is also lost.
      - medium
-     - None in the frozen RTL. The interface note allows a short pulse only while the block is
-       idle: under 10 cycles the core keeps its state, and 10 cycles to 40 ns has no stated
-       outcome.
-     - bench run ``reset_core`` (8-cycle pulse before the first start), run 009
+     - None in the frozen RTL, whose interface note allows a short pulse only while the block
+       is idle. The functional ECO lets the core alone decide: the fab side drops and flushes
+       only on a synchronized copy of ``rst``, both port clears release only after the core's
+       decision (``core_open``), and ``rst`` lasts at least 8 cycles once entered.
+     - bench run ``reset_core`` (8-cycle pulse before the first start), run 009; on the ECO's
+       copy, runs ``reset_pulse_packet``, ``reset_pulse_report``, ``reset_pulse_band``,
+       ``reset_pulse_queue`` and ``reset_pulse_lengths``, each failing on the frozen RTL
    * - C8
      - The route stage repairs on global-route parasitics, and once extracted one path missed
        setup by 0.5 ps and one buffer of 89 loads had a 324.6 ps edge against 320 ps.
@@ -168,3 +171,39 @@ fix taken into the plan, and the test or run that covers it.
        of a slow buffer, hold buffers under 8 ps), with the incremental global route started
        before any cell is added, so that the new nets get guides.
      - run 011 (tries 2 to 4) and sign-off ``slack``, ``electrical``, ``routing`` and ``lvs``
+   * - C9
+     - With the ECO, the sample side's copy of the core reset still came from a two-flop
+       synchronizer on the pin. A 13 ns pulse that falls just after an ``smp_clk`` edge and rises
+       before the next is never sampled there, while the core sees 14 or 15 cycles and is reset.
+     - medium
+     - ``core_reset_smp`` is taken from the sample side's reset synchronizer, which is set at the
+       fall of every pulse and released with ``rf_on_clear``. The plain synchronizer is removed.
+     - run ``reset_pulse_queue`` places a 14-cycle pulse between two ``smp_clk`` edges during
+       capture. It passes with the old wiring too, because ``smp_rf_on`` is held low over the
+       same time and blocks every push, so no run tells the two apart.
+   * - C10
+     - With the ECO, the asynchronous sets of the two port reset synchronizers follow
+       ``core_open``, whose input follows ``rst``. In scan shift ``rst`` carries chain data, so
+       the port clears pulse and clear ``fab_in_ready`` and ``smp_rf_on``.
+     - medium
+     - ``scan_en`` holds ``core_open`` high in shift. The flop has an asynchronous clear, so the
+       scan stage leaves it off the chains, as it does the synchronizer flops.
+     - not yet run: the scan shift simulation needs the ECO's netlist
+   * - C11
+     - With the ECO, the fab side learns of a core reset up to 9 ``fab_clk`` cycles after the
+       assertion, instead of 2. A report whose header loads in that time is sent, and a wake-up
+       ending within the reset delay may write its report, but the note still said that reports
+       not begun are dropped and a running wake-up has no report.
+     - medium
+     - Text. The ``core_rst_n`` row of the interface note gives both windows. The core has
+       committed every report that is sent, so the sides still agree.
+     - none, a testbench cannot place a report edge within those windows
+   * - C12
+     - The proposed note said that the ports stay low until the core has decided. Two 1-cycle
+       pulses 15 cycles apart reopen the port between them, a start can be taken, and the second
+       pulse then joins the first into a reset that drops it.
+     - medium
+     - Text. The note says that the ports reopen once the core has decided on that pulse, and that
+       a second pulse within 17 cycles can still make the pair a reset, which drops what was
+       taken in between.
+     - none, the pair outcome is given as either, and no run places two pulses

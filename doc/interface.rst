@@ -503,8 +503,9 @@ Where requests meet
 Resets
 ------
 
-Each reset is asynchronous and active low, and must be held for at least 40 ns, except for the
-short ``core_rst_n`` pulse below. At power-up all three are asserted together.
+Each reset is asynchronous and active low. ``smp_rst_n`` and ``fab_rst_n`` must be held for at
+least 40 ns, and a ``core_rst_n`` pulse of any length is taken as given under Short core reset
+pulse below. At power-up all three are asserted together.
 
 .. list-table::
    :header-rows: 1
@@ -513,15 +514,16 @@ short ``core_rst_n`` pulse below. At power-up all three are asserted together.
      - outcome
    * - ``core_rst_n``
      - ``fab_in_ready`` falls as soon as the reset is asserted and stays low until the core is
-       out of reset. The input FIFO is
-       emptied, and a packet cut by the reset is discarded whole: its remaining words are taken
-       after the reset and dropped, and the next header is decoded normally. A running wake-up
-       ends with no report. Configuration registers, the BLER table, the filter and the
-       rejected-packet count return to their reset values; the tap store keeps its contents.
-       A report that the fab side has begun to send is finished intact. Reports not begun are
-       dropped, and no new report is written until the fab side has emptied the report FIFO.
-       Samples are dropped during the reset. ``smp_rf_on`` falls as soon as the reset is
-       asserted, without waiting for an ``smp_clk`` edge.
+       out of reset and the input FIFO is empty. A packet cut by the reset is discarded whole:
+       its remaining words are taken after the reset and dropped, and the next header is decoded
+       normally. A running wake-up ends with no report, except that one ending within 15
+       ``core_clk`` cycles after the assertion may or may not be reported. Configuration
+       registers, the BLER table, the filter and the rejected-packet count return to their reset
+       values; the tap store keeps its contents. A report that the fab side has begun to send,
+       or begins within 9 ``fab_clk`` cycles after the assertion, is finished intact. Later
+       reports not begun are dropped, and no new report is written until the fab side has
+       emptied the report FIFO. Samples are dropped during the reset. ``smp_rf_on`` falls as
+       soon as the reset is asserted, without waiting for an ``smp_clk`` edge.
    * - ``smp_rst_n``
      - ``smp_rf_on`` falls as soon as the reset is asserted and samples are dropped. A running wake-up ends with an aborted report,
        which the filter does not count. Configuration and the filter are unchanged.
@@ -538,20 +540,44 @@ in the first cycle after a reset ends is taken and runs normally, and a sample i
 Short core reset pulse
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The core logic enters reset only once the block has seen ``core_rst_n`` for 15 ``core_clk``
-cycles, so that the fab side has closed the input link first. A shorter pulse closes the link
-without resetting the core logic. Such a pulse is allowed only while the block is idle: no
-wake-up running, no packet partly taken, and every report taken.
+The core logic decides whether a ``core_rst_n`` pulse is a reset. It enters reset once it has
+seen the pin low for 15 ``core_clk`` cycles and then stays in reset for at least 8 cycles, which
+empties the input FIFO. The fab side and the sample side follow that decision. They drop a cut
+packet and flush waiting reports only when the core is reset, so every pulse is either a core
+reset on all sides or no reset at all. A pulse of any length may come at any time, in mid-packet,
+during a wake-up or while a report waits.
 
-* A pulse shorter than 10 ``core_clk`` cycles (8.9 ns) keeps the configuration, the BLER table,
-  the filter and the rejected-packet count. The synchronizers lengthen the pulse by up to three
-  cycles, which this limit allows for. ``fab_in_ready`` falls as soon as the pulse begins
-  and rises again a few ``fab_clk`` cycles after it ends, and a start packet in the first cycle
-  that it is high runs normally.
-* A pulse from 10 ``core_clk`` cycles up to 40 ns may or may not reset the core, and its
-  outcome is not stated.
+``fab_in_ready`` and ``smp_rf_on`` fall as soon as a pulse begins, whatever its outcome, and stay
+low until the core has decided on that pulse. Samples are dropped over the same time.
 
-In mid-packet, a short pulse makes the fab side drop the rest of the cut packet while the core,
-which is not reset, still waits for it, so the words that follow are taken as its payload. A
-report waiting in the report FIFO would also be dropped by the fab side. For these reasons the
-pulse must not come in mid-packet or while a report waits.
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_rst_n`` low for
+     - outcome
+   * - less than 10 ``core_clk`` cycles (8.9 ns)
+     - no reset. ``fab_in_ready`` rises again within 6 ``fab_clk`` cycles after the pulse ends. A
+       packet partly taken continues with its next word, and reports waiting or in transfer are
+       sent. A running wake-up goes on. If its capture is running, ``smp_rf_on`` rises again
+       within 4 ``smp_clk`` cycles and the capture continues with the samples taken.
+   * - 10 to 13 ``core_clk`` cycles
+     - either outcome, the same on every side
+   * - 14 ``core_clk`` cycles (12.5 ns) or more
+     - a core reset, as given for ``core_rst_n`` under Resets. ``fab_in_ready`` rises again
+       within 9 ``fab_clk`` cycles after the pulse ends.
+
+The synchronizers lengthen a pulse by up to three cycles, and the limits above allow for it. The
+limits hold for a pulse with ``core_rst_n`` high for at least 17 ``core_clk`` cycles (15 ns)
+before and after it. Two pulses closer together may be taken as one reset, even when each is
+shorter than 10 cycles. The ports reopen once the core has decided on the first pulse, so a
+word can be taken between the two. If the second pulse then makes the pair a reset, that word
+is dropped with the rest of the input FIFO.
+
+The L1 controller cannot tell which outcome a pulse of 10 to 13 cycles, or such a pair, had.
+After one it should send the configuration and the BLER table again and set filter restart in
+the next start packet.
+
+Releases up to 1.1 behave by the earlier rule, in which the fab side drops the cut packet and
+the waiting reports at every pulse while the core ignores one shorter than 10 cycles. There a
+``core_rst_n`` pulse shorter than 40 ns is allowed only while the block is idle, with no packet
+partly taken and every report taken.

@@ -147,9 +147,11 @@ repeat.
 ## Known weak points
 
 - A `core_rst_n` pulse shorter than the core's 15-cycle reset delay, given in mid-packet, jams
-  the input link, and one given while a report waits drops that report. The RTL is frozen, so the
-  interface note allows a short pulse only while the block is idle (Marimba-RLM interface, section
-  Short core reset pulse).
+  the input link, and one given while a report waits drops that report. The released RTL is
+  frozen, so there a short pulse is allowed only while the block is idle. The functional ECO in
+  `eco/` fixes it as patches on copies of the RTL, testbench and model (`make eco-sources`,
+  `make eco-bench`, `make eco-signoff`); it is not yet in the routed database (Marimba-RLM
+  interface, section Short core reset pulse).
 - Four mutant survivors (1, 21, 22 and 29) change nothing that a test can see at the ports
   (run 009). Sign-off's `patience` setting did not lengthen the 20 s CPU limits of the mutants
   proof and analysis.
