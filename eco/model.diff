@@ -78,7 +78,7 @@
          if kind == FULL:
              record[4] = report.captured_min
          if kind in (FULL, ABORTED):
-@@ -372,8 +405,103 @@
+@@ -372,8 +405,111 @@
      return run
  
  
@@ -157,8 +157,9 @@
 +def reset_pulse_lengths():
 +    run = Run("reset_pulse_lengths", 117)
 +    cell = (222, 1, 6)
++    taps = pss_taps(cell[1])
 +    run.configure(cell, drift=16, widening=48)
-+    run.send(model.taps_packet(pss_taps(cell[1])))
++    run.send(model.taps_packet(taps))
 +
 +    # A bad packet ahead of each cut shows in the rejected count only when the pulse leaves
 +    # the core running, and the table only survives such a pulse.
@@ -173,6 +174,13 @@
 +        reset = cycles >= model.RESET_LEAST_CYCLES
 +        assert report.lag == peak and (report.rejected == 0) == reset
 +        assert (report.bler == 0) == reset
++
++    # A 9-cycle pulse during capture leaves the wake-up running, and the taps packet queued
++    # behind its start repeats the loaded taps.
++    report = run.start(450, stream(run.rng, cell, 452, sinr_db=8.0), tag=0xE306,
++                       reset=PULSE_IN_WAKEUP, point=9)
++    run.send(model.taps_packet(taps))
++    assert report.lag == 452
 +    return run
 +
 +

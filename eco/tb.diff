@@ -1,3 +1,22 @@
+--- a/tb/dfe_driver.sv
++++ b/tb/dfe_driver.sv
+@@ -8,6 +8,7 @@
+   input  logic        smp_rst_n,
+   input  logic        core_rst_n,
+   input  logic        smp_rf_on,
++  input  logic        rf_on_resumes,        // the next rise of smp_rf_on continues the wake-up
+   input  int          spacing [WAKES],      // smp_clk cycles per offered sample
+   input  int          first_sample [WAKES], // file index of sample 0 of each wake-up
+   output logic [63:0] smp_data,
+@@ -69,7 +70,7 @@
+   // DRIVE ON THE FALLING EDGE
+   // The request rises on a rising edge, so the new wake-up is seen here before its first sample is taken.
+   always @(negedge smp_clk) begin
+-    if (armed && smp_rf_on && !request_seen && wakeups < WAKES) begin
++    if (armed && smp_rf_on && !request_seen && !rf_on_resumes && wakeups < WAKES) begin
+       position = first_sample[wakeups];
+       wakeups = wakeups + 1;
+     end
 --- a/tb/marimba_rlm_tb.sv
 +++ b/tb/marimba_rlm_tb.sv
 @@ -18,6 +18,14 @@
@@ -15,7 +34,22 @@
  
    localparam int RING_SAMPLES = 2048;
    localparam int LAST_LAG = 970;
-@@ -250,8 +258,12 @@
+@@ -135,12 +143,14 @@
+   int          lost;
+   int          extra_words;
+   int          monitor_errors;
++  logic        rf_on_resumes = 1'b0;
+ 
+   dfe_driver #(.DEPTH(SAMPLE_DEPTH), .WAKES(WAKES)) dfe (
+     .smp_clk      (smp_clk),
+     .smp_rst_n    (smp_rst_n),
+     .core_rst_n   (core_rst_n),
+     .smp_rf_on    (smp_rf_on),
++    .rf_on_resumes(rf_on_resumes),
+     .spacing      (spacing),
+     .first_sample (first_sample),
+     .smp_data     (smp_data),
+@@ -250,8 +260,13 @@
        reset_point[w] = int'(info[4 + 9 * w + 6][31:0]);
        resume_word[w] = int'(info[4 + 9 * w + 7][31:0]);
        spacing[w] = int'(info[4 + 9 * w + 8][31:0]);
@@ -24,12 +58,13 @@
          $fatal(1, "BENCH FAIL: %s_info.hex resumes wake-up %0d off its start after the pulse", test, w);
 +      if (reset_kind[w] == PULSE_IN_PACKET && resume_word[w] >= start_word[w])
 +        $fatal(1, "BENCH FAIL: %s_info.hex cuts no packet ahead of wake-up %0d", test, w);
-+      if (reset_kind[w] == PULSE_IN_WAKEUP && (reset_point[w] < PULSE_RESETS || wake_kind[w] != NO_REPORT))
-+        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pulse that need not end it", test, w);
++      if (reset_kind[w] == PULSE_IN_WAKEUP && !(reset_point[w] < PULSE_MAY_RESET && wake_kind[w] == FULL)
++          && !(reset_point[w] >= PULSE_RESETS && wake_kind[w] == NO_REPORT))
++        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pulse whose outcome is not stated", test, w);
      end
  
      count = 0;
-@@ -290,15 +302,24 @@
+@@ -290,15 +305,24 @@
      lost_to = packet_words;
      while (position < packet_words) begin
        header = fabric.packets[position][63:0];
@@ -44,7 +79,7 @@
 +
        if (wake < wake_count && position == start_word[wake]) begin
 -        if (wake > 0 && reset_kind[wake - 1] == CORE_RESET) begin
-+        if (wake > 0 && (reset_kind[wake - 1] == CORE_RESET || reset_kind[wake - 1] == PULSE_IN_WAKEUP)) begin
++        if (wake > 0 && (reset_kind[wake - 1] == CORE_RESET || resets_in_wakeup(wake - 1))) begin
            drift = 0;
            widening = 0;
          end
@@ -52,11 +87,11 @@
          widening_of[wake] = widening;
          if (reset_kind[wake] == CORE_RESET || reset_kind[wake] == FAB_RESET
 -            || reset_kind[wake] == FAB_RESET_HELD) begin
-+            || reset_kind[wake] == FAB_RESET_HELD || reset_kind[wake] == PULSE_IN_WAKEUP) begin
++            || reset_kind[wake] == FAB_RESET_HELD || resets_in_wakeup(wake)) begin
            lost_from = position + 1;
            lost_to = wake + 1 < wake_count ? start_word[wake + 1] : packet_words;
          end
-@@ -570,12 +591,32 @@
+@@ -570,12 +594,38 @@
    // least time allowed, or past the end of the wake-up for FAB_RESET_HELD. Words after the next
    // start stay back until the reset ends, and are then offered in its first cycle.
    task automatic reset_in_traffic(int wake);
@@ -80,17 +115,23 @@
 +        @(negedge core_clk);
 +        $display("core reset pulse of %0d core_clk cycles at %0t, %0d samples into wake-up %0d, %0d words sent",
 +                 reset_point[wake], $realtime, taken[wake], wake, sent);
++        if (!resets_in_wakeup(wake))
++          rf_on_resumes = 1'b1;
 +        core_rst_n = 1'b0;
 +        #(reset_point[wake] * core_period_ns);
 +        core_rst_n = 1'b1;
 +        limit = packet_words;
-+        first_word_after_pulse(sent);
++        fork
++          first_word_after_pulse(sent);
++          if (!resets_in_wakeup(wake))
++            capture_after_pulse();
++        join
 +        gap_percent = 30;
 +      end
        CORE_RESET: begin
          @(negedge fab_clk);
          #0.113;
-@@ -618,7 +659,7 @@
+@@ -618,7 +668,7 @@
  
    task automatic run_resets();
      for (int w = 0; w < wake_count; w++) begin
@@ -99,7 +140,7 @@
          limit = w + 1 < wake_count ? start_word[w + 1] : packet_words;
          reset_in_traffic(w);
        end
-@@ -627,42 +668,68 @@
+@@ -627,42 +677,91 @@
    endtask
  
    // SHORT CORE RESET PULSE
@@ -115,6 +156,29 @@
  
 -  task automatic core_pulse(int wake);
 -    int   earlier;
++  function automatic logic resets_in_wakeup(int wake);
++    return reset_kind[wake] == PULSE_IN_WAKEUP && reset_point[wake] >= PULSE_RESETS;
++  endfunction
++
++  // A pulse that leaves the core running lets the capture go on, and smp_rf_on must rise again
++  // within 4 smp_clk cycles with no new start.
++  task automatic capture_after_pulse();
++    int cycles;
++
++    request_quiet = 1'b0;
++    cycles = 0;
++    while (!smp_rf_on && cycles < 4) begin
++      @(posedge smp_clk);
++      #0.01;
++      cycles++;
++    end
++    if (!smp_rf_on)
++      fail("smp_rf_on did not rise again within 4 smp_clk cycles after a pulse that left the core running");
++    @(negedge smp_clk);
++    #0.01;
++    rf_on_resumes = 1'b0;
++  endtask
++
 +  function automatic logic pulse_before_start(int kind);
 +    return kind == CORE_PULSE || kind == PULSE_IN_PACKET || kind == PULSE_REPORT_WAITING;
 +  endfunction
@@ -187,7 +251,7 @@
      limit = packet_words;
    endtask
  
-@@ -689,6 +756,7 @@
+@@ -689,6 +788,7 @@
    logic reset_over = 1'b0;
    int   watchdog_us = 0;
    int   reset_wake;
@@ -195,7 +259,7 @@
    int   first_reset;
  
    initial begin
-@@ -718,10 +786,10 @@
+@@ -718,10 +818,10 @@
      read_case();
      scan_packets();
      for (int w = 0; w < wake_count; w++)
@@ -208,7 +272,7 @@
          $fatal(1, "BENCH FAIL: %s has a core reset pulse after its first reset in traffic", test);
      begin
        int first;
-@@ -732,7 +800,7 @@
+@@ -732,7 +832,7 @@
      watchdog_us = 50;
      for (int w = 0; w < wake_count; w++) begin
        watchdog_us += spacing[w] > 1 ? 250 : 60;
@@ -217,7 +281,7 @@
          watchdog_us += 40;
      end
      $display("test %s: %0d wake-ups, %0d reports, %0d packet words, core period %0.4f ns",
-@@ -751,7 +819,7 @@
+@@ -751,7 +851,7 @@
      join_none
  
      for (int w = 0; w < wake_count; w++)
@@ -226,7 +290,7 @@
          core_pulse(w);
  
      if (first_reset >= 0) begin
-@@ -821,7 +889,7 @@
+@@ -821,7 +921,7 @@
      $display("ERROR %0t: watchdog, %0d of %0d reports after %0d us (%0d words sent, %0d wake-ups seen)",
               $realtime, reports, report_count, watchdog_us, sent, wakeups);
      if (reset_pending)
