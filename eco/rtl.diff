@@ -1,3 +1,25 @@
+--- a/rtl/capture_smp.sv
++++ b/rtl/capture_smp.sv
+@@ -2,7 +2,7 @@
+ module capture_smp (
+   input  logic        smp_clk,
+   input  logic        smp_reset,
+-  input  logic        core_reset,     // synchronized copy of the core reset
++  input  logic        core_reset,     // copy of the core reset, asserted at once
+   input  logic        rf_on_clear,    // asynchronous copy of either reset
+   input  logic        request,        // from the core, asynchronous
+   input  logic [63:0] smp_data,
+@@ -25,8 +25,8 @@
+     .q  (request_seen)
+   );
+ 
+-  // The sample rule at the port names smp_rst_n itself, so the push is blocked by the
+-  // asynchronous reset. Only one Gray bit depends on it, so a late assertion still leaves a
++  // The sample rule at the port names both reset pins, so the push is blocked by the
++  // asynchronous resets. Only one Gray bit depends on it, so a late assertion still leaves a
+   // consistent pointer.
+   assign closed = smp_reset | core_reset;
+   assign push = smp_valid & smp_rf_on & !closed & (fifo_level != 4'd8);
 --- a/rtl/clock_control.sv
 +++ b/rtl/clock_control.sv
 @@ -64,16 +64,30 @@
@@ -44,8 +66,10 @@
 -    .q  (core_reset_smp)
 -  );
 -
-   // The RF-on request falls the moment either reset is asserted, rather than three edges later
-   // through the plain synchronizer, so a short core reset never ends with the request high.
+-  // The RF-on request falls the moment either reset is asserted, rather than three edges later
+-  // through the plain synchronizer, so a short core reset never ends with the request high.
++  // The RF-on request falls the moment either reset is asserted, without waiting for an smp_clk
++  // edge, so a short core reset never ends with the request high.
    logic core_reset_smp_async;
  
    reset_sync core_reset_smp_reset_sync (
