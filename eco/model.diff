@@ -10,7 +10,7 @@
  
  FULL, ABORTED, NO_REPORT, LOST = 0, 1, 2, 3
  NO_RESET, CORE_RESET, SMP_RESET, FAB_RESET, FAB_RESET_HELD, CORE_PULSE = 0, 1, 2, 3, 4, 5
-+PULSE_IN_PACKET, PULSE_REPORT_WAITING, PULSE_IN_WAKEUP = 6, 7, 8
++PULSE_IN_PACKET, PULSE_REPORT_WAITING, PULSE_IN_WAKEUP, PULSE_IN_SYMBOLS = 6, 7, 8, 9
  
  QIN = 1311   # 2 % BLER
  QOUT = 6554  # 10 % BLER
@@ -78,7 +78,7 @@
          if kind == FULL:
              record[4] = report.captured_min
          if kind in (FULL, ABORTED):
-@@ -372,8 +405,111 @@
+@@ -372,8 +405,119 @@
      return run
  
  
@@ -105,8 +105,9 @@
 +def reset_pulse_report():
 +    run = Run("reset_pulse_report", 114)
 +    cell = (64, 2, 0)
++    taps = pss_taps(cell[1])
 +    run.configure(cell, drift=16, widening=48, period=2)
-+    run.send(model.taps_packet(pss_taps(cell[1])))
++    run.send(model.taps_packet(taps))
 +    run.start(380, stream(run.rng, cell, 385, sinr_db=7.0), tag=0xE001, restart=1)
 +    run.start(380, stream(run.rng, cell, 377, sinr_db=9.0), tag=0xE002)
 +
@@ -114,6 +115,13 @@
 +    last = run.start(380, stream(run.rng, cell, 390, sinr_db=5.0), tag=0xE003,
 +                     reset=PULSE_REPORT_WAITING, point=9)
 +    assert last.valid == 1 and last.lag == 390
++
++    # A pulse 1 us after the capture ends, while the symbols are transformed, with the taps
++    # packet queued behind the start repeating the loaded taps
++    symbols = run.start(380, stream(run.rng, cell, 372, sinr_db=8.0), tag=0xE004,
++                        reset=PULSE_IN_SYMBOLS, point=9)
++    run.send(model.taps_packet(taps))
++    assert symbols.lag == 372
 +    return run
 +
 +

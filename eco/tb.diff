@@ -19,22 +19,24 @@
      end
 --- a/tb/marimba_rlm_tb.sv
 +++ b/tb/marimba_rlm_tb.sv
-@@ -18,6 +18,14 @@
+@@ -18,6 +18,16 @@
    localparam int FAB_RESET = 3;
    localparam int FAB_RESET_HELD = 4;
    localparam int CORE_PULSE = 5;
 +  localparam int PULSE_IN_PACKET = 6;
 +  localparam int PULSE_REPORT_WAITING = 7;
 +  localparam int PULSE_IN_WAKEUP = 8;
++  localparam int PULSE_IN_SYMBOLS = 9;
 +
 +  // core_rst_n pulse lengths in core_clk cycles
 +  localparam int PULSE_MAY_RESET = 10;
 +  localparam int PULSE_RESETS = 14;
 +  localparam int PULSE_SAMPLES = 600;
++  localparam real PULSE_AFTER_CAPTURE_NS = 1000.0;
  
    localparam int RING_SAMPLES = 2048;
    localparam int LAST_LAG = 970;
-@@ -135,12 +143,14 @@
+@@ -135,12 +145,14 @@
    int          lost;
    int          extra_words;
    int          monitor_errors;
@@ -49,7 +51,7 @@
      .spacing      (spacing),
      .first_sample (first_sample),
      .smp_data     (smp_data),
-@@ -250,8 +260,13 @@
+@@ -250,8 +262,15 @@
        reset_point[w] = int'(info[4 + 9 * w + 6][31:0]);
        resume_word[w] = int'(info[4 + 9 * w + 7][31:0]);
        spacing[w] = int'(info[4 + 9 * w + 8][31:0]);
@@ -61,10 +63,12 @@
 +      if (reset_kind[w] == PULSE_IN_WAKEUP && !(reset_point[w] < PULSE_MAY_RESET && wake_kind[w] == FULL)
 +          && !(reset_point[w] >= PULSE_RESETS && wake_kind[w] == NO_REPORT))
 +        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pulse whose outcome is not stated", test, w);
++      if (reset_kind[w] == PULSE_IN_SYMBOLS && !(reset_point[w] < PULSE_MAY_RESET && wake_kind[w] == FULL))
++        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pulse whose outcome is not stated", test, w);
      end
  
      count = 0;
-@@ -290,15 +305,24 @@
+@@ -290,15 +309,24 @@
      lost_to = packet_words;
      while (position < packet_words) begin
        header = fabric.packets[position][63:0];
@@ -91,13 +95,14 @@
            lost_from = position + 1;
            lost_to = wake + 1 < wake_count ? start_word[wake + 1] : packet_words;
          end
-@@ -570,12 +594,38 @@
+@@ -570,12 +598,39 @@
    // least time allowed, or past the end of the wake-up for FAB_RESET_HELD. Words after the next
    // start stay back until the reset ends, and are then offered in its first cycle.
    task automatic reset_in_traffic(int wake);
 +    int point;
 +
-+    point = reset_kind[wake] == PULSE_IN_WAKEUP ? PULSE_SAMPLES : reset_point[wake];
++    point = reset_kind[wake] == PULSE_IN_WAKEUP ? PULSE_SAMPLES
++          : reset_kind[wake] == PULSE_IN_SYMBOLS ? 1 : reset_point[wake];
 +    reset_samples = point;
      reset_wake = wake;
      reset_pending = 1'b1;
@@ -131,7 +136,29 @@
        CORE_RESET: begin
          @(negedge fab_clk);
          #0.113;
-@@ -618,7 +668,7 @@
+@@ -587,6 +642,21 @@
+         limit = packet_words;
+         core_rst_n = 1'b1;
+       end
++      PULSE_IN_SYMBOLS: begin
++        gap_percent = 0;
++        while (smp_rf_on)
++          @(posedge smp_clk);
++        #(PULSE_AFTER_CAPTURE_NS);
++        @(negedge core_clk);
++        $display("core reset pulse of %0d core_clk cycles at %0t, after the capture of wake-up %0d, %0d words sent",
++                 reset_point[wake], $realtime, wake, sent);
++        core_rst_n = 1'b0;
++        #(reset_point[wake] * core_period_ns);
++        core_rst_n = 1'b1;
++        limit = packet_words;
++        first_word_after_pulse(sent);
++        gap_percent = 30;
++      end
+       SMP_RESET: begin
+         @(negedge smp_clk);
+         $display("sample reset at %0t, %0d samples into wake-up %0d", $realtime, taken[wake], wake);
+@@ -618,7 +688,7 @@
  
    task automatic run_resets();
      for (int w = 0; w < wake_count; w++) begin
@@ -140,7 +167,7 @@
          limit = w + 1 < wake_count ? start_word[w + 1] : packet_words;
          reset_in_traffic(w);
        end
-@@ -627,42 +677,91 @@
+@@ -627,42 +697,91 @@
    endtask
  
    // SHORT CORE RESET PULSE
@@ -251,7 +278,7 @@
      limit = packet_words;
    endtask
  
-@@ -689,6 +788,7 @@
+@@ -689,6 +808,7 @@
    logic reset_over = 1'b0;
    int   watchdog_us = 0;
    int   reset_wake;
@@ -259,7 +286,7 @@
    int   first_reset;
  
    initial begin
-@@ -718,10 +818,10 @@
+@@ -718,10 +838,10 @@
      read_case();
      scan_packets();
      for (int w = 0; w < wake_count; w++)
@@ -272,7 +299,7 @@
          $fatal(1, "BENCH FAIL: %s has a core reset pulse after its first reset in traffic", test);
      begin
        int first;
-@@ -732,7 +832,7 @@
+@@ -732,7 +852,7 @@
      watchdog_us = 50;
      for (int w = 0; w < wake_count; w++) begin
        watchdog_us += spacing[w] > 1 ? 250 : 60;
@@ -281,7 +308,7 @@
          watchdog_us += 40;
      end
      $display("test %s: %0d wake-ups, %0d reports, %0d packet words, core period %0.4f ns",
-@@ -751,7 +851,7 @@
+@@ -751,7 +871,7 @@
      join_none
  
      for (int w = 0; w < wake_count; w++)
@@ -290,7 +317,7 @@
          core_pulse(w);
  
      if (first_reset >= 0) begin
-@@ -821,7 +921,7 @@
+@@ -821,7 +941,7 @@
      $display("ERROR %0t: watchdog, %0d of %0d reports after %0d us (%0d words sent, %0d wake-ups seen)",
               $realtime, reports, report_count, watchdog_us, sent, wakeups);
      if (reset_pending)
