@@ -127,7 +127,7 @@
 +        core_rst_n = 1'b1;
 +        limit = packet_words;
 +        fork
-+          first_word_after_pulse(sent);
++          first_word_after_pulse(sent, 0);
 +          if (!resets_in_wakeup(wake))
 +            capture_after_pulse();
 +        join
@@ -152,7 +152,7 @@
 +        #(reset_point[wake] * core_period_ns);
 +        core_rst_n = 1'b1;
 +        limit = packet_words;
-+        first_word_after_pulse(sent);
++        first_word_after_pulse(sent, 0);
 +        gap_percent = 30;
 +      end
        SMP_RESET: begin
@@ -167,7 +167,7 @@
          limit = w + 1 < wake_count ? start_word[w + 1] : packet_words;
          reset_in_traffic(w);
        end
-@@ -627,42 +697,91 @@
+@@ -627,42 +697,98 @@
    endtask
  
    // SHORT CORE RESET PULSE
@@ -210,12 +210,19 @@
 +    return kind == CORE_PULSE || kind == PULSE_IN_PACKET || kind == PULSE_REPORT_WAITING;
 +  endfunction
 +
-+  task automatic first_word_after_pulse(int index);
++  // With the input FIFO empty, fab_in_ready must be back within the given fab_clk cycles (0 for
++  // no bound).
++  task automatic first_word_after_pulse(int index, int allowed);
      logic moved;
- 
++    int   cycles;
++
 +    moved = 1'b0;
++    cycles = 0;
 +    while (!moved) begin
 +      @(posedge fab_clk);
++      cycles++;
++      if (allowed > 0 && cycles == allowed + 1 && !fab_in_ready)
++        fail($sformatf("fab_in_ready was not back within %0d fab_clk cycles after the core reset pulse", allowed));
 +      if (fab_in_ready) begin
 +        if (!(fab_in_valid && fab_in_data == fabric.packets[index][63:0]))
 +          fail($sformatf("packet word %0d did not move in the first cycle after the core reset pulse", index));
@@ -226,7 +233,7 @@
 +
 +  task automatic core_pulse(int wake);
 +    int earlier;
-+
+ 
      earlier = 0;
      for (int w = 0; w < wake; w++)
        if (wake_kind[w] == FULL || wake_kind[w] == ABORTED)
@@ -271,14 +278,14 @@
 -        moved = 1'b1;
 -      end
 -    end
-+    first_word_after_pulse(resume_word[wake]);
++    first_word_after_pulse(resume_word[wake], reset_point[wake] < PULSE_MAY_RESET ? 6 : 9);
      gap_percent = 30;
 +    if (reset_kind[wake] == PULSE_REPORT_WAITING)
 +      ready_percent = 70;
      limit = packet_words;
    endtask
  
-@@ -689,6 +808,7 @@
+@@ -689,6 +815,7 @@
    logic reset_over = 1'b0;
    int   watchdog_us = 0;
    int   reset_wake;
@@ -286,7 +293,7 @@
    int   first_reset;
  
    initial begin
-@@ -718,10 +838,10 @@
+@@ -718,10 +845,10 @@
      read_case();
      scan_packets();
      for (int w = 0; w < wake_count; w++)
@@ -299,7 +306,7 @@
          $fatal(1, "BENCH FAIL: %s has a core reset pulse after its first reset in traffic", test);
      begin
        int first;
-@@ -732,7 +852,7 @@
+@@ -732,7 +859,7 @@
      watchdog_us = 50;
      for (int w = 0; w < wake_count; w++) begin
        watchdog_us += spacing[w] > 1 ? 250 : 60;
@@ -308,7 +315,7 @@
          watchdog_us += 40;
      end
      $display("test %s: %0d wake-ups, %0d reports, %0d packet words, core period %0.4f ns",
-@@ -751,7 +871,7 @@
+@@ -751,7 +878,7 @@
      join_none
  
      for (int w = 0; w < wake_count; w++)
@@ -317,7 +324,7 @@
          core_pulse(w);
  
      if (first_reset >= 0) begin
-@@ -821,7 +941,7 @@
+@@ -821,7 +948,7 @@
      $display("ERROR %0t: watchdog, %0d of %0d reports after %0d us (%0d words sent, %0d wake-ups seen)",
               $realtime, reports, report_count, watchdog_us, sent, wakeups);
      if (reset_pending)
