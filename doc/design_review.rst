@@ -206,4 +206,6 @@ fix taken into the plan, and the test or run that covers it.
      - Text. The note says that the ports reopen once the core has decided on that pulse, and that
        a second pulse within 17 cycles can still make the pair a reset, which drops what was
        taken in between.
-     - none, the pair outcome is given as either, and no run places two pulses
+     - run ``reset_pulse_band`` (two 5-cycle pulses in mid-packet whose falls are 14 cycles
+       apart). The pair outcome is given as either, so the run holds both sides to one outcome
+       but not to a reset.

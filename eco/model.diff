@@ -6,15 +6,16 @@
  import pathlib
  
  import numpy as np
-@@ -16,6 +17,7 @@
+@@ -16,6 +17,8 @@
  
  FULL, ABORTED, NO_REPORT, LOST = 0, 1, 2, 3
  NO_RESET, CORE_RESET, SMP_RESET, FAB_RESET, FAB_RESET_HELD, CORE_PULSE = 0, 1, 2, 3, 4, 5
 +PULSE_IN_PACKET, PULSE_REPORT_WAITING, PULSE_IN_WAKEUP, PULSE_IN_SYMBOLS = 6, 7, 8, 9
++PULSE_PAIR_IN_PACKET = 10
  
  QIN = 1311   # 2 % BLER
  QOUT = 6554  # 10 % BLER
-@@ -98,12 +100,36 @@
+@@ -98,12 +101,36 @@
          self.samples = []
          self.reports = []
          self.wakeups = []
@@ -28,8 +29,8 @@
 +                assert self.other.packet(*packet) is None
          self.packets.extend(words)
  
-+    def cut(self, words, taken, cycles):
-+        """A packet cut after its first words by a core_rst_n pulse.
++    def cut(self, words, taken, cycles, pair=False):
++        """A packet cut after its first words by a core_rst_n pulse, or by a close pair of them.
 +
 +        A pulse that resets the core discards the packet whole. For a pulse whose outcome is not
 +        stated, self.other follows the reset until the next start, which must report the same.
@@ -39,7 +40,7 @@
 +            self.block.core_reset()
 +            self.drop(words)
 +            return
-+        if cycles >= model.PULSE_IGNORED_BELOW:
++        if cycles >= model.PULSE_IGNORED_BELOW or pair:
 +            self.other = copy.deepcopy(self.block)
 +            self.other.core_reset()
 +            self.packets.extend(words)
@@ -51,7 +52,7 @@
      def drop(self, words):
          self.packets.extend(words)
  
-@@ -118,18 +144,25 @@
+@@ -118,18 +145,25 @@
                    reset, point, NEXT_UNSENT, spacing]
  
          # A pulse comes before the start, which is offered in the first cycle after it
@@ -61,7 +62,7 @@
              record[7] = len(self.packets)
  
 +        # or in mid-packet, where the rest of the cut packet is offered first
-+        if reset == PULSE_IN_PACKET:
++        if reset in (PULSE_IN_PACKET, PULSE_PAIR_IN_PACKET):
 +            record[7] = self.cut_at
 +
          self.packets.extend(model.start_packet(start))
@@ -78,7 +79,7 @@
          if kind == FULL:
              record[4] = report.captured_min
          if kind in (FULL, ABORTED):
-@@ -372,8 +405,119 @@
+@@ -372,8 +406,126 @@
      return run
  
  
@@ -140,6 +141,13 @@
 +        report = run.start(505, stream(run.rng, cell, peak, sinr_db=8.0), tag=0xE101 + n,
 +                           restart=1, reset=PULSE_IN_PACKET, point=cycles)
 +        assert report.lag == peak and report.rejected == 0
++
++    # Two 5-cycle pulses whose falls are 14 cycles apart may be taken as one reset
++    run.cut(model.table_packet(bler_table(offset=5)), 6, 5, pair=True)
++    run.configure(cell, drift=20, widening=48)
++    report = run.start(505, stream(run.rng, cell, 498, sinr_db=8.0), tag=0xE104, restart=1,
++                       reset=PULSE_PAIR_IN_PACKET, point=5)
++    assert report.lag == 498 and report.rejected == 0
 +    return run
 +
 +

@@ -19,7 +19,7 @@
      end
 --- a/tb/marimba_rlm_tb.sv
 +++ b/tb/marimba_rlm_tb.sv
-@@ -18,6 +18,16 @@
+@@ -18,6 +18,18 @@
    localparam int FAB_RESET = 3;
    localparam int FAB_RESET_HELD = 4;
    localparam int CORE_PULSE = 5;
@@ -27,16 +27,18 @@
 +  localparam int PULSE_REPORT_WAITING = 7;
 +  localparam int PULSE_IN_WAKEUP = 8;
 +  localparam int PULSE_IN_SYMBOLS = 9;
++  localparam int PULSE_PAIR_IN_PACKET = 10;
 +
 +  // core_rst_n pulse lengths in core_clk cycles
 +  localparam int PULSE_MAY_RESET = 10;
 +  localparam int PULSE_RESETS = 14;
++  localparam int PAIR_SPACING = 14;
 +  localparam int PULSE_SAMPLES = 600;
 +  localparam real PULSE_AFTER_CAPTURE_NS = 1000.0;
  
    localparam int RING_SAMPLES = 2048;
    localparam int LAST_LAG = 970;
-@@ -135,12 +145,14 @@
+@@ -135,12 +147,14 @@
    int          lost;
    int          extra_words;
    int          monitor_errors;
@@ -51,14 +53,14 @@
      .spacing      (spacing),
      .first_sample (first_sample),
      .smp_data     (smp_data),
-@@ -250,8 +262,15 @@
+@@ -250,8 +264,15 @@
        reset_point[w] = int'(info[4 + 9 * w + 6][31:0]);
        resume_word[w] = int'(info[4 + 9 * w + 7][31:0]);
        spacing[w] = int'(info[4 + 9 * w + 8][31:0]);
 -      if (reset_kind[w] == CORE_PULSE && resume_word[w] != start_word[w])
 +      if ((reset_kind[w] == CORE_PULSE || reset_kind[w] == PULSE_REPORT_WAITING) && resume_word[w] != start_word[w])
          $fatal(1, "BENCH FAIL: %s_info.hex resumes wake-up %0d off its start after the pulse", test, w);
-+      if (reset_kind[w] == PULSE_IN_PACKET && resume_word[w] >= start_word[w])
++      if ((reset_kind[w] == PULSE_IN_PACKET || reset_kind[w] == PULSE_PAIR_IN_PACKET) && resume_word[w] >= start_word[w])
 +        $fatal(1, "BENCH FAIL: %s_info.hex cuts no packet ahead of wake-up %0d", test, w);
 +      if (reset_kind[w] == PULSE_IN_WAKEUP && !(reset_point[w] < PULSE_MAY_RESET && wake_kind[w] == FULL)
 +          && !(reset_point[w] >= PULSE_RESETS && wake_kind[w] == NO_REPORT))
@@ -68,15 +70,15 @@
      end
  
      count = 0;
-@@ -290,15 +309,24 @@
+@@ -290,15 +311,24 @@
      lost_to = packet_words;
      while (position < packet_words) begin
        header = fabric.packets[position][63:0];
 +
 +      // A pulse that may reset the core cuts the packet in flight, and the runs send the search
 +      // configuration again behind it.
-+      if (wake < wake_count && reset_kind[wake] == PULSE_IN_PACKET && reset_point[wake] >= PULSE_MAY_RESET
-+          && position <= resume_word[wake] && resume_word[wake] <= position + int'(header[55:48])) begin
++      if (wake < wake_count && (reset_kind[wake] == PULSE_IN_PACKET && reset_point[wake] >= PULSE_MAY_RESET
++          || reset_kind[wake] == PULSE_PAIR_IN_PACKET) && position <= resume_word[wake] && resume_word[wake] <= position + int'(header[55:48])) begin
 +        drift = 0;
 +        widening = 0;
 +      end
@@ -95,7 +97,7 @@
            lost_from = position + 1;
            lost_to = wake + 1 < wake_count ? start_word[wake + 1] : packet_words;
          end
-@@ -570,12 +598,39 @@
+@@ -570,12 +600,39 @@
    // least time allowed, or past the end of the wake-up for FAB_RESET_HELD. Words after the next
    // start stay back until the reset ends, and are then offered in its first cycle.
    task automatic reset_in_traffic(int wake);
@@ -136,7 +138,7 @@
        CORE_RESET: begin
          @(negedge fab_clk);
          #0.113;
-@@ -587,6 +642,21 @@
+@@ -587,6 +644,21 @@
          limit = packet_words;
          core_rst_n = 1'b1;
        end
@@ -158,7 +160,7 @@
        SMP_RESET: begin
          @(negedge smp_clk);
          $display("sample reset at %0t, %0d samples into wake-up %0d", $realtime, taken[wake], wake);
-@@ -618,7 +688,7 @@
+@@ -618,7 +690,7 @@
  
    task automatic run_resets();
      for (int w = 0; w < wake_count; w++) begin
@@ -167,7 +169,7 @@
          limit = w + 1 < wake_count ? start_word[w + 1] : packet_words;
          reset_in_traffic(w);
        end
-@@ -627,42 +697,98 @@
+@@ -627,42 +699,109 @@
    endtask
  
    // SHORT CORE RESET PULSE
@@ -207,7 +209,8 @@
 +  endtask
 +
 +  function automatic logic pulse_before_start(int kind);
-+    return kind == CORE_PULSE || kind == PULSE_IN_PACKET || kind == PULSE_REPORT_WAITING;
++    return kind == CORE_PULSE || kind == PULSE_IN_PACKET || kind == PULSE_REPORT_WAITING
++        || kind == PULSE_PAIR_IN_PACKET;
 +  endfunction
 +
 +  // With the input FIFO empty, fab_in_ready must be back within the given fab_clk cycles (0 for
@@ -265,7 +268,6 @@
      $display("core reset pulse of %0d core_clk cycles at %0t, %0d words sent", reset_point[wake], $realtime, sent);
      core_rst_n = 1'b0;
 -    limit = start_word[wake] + 1;
-+    limit = resume_word[wake] + 1;
      #(reset_point[wake] * core_period_ns);
      core_rst_n = 1'b1;
  
@@ -277,15 +279,25 @@
 -          fail("the start packet did not move in the first cycle after the core reset pulse");
 -        moved = 1'b1;
 -      end
--    end
-+    first_word_after_pulse(resume_word[wake], reset_point[wake] < PULSE_MAY_RESET ? 6 : 9);
++    // The second pulse of a pair falls PAIR_SPACING cycles after the first, and the word waits
++    // until it has begun.
++    if (reset_kind[wake] == PULSE_PAIR_IN_PACKET) begin
++      #((PAIR_SPACING - reset_point[wake]) * core_period_ns);
++      core_rst_n = 1'b0;
++      #(reset_point[wake] * core_period_ns);
++      core_rst_n = 1'b1;
+     end
++    limit = resume_word[wake] + 1;
++
++    first_word_after_pulse(resume_word[wake],
++                           reset_point[wake] < PULSE_MAY_RESET && reset_kind[wake] != PULSE_PAIR_IN_PACKET ? 6 : 9);
      gap_percent = 30;
 +    if (reset_kind[wake] == PULSE_REPORT_WAITING)
 +      ready_percent = 70;
      limit = packet_words;
    endtask
  
-@@ -689,6 +815,7 @@
+@@ -689,6 +828,7 @@
    logic reset_over = 1'b0;
    int   watchdog_us = 0;
    int   reset_wake;
@@ -293,7 +305,7 @@
    int   first_reset;
  
    initial begin
-@@ -718,10 +845,10 @@
+@@ -718,10 +858,10 @@
      read_case();
      scan_packets();
      for (int w = 0; w < wake_count; w++)
@@ -306,7 +318,7 @@
          $fatal(1, "BENCH FAIL: %s has a core reset pulse after its first reset in traffic", test);
      begin
        int first;
-@@ -732,7 +859,7 @@
+@@ -732,7 +872,7 @@
      watchdog_us = 50;
      for (int w = 0; w < wake_count; w++) begin
        watchdog_us += spacing[w] > 1 ? 250 : 60;
@@ -315,7 +327,7 @@
          watchdog_us += 40;
      end
      $display("test %s: %0d wake-ups, %0d reports, %0d packet words, core period %0.4f ns",
-@@ -751,7 +878,7 @@
+@@ -751,7 +891,7 @@
      join_none
  
      for (int w = 0; w < wake_count; w++)
@@ -324,7 +336,7 @@
          core_pulse(w);
  
      if (first_reset >= 0) begin
-@@ -821,7 +948,7 @@
+@@ -821,7 +961,7 @@
      $display("ERROR %0t: watchdog, %0d of %0d reports after %0d us (%0d words sent, %0d wake-ups seen)",
               $realtime, reports, report_count, watchdog_us, sent, wakeups);
      if (reset_pending)
