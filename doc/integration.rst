@@ -350,14 +350,40 @@ clocks must run while a reset is held.
        lost, and a running wake-up goes on and reports after the reset
      - configuration, BLER table, filter
 
-``smp_rst_n`` and ``fab_rst_n`` must be held for at least 40 ns, which is the shortest pulse that
-the block honours as a reset. A ``core_rst_n`` pulse of any length is either a reset on every
-side or none, as the interface note gives it with its limits (Marimba-RLM interface, section
-Short core reset pulse). A start packet in the first cycle after any reset ends runs normally.
+Every reset must be held for at least 40 ns, which is the shortest pulse that the block honours
+as a reset. A start packet in the first cycle after any reset ends runs normally.
 
 At power-up all three resets are asserted together and held for at least 40 ns, during which the
 RTL needs all three clocks to run. The tap store comes up undefined and must be loaded with a taps
 packet before the first wake-up.
+
+The core logic is reset only after ``core_rst_n`` has been low for 15 ``core_clk`` cycles, so
+that the fab side has closed the input link first. A shorter pulse closes the link and may leave
+the core as it was (Marimba-RLM interface, section Short core reset pulse).
+
+.. list-table:: ``core_rst_n`` pulses (Marimba-RLM interface, section Short core reset pulse)
+   :header-rows: 1
+
+   * - low for
+     - allowed
+     - outcome
+   * - less than 10 ``core_clk`` cycles (8.9 ns)
+     - only while the block is idle: no wake-up running, no packet partly taken and every report
+       taken
+     - the core keeps its state. ``fab_in_ready`` falls at once and rises a few ``fab_clk``
+       cycles after the pulse ends
+   * - 10 ``core_clk`` cycles to 40 ns
+     - never
+     - not stated, the core may or may not be reset
+   * - 40 ns or more
+     - always
+     - a core reset, as in the table above
+
+The 10-cycle limit already allows for the up to three cycles by which the synchronizers lengthen
+the pulse. A short pulse must not come in mid-packet or while a report waits, because it jams the
+input link. The fab side drops the rest of the cut packet, but the core, which is not reset,
+still waits for it and takes the words that follow as its payload. A waiting report would be
+dropped by the fab side as well.
 
 The following are not settled:
 
