@@ -167,7 +167,8 @@ CI
 --
 
 ``make ci`` in a clean clone with an empty ``HOME`` passed in 13 min 56 s at 410014d, beside the
-clean release run on the same machine. The measurement alone on the machine is in the run table.
+clean release run on the same machine. Alone on the machine, at ba4fef1, it passed in 14 min
+16 s, against 26 min 38 s at 70beea2 when it ran the whole placement stage.
 
 Not checked
 -----------

@@ -59,7 +59,7 @@ their run.
 | coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches | run 013, 913fbdc |
 | mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) in control | run 013, 913fbdc |
 | cells | about 82,000 at 12 lanes (the plan's 50,000 corrected at the first synthesis) | 82,277 at synthesis | run 013, 913fbdc |
-| CI | about 20 minutes | CI_TIME | CI_RUN |
+| CI | about 20 minutes | 14 min 16 s from a clean clone with an empty HOME, alone on the machine | ba4fef1 |
 
 The plan first estimated 50,000 cells. The first synthesis at 12 lanes gave about 82,000 (runs/001),
 because the lanes, post processor, tap rotator and FFT butterfly each came out larger than their
@@ -152,8 +152,9 @@ lock,design,bench,coverage,mutants`. The flow part runs synthesis, scan insertio
 the power grid and global placement, then on the globally placed database the endpoint,
 constraint, macro and supply checks, the floorplan check with its self test, `signoff run
 --early`, and the scan shift simulation through all ten chains, which are stitched by then.
-Timing repair, legalization, the clock tree and routing are left to `make signoff`. Before release
-1.1, CI ran the flow through the whole placement stage and took 26 min 38 s at 70beea2.
+Timing repair, legalization, the clock tree and routing are left to `make signoff`. From a clean
+clone with an empty HOME, alone on the machine, CI passed in 14 min 16 s at ba4fef1. Before
+release 1.1 it ran the flow through the whole placement stage and took 26 min 38 s at 70beea2.
 
 `make signoff` rebuilds everything to GDS (synthesis, scan, floorplan, power grid, global
 placement, placement, clock tree, route, ECO, stream), builds the hand-off views, runs the whole
