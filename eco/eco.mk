@@ -14,7 +14,7 @@ ECO_TB_FILES := $(patsubst tb/%,$(ECO_TB)/%,$(wildcard tb/*.sv))
 ECO_PULSE_TESTS := reset_pulse_packet reset_pulse_report reset_pulse_band reset_pulse_queue \
                    reset_pulse_lengths
 
-.PHONY: eco-sources eco-vectors eco-model-test eco-bench eco-bench-frozen eco-xsim eco-signoff
+.PHONY: eco-sources eco-vectors eco-model-test eco-bench eco-bench-frozen eco-xsim eco-signoff-function eco-synth
 
 $(ECO_STAMP): FORCE
 	$(call stamp,,$(wildcard rtl/*.sv tb/*.sv model/*.py) design.json $(ECO_PATCHES) eco/eco.mk)
@@ -34,6 +34,20 @@ $(ECO_DESIGN): $(ECO_STAMP)
 	  d["model"] = "$(ECO_MODEL)/model/marimba_model.py"; json.dump(d, open("$@", "w"), indent=2)'
 
 eco-sources: $(ECO_DESIGN)
+
+# The patched RTL's synthesis, by the released synthesis script. The layout
+# ECO copies its changed cones, and equiv compares the ECO netlist with it.
+ECO_SYNTH := build/eco_synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH)/$(DESIGN).v
+
+$(ECO_SYNTH)/inputs.sha: FORCE $(ECO_DESIGN) $(KIT_LIBS)
+	$(call stamp,LANES=$(LANES),$(ECO_RTL_FILES) flow/synth.tcl flow/settings.tcl $(KIT_LIBS))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH)/inputs.sha
+	SYNTH_DIR=$(ECO_SYNTH) LANES=$(LANES) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -l $(ECO_SYNTH)/synth.log -c flow/synth.tcl
+	@cat $(ECO_SYNTH)/cells.txt
+
+eco-synth: $(ECO_SYNTH_NETLIST)
 
 # The pulse runs' vectors are committed in tests/cases, written by the patched
 # generator. The patched model test checks that every case file is current.
@@ -59,6 +73,82 @@ eco-bench-frozen: $(ECO_DESIGN)
 eco-xsim: $(ECO_DESIGN)
 	$(MAKE) xsim XSIM_BUILD=build/eco_xsim XSIM_RTL="$(ECO_RTL_FILES)"
 
-eco-signoff: $(ECO_DESIGN)
+# The function checks of the patched copies alone, before the layout exists.
+eco-signoff-function: $(ECO_DESIGN)
 	signoff run signoff/marimba_rlm_reset_eco.toml --only design,bench,coverage,mutants -j 4 \
-	  --out build/signoff/reset_eco
+	  --out build/signoff/reset_eco_function
+
+# THE ROUTED ECO
+# eco/reset.tcl patches release 1.1's routed database (the ECO stage's) and
+# writes its own database, netlist, DEF, parasitics and GDS. When the router
+# stops on a pin without access point (DRT-1231), the pins that it names
+# have their nets routed again in a second and a third attempt.
+ECO_RESET := $(BUILD_DIR)/eco_reset
+ECO_RESET_LOG = $(ECO_RESET)/eco_reset.log
+ECO_RESET_PINS = $(ECO_RESET)/reroute_pins.txt
+ECO_RESET_ENV = $(FLOW_ENV) FLOW_SDC=$(FLOW_SDC) ECO_START=$(BUILD_DIR)/eco ECO_OUT=$(ECO_RESET) \
+  ECO_START_CHAINS=$(BUILD_DIR)/global_place/scan_chains.txt ECO_REROUTE_PINS=$(ECO_RESET_PINS)
+
+$(ECO_RESET)/marimba_rlm.odb: $(BUILD_DIR)/eco/marimba_rlm.odb $(KIT_LIBS) \
+    $(call stage_stamp,eco_reset,eco/reset.tcl flow/finish_route.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC))
+	@rm -f $(ECO_RESET_PINS); \
+	for attempt in 1 2 3; do \
+	  echo "openroad eco/reset.tcl > $(ECO_RESET_LOG) (attempt $$attempt)"; \
+	  $(ECO_RESET_ENV) $(FLOW_OPENROAD) -no_init eco/reset.tcl > $(ECO_RESET_LOG) 2>&1 && exit 0; \
+	  cp $(ECO_RESET_LOG) $(ECO_RESET)/eco_reset_attempt$$attempt.log; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_RESET_LOG)); \
+	  test -n "$$pins" || break; \
+	  echo "eco_reset: the router found no access point on $$pins"; \
+	  echo "$$pins" >> $(ECO_RESET_PINS); \
+	done; \
+	rm -f $@; tail -n 40 $(ECO_RESET_LOG); exit 1
+
+$(ECO_RESET)/marimba_rlm.gds: $(ECO_RESET)/marimba_rlm.odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_RESET)/marimba_rlm.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
+	  --allow-empty 'fake(ram|regfile).*' --out $@ > $(ECO_RESET)/stream.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(ECO_RESET)/stream.log; exit 1; }
+
+.PHONY: eco-reset
+eco-reset: $(ECO_RESET)/marimba_rlm.gds $(ECO_SYNTH_NETLIST)
+
+# THE PROJECT'S OWN CHECKS ON THE ECO DATABASE
+# The pin map, the clock report with its gated and SLVT shares, and the scan
+# shift simulation of the ECO netlist against its chain list. The four-state
+# simulation runs on the patched RTL (eco-xsim), as release 1.1's runs on its
+# RTL.
+.PHONY: eco-checks eco-sign
+eco-checks: $(ECO_RESET)/marimba_rlm.odb
+	$(MAKE) check-floorplan check-floorplan-selftest CHECK_DB=$(ECO_RESET)/marimba_rlm.odb
+	@mkdir -p $(ECO_RESET)/check
+	$(FLOW_ENV) CHECK_DB=$(ECO_RESET)/marimba_rlm.odb CHECK_SPEF=$(ECO_RESET)/marimba_rlm.spef \
+	  CHECK_OUT=$(ECO_RESET)/check $(OPENROAD) -no_init scripts/check_final.tcl
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_RESET)/marimba_rlm.v SCAN_CHAINS=$(ECO_RESET)/scan_chains.txt \
+	  SCAN_BUILD=$(ECO_RESET)/scansim
+	$(MAKE) eco-xsim
+
+# HAND-OFF OF THE ECO DATABASE
+# The release's hand-off rules, pointed at the ECO database and folders of
+# its own. The committed views are in views/reset_eco.
+ECO_HANDOFF_VARS = HANDOFF_FROM=$(ECO_RESET)/marimba_rlm HANDOFF_DIR=$(ECO_RESET)/handoff \
+  CHECK_DIR=$(ECO_RESET)/handoff_check
+.PHONY: eco-handoff eco-handoff-check eco-handoff-views
+
+eco-handoff: $(ECO_RESET)/marimba_rlm.gds
+	$(MAKE) handoff $(ECO_HANDOFF_VARS)
+
+eco-handoff-check: $(ECO_RESET)/marimba_rlm.gds
+	$(MAKE) handoff-check handoff-check-selftest $(ECO_HANDOFF_VARS)
+
+eco-handoff-views: eco-handoff
+	mkdir -p views/reset_eco
+	cp $(ECO_RESET)/handoff/marimba_rlm.lef $(ECO_RESET)/handoff/marimba_rlm_*.lib views/reset_eco/
+
+# THE ECO'S SIGN-OFF
+# The ECO database, its hand-off views and the patched sources and
+# synthesis, then the command and the project's own checks on the ECO
+# database.
+eco-signoff: eco-reset eco-sources
+	$(MAKE) eco-handoff
+	signoff run signoff/marimba_rlm_reset_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/reset_eco --record
+	$(MAKE) eco-checks
