@@ -151,4 +151,13 @@ eco-handoff-views: eco-handoff
 eco-signoff: eco-reset eco-sources
 	$(MAKE) eco-handoff
 	signoff run signoff/marimba_rlm_reset_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/reset_eco --record
-	$(MAKE) eco-checks
+	$(MAKE) eco-checks eco-paths
+
+# Slack at the patch's endpoints, before (release 1.1's database) and after.
+.PHONY: eco-paths
+eco-paths: $(ECO_RESET)/marimba_rlm.odb
+	$(FLOW_ENV) PATHS_DB=$(BUILD_DIR)/eco/marimba_rlm PATHS_SIDE=release PATHS_OUT=$(ECO_RESET)/paths_before.rpt \
+	  $(OPENROAD) -no_init eco/paths.tcl > $(ECO_RESET)/paths_before.log 2>&1 || { tail -n 20 $(ECO_RESET)/paths_before.log; exit 1; }
+	$(FLOW_ENV) PATHS_DB=$(ECO_RESET)/marimba_rlm PATHS_SIDE=eco PATHS_OUT=$(ECO_RESET)/paths_after.rpt \
+	  $(OPENROAD) -no_init eco/paths.tcl > $(ECO_RESET)/paths_after.log 2>&1 || { tail -n 20 $(ECO_RESET)/paths_after.log; exit 1; }
+	@cat $(ECO_RESET)/paths_before.rpt $(ECO_RESET)/paths_after.rpt

@@ -101,3 +101,28 @@ built = "build/eco_reset/handoff/marimba_rlm.lef"
 [[rebuilt]]
 committed = "views/reset_eco/marimba_rlm_*.lib"
 built = "build/eco_reset/handoff/marimba_rlm_*.lib"
+
+# TARGETS ON THE FROZEN FIGURES
+# Derived from the patch (eco/reset.tcl) before routing: it adds 11 cells
+# and removes 9, and changes the pins of 30 nets. No start cell may move or
+# change size. The router may rip up a neighbour for each net that it
+# routes again, so the rerouted nets may reach twice the 30.
+[[goal]]
+figure = "cells_added"
+max = 11
+
+[[goal]]
+figure = "cells_removed"
+max = 9
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
