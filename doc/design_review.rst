@@ -188,7 +188,10 @@ fix taken into the plan, and the test or run that covers it.
      - medium
      - ``scan_en`` holds ``core_open`` high in shift. The flop has an asynchronous clear, so the
        scan stage leaves it off the chains, as it does the synchronizer flops.
-     - not yet run: the scan shift simulation needs the ECO's netlist
+     - run 015: the scan shift simulation of the ECO netlist passes through all ten chains, and
+       ``core_open_reg`` is on none. That simulation does not watch ``fab_in_ready`` or
+       ``smp_rf_on`` in shift, and equivalence compares with ``scan_en`` at 0 only, so the
+       ``scan_en`` term itself rests on this review
    * - C11
      - With the ECO, the fab side learns of a core reset up to 9 ``fab_clk`` cycles after the
        assertion, instead of 2. A report whose header loads in that time is sent, and a wake-up
