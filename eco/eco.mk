@@ -146,11 +146,13 @@ eco-handoff-views: eco-handoff
 
 # THE ECO'S SIGN-OFF
 # The ECO database, its hand-off views and the patched sources and
-# synthesis, then the command and the project's own checks on the ECO
-# database.
+# synthesis, then the command, its symbol-window power and IR pass, and the
+# project's own checks and the patch's endpoint slack on the ECO database.
 eco-signoff: eco-reset eco-sources
 	$(MAKE) eco-handoff
 	signoff run signoff/marimba_rlm_reset_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/reset_eco --record
+	signoff run signoff/marimba_rlm_reset_eco.toml --only power,ir -D window=symbols -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/reset_eco_symbols
 	$(MAKE) eco-checks eco-paths
 
 # Slack at the patch's endpoints, before (release 1.1's database) and after.
