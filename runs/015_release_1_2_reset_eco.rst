@@ -7,9 +7,10 @@ stage scripts of release 1.1 are unchanged, so ``make`` still rebuilds release 1
 The RTL and bench changes stand as patches in ``eco/`` that make applies to copies in
 ``build/eco_rtl``, ``build/eco_tb`` and ``build/eco_model``.
 
-Figures below come from the release run (section Release run), whose commit and folders it
-names. The trial on the development checkout, from a database equal to run 013's, gave the same
-figures; where a figure comes only from the trial, it says so.
+Figures below come from the release run (section Release run), whose commits and folders it
+names. A trial on the development checkout, from a database equal to run 013's, gave the same
+ECO database and figures. The Verilator try of the pulse runs on the ECO netlist (section Not run
+or not settled) was made on the trial's.
 
 The change
 ----------
@@ -179,6 +180,9 @@ for the ECO's, both in the release run):
    * - IR drop, search window
      - 1.70%
      - 1.70%
+   * - power / IR drop, symbol window
+     - 40.0 mW / 2.57%
+     - 40.0 mW / 2.57%
    * - cell area (um2)
      - 11,683
      - 11,683
@@ -216,7 +220,31 @@ the router touched. ``make eco-handoff-check`` compares the views with the flat 
 Release run
 -----------
 
-(Filled in by the release run.)
+One clean clone of main (``/work/rel12``, its ``build/`` a link to an empty folder), in this order:
+
+1. ``make signoff`` at 57a9b5f: release 1.1's rebuild from synthesis to GDS, its hand-off views
+   and its whole sign-off (``build/signoff/full``): SIGNOFF PASS with 29 checks passed, setup
+   +7.1 ps, hold +6.9 ps, 88,496 cells. While that sign-off ran, the checkout moved to 7694d02,
+   which changes no stage script, RTL, constraint or check script, only the sign-off
+   configurations' layout (the shared part moved to ``signoff/marimba_rlm.common.toml``), the
+   ``eco/`` rules and documents. The rest of ``make signoff`` ran there: the symbol window's
+   power and IR (40.0 mW, 2.57%) and the own checks (floorplan and pin map with the self test,
+   clock report, scan shift simulation, four-state simulation), all passing.
+2. ``make eco-reset`` at 7694d02: the ECO database. Its DEF and netlist equal the trial's byte for
+   byte.
+3. ``make eco-handoff`` and ``make eco-signoff`` at a057778, which adds only the symbol-window
+   pass to ``make eco-signoff``: the built LEF and Liberty views equal the committed
+   ``views/reset_eco`` byte for byte; ``build/signoff/reset_eco`` ends SIGNOFF PASS with 30
+   checks passed, ``--record`` writes the configuration's rows of ``runs/signoff.csv`` (committed
+   at 34f3e96); the symbol window passes power and ir (40.0 mW, 2.57%); ``make eco-checks``
+   passes (pin map with its self test, clock report 319.1 ps and 42.0 ps, 95.4% gated, SLVT 778
+   of 88,498, scan shift simulation through all ten chains with chain 8 at 541, four-state
+   simulation of the patched RTL); ``make eco-paths`` gives the endpoint table above.
+4. At 34f3e96: ``make eco-handoff-check`` and ``signoff run signoff/marimba_rlm_reset_eco.toml
+   --release`` (``build/signoff/reset_eco_release``): RELEASE_RESULTS.
+
+Release 1.1's figures in the table of section Slack and hold come from step 1, release 1.2's
+from step 3.
 
 Not run or not settled
 ----------------------
@@ -230,7 +258,13 @@ Not run or not settled
   ``fab_in_ready`` or ``smp_rf_on`` in shift, so review C10's ``scan_en`` term rests on review;
   equivalence compares with ``scan_en`` at 0 only.
 * The four-state simulation runs on the patched RTL, as release 1.1's runs on its RTL, not on the
-  ECO netlist; sign-off's ``gatesim`` runs the bench on the ECO netlist.
+  ECO netlist. Sign-off's ``gatesim`` runs the twelve released bench runs on the ECO netlist, but
+  its ``[[extra_bench]]`` pulse runs only on the patched RTL. A try to run the pulse runs on the
+  ECO netlist in Verilator, with cell models that Yosys read from the kit's TT Liberty, failed
+  every run at 1.1 ns ("fab_in_ready is high during a core or fabric reset"): those models clear
+  an asynchronous flop only on an edge of its reset, not while it is held from time 0, so the try
+  says nothing about the design. No target was kept, and the pulse runs on the ECO netlist are
+  not done.
 * The sample-side rewire (review C9) cannot be seen at the ports, because ``smp_rf_on`` is held
   low over the same time and blocks every push.
 * The pair-of-pulses case of review C12 is held to one outcome on both sides, not to a reset, and

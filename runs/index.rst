@@ -139,3 +139,12 @@ Runs
      -
      -
      -
+   * - 015 release 1.2, reset ECO on release 1.1's database
+     - 57a9b5f rebuild, 7694d02 ECO, a057778 ECO sign-off, 34f3e96 release
+     - clean rebuild, sign-off PASS; ECO, GDS, ECO sign-off PASS
+     - +7.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 11,683

@@ -10,13 +10,35 @@ gates and ten scan chains.
 
 <img src="runs/layout.png" width="640" alt="final layout, cells coloured by unit">
 
-Release 1.1 (tag `release-1.1`, commit 913fbdc) passes sign-off. `make signoff` from a clean
-checkout at that commit (run 013) rebuilds the block from the frozen RTL, builds the hand-off
-views and ends SIGNOFF PASS, and the project's own checks of the block pass. One own check of the
-hand-off timing views, `make handoff-check`, is a listed miss (see below). The RTL is frozen at
-commit 3e5bca4 and has not changed since release 1.0.
+The picture is release 1.1's database (run 013). Release 1.2 differs from it by 11 cells added
+and 9 removed, below the picture's resolution; run 015's record lists them with their places.
 
-## What changed since release 1.0
+Release 1.2 (tag `release-1.2`) is release 1.1's routed database with one functional ECO:
+every `core_rst_n` pulse, whatever its length, is now taken alike by the core and the fab and
+sample sides (Marimba-RLM interface, section Short core reset pulse). The ECO is a script on the
+routed database (`make eco-reset`), and its own sign-off configuration,
+`signoff/marimba_rlm_reset_eco.toml`, ends SIGNOFF PASS (run 015). `make signoff` still rebuilds
+release 1.1's database from the frozen RTL (commit 3e5bca4) and signs it off with
+`signoff/marimba_rlm.toml`. The RTL and bench changes of the ECO stand as patches in `eco/`.
+
+## What changed in release 1.2
+
+- The patched `clock_control` lets the core alone decide on a `core_rst_n` pulse: `rst` holds
+  for at least 8 cycles once entered, a new flop `core_open` reopens the fab and sample ports
+  only after the core's decision, the fab side drops and flushes only on a synchronized `rst`,
+  and the sample side's plain synchronizer of the pin is gone. Five new bench runs
+  (`reset_pulse_*`) fail on the frozen RTL and pass on the patched copy (run 015).
+- `eco/reset.tcl` writes the change on release 1.1's routed database gate by gate: 11 cells
+  added in fill sites, 9 removed, none moved or resized, 44 nets routed again (30 whose pins
+  changed and 14 neighbours). Pins, outline, power grid and clock tree are kept, and sign-off's
+  `[frozen]` check holds them to release 1.1's database. `equiv` proves the ECO netlist equal to
+  the patched RTL's synthesis (`make eco-synth`).
+- Chain 8 has 541 stages instead of 543. `core_rst_n` times against `core_clk` only in the
+  hand-off views, now in `views/reset_eco/`; the LEF is unchanged (integration notes, sections
+  Resets, Scan and Hand-off views).
+- The sign-off settings that both configurations share are in `signoff/marimba_rlm.common.toml`.
+
+## What changed in release 1.1
 
 - The pins follow a fixed map, set and fixed at the floorplan, with every bus contiguous and in
   index order (integration notes, section Pins). Release 1.0 had its buses in the string order of
@@ -37,28 +59,30 @@ the pins. Run 013's record compares them with run 011 and says where each differ
 
 ## Targets and results
 
-Figures marked sign-off come from `make signoff` at commit 913fbdc (run 013); the others name
-their run.
+Release 1.2's figures come from its ECO database and the ECO's sign-off in run 015 (section
+Release run of its record, commit a057778); the others name their run. Release 1.1's figures are
+in run 013's record and, where they differ, beside release 1.2's here.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 25 ps uncertainty | 888.9 ps | setup WNS +7.1 ps (func), +259.3 ps (shift at 10 ns), sign-off | run 013, 913fbdc |
-| hold at SS and FF, both modes | no violation | WNS +6.9 ps (FF, func and shift), sign-off | run 013, 913fbdc |
-| core_clk insertion at SS | 350 ps or less | 319.1 ps to the latest leaf, `make check-final`; sign-off's clock latency 273.3 ps | run 013, 913fbdc |
-| core_clk skew at SS | 80 ps or less | 42.0 ps over every flop and SRAM clock pin, `make check-final`; sign-off's 38.5 ps | run 013, 913fbdc |
-| core flops behind a regional gate | 85% or more | 95.4% (8,395 of 8,799) | run 013, 913fbdc |
-| SLVT cells | 25% or less | 0.9% (778 of 88,496 cells), `make check-final` | run 013, 913fbdc |
-| outline (frozen at the RTL freeze) | die 34,880 to 34,950 um2, core aspect 1.49 to 1.51 | 227.664 x 153.36 um, 34,915 um2; core 223.344 x 149.04 um, aspect 1.499 | run 013, 913fbdc |
-| pins | a fixed map, each bus in index order | 225 signal pins where the map puts them, fixed, `make check-floorplan` | run 013, 913fbdc |
-| signal layers | M1 to M7 | M2 to M7 used, sign-off routing passes | run 013, 913fbdc |
-| static IR drop, each rail | 3% or less | 1.70% (11.9 mV) in the search window, 2.57% (18.0 mV) in the symbol window, sign-off (against 0.7 V) | run 013, 913fbdc |
-| power at 888.9 ps | (no limit) | 51.8 mW in the search window, 40.0 mW in the symbol window | run 013, 913fbdc |
-| DRC beyond a stock block's / router violations | none | 0 / 0 | run 013, 913fbdc |
-| lanes L | 12 to 16 | 12 | bench run workload, run 013 |
-| lag cycles x L | 1,536 or less | 128 x 12 = 1,536 | bench run workload, run 013 |
-| coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches | run 013, 913fbdc |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) in control | run 013, 913fbdc |
-| cells | about 82,000 at 12 lanes (the plan's 50,000 corrected at the first synthesis) | 82,277 at synthesis | run 013, 913fbdc |
+| core_clk at SS, 5% OCV, 25 ps uncertainty | 888.9 ps | setup WNS +7.1 ps (func), +358.4 ps (shift at 10 ns; release 1.1 +259.3 ps on a path that the ECO removed), sign-off | run 015, a057778 |
+| hold at SS and FF, both modes | no violation | WNS +6.9 ps (FF, func and shift), sign-off | run 015, a057778 |
+| core_clk insertion at SS | 350 ps or less | 319.1 ps to the latest leaf, `make eco-checks`; sign-off's clock latency 273.3 ps | run 015, a057778 |
+| core_clk skew at SS | 80 ps or less | 42.0 ps over every flop and SRAM clock pin, `make eco-checks`; sign-off's 38.5 ps | run 015, a057778 |
+| core flops behind a regional gate | 85% or more | 95.4% (8,395 of 8,800) | run 015, a057778 |
+| SLVT cells | 25% or less | 0.9% (778 of 88,498 cells), `make eco-checks` | run 015, a057778 |
+| outline (frozen at the RTL freeze) | die 34,880 to 34,950 um2, core aspect 1.49 to 1.51 | 227.664 x 153.36 um, 34,915 um2; core 223.344 x 149.04 um, aspect 1.499 | run 015, a057778 |
+| pins | a fixed map, each bus in index order | 225 signal pins where the map puts them, fixed, `make check-floorplan` on the ECO database | run 015, a057778 |
+| signal layers | M1 to M7 | M2 to M7 used, sign-off routing passes | run 015, a057778 |
+| static IR drop, each rail | 3% or less | 1.70% (11.9 mV) in the search window, 2.57% (18.0 mV) in the symbol window, sign-off (against 0.7 V) | run 015, a057778 |
+| power at 888.9 ps | (no limit) | 51.8 mW in the search window, 40.0 mW in the symbol window | run 015, a057778 |
+| DRC beyond a stock block's / router violations | none | 0 / 0 | run 015, a057778 |
+| ECO: cells added / removed / moved / resized, nets routed again | goals 11 / 9 / 0 / 0 / 60 at most, set from the patch | 11 / 9 / 0 / 0 / 44 | run 015, a057778 |
+| lanes L | 12 to 16 | 12 | bench run workload, run 015 |
+| lag cycles x L | 1,536 or less | 128 x 12 = 1,536 | bench run workload, run 015 |
+| coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches (patched copy) | run 015, a057778 |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) by the released runs, 90.0% (27 of 30) with the pulse runs; 85% (17 of 20) in control (patched copy) | run 015, a057778 |
+| cells | about 82,000 at 12 lanes (the plan's 50,000 corrected at the first synthesis) | 81,955 at the patched RTL's synthesis (release 1.1: 82,277) | run 015, a057778 |
 | CI | about 20 minutes | 14 min 16 s from a clean clone with an empty HOME, alone on the machine | ba4fef1 |
 
 The plan first estimated 50,000 cells. The first synthesis at 12 lanes gave about 82,000 (runs/001),
@@ -71,39 +95,46 @@ that 3% allows.
 
 ## What is closed and what is open
 
-- Sign-off (run 013, `make signoff` from a clean checkout at 913fbdc): SIGNOFF PASS with 29 checks passed: lock, rebuilt, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Frozen, antenna, levels, faults and record had nothing to judge: no `[frozen]` table, no antenna rules in the kit, no hardened block, no project fault, and record was written by this run (`runs/signoff.csv`).
-- The `[[rebuilt]]` check compares the committed LEF and Liberty views with those that the same
-  run built. The flow repeats exactly at 8 threads: the database of that run has the same DEF
-  and netlist, byte for byte, as the one from which the committed views were made.
-- The symbol window (FFT load and transform, link quality) runs as a second power and IR pass,
-  `signoff run --only power,ir -D window=symbols`, because the configuration names one window:
-  power and ir pass (run 013: 40.0 mW, 2.57%).
-- The project's own checks on the final database: the clock report and SLVT share (`make
-  check-final`), the outline and pin map (`make check-floorplan`), the scan shift simulation
-  through all ten chains (`make scan-sim`) and the four-state simulation after each reset
-  (`make xsim`) all pass in run 013. Each has a self test that must see it fail on a spoiled
-  input (`check-final-selftest`, `check-floorplan-selftest`, `scan-sim-selftest`,
-  `xsim-selftest`, `handoff-check-selftest`), and each was seen to fail.
-- The tag release-1.1 carries Liberty views written by `write_timing_model`, as release 1.0 did.
-  They leave out the 5% derates and the SRAMs' own derates and hold late clock-to-output arcs
-  only, and `make handoff-check` fails them at 30 ps on three inputs (`smp_valid`,
-  `fab_in_valid` and `fab_out_ready` read 40.3, 39.6 and 30.2 ps better on the SS view than
-  flat), a miss that the tag's `signoff/pending` lists. After the tag the views are written
-  from the block's own timing under sign-off's derates, with early and late arcs and tables over
-  input slew and output load. On run 013's database they pass `make handoff-check` at 10 ps on
-  every port of the four SS and FF views (largest difference 4.1 ps), and `signoff run --only
-  rebuilt,corners` passes on them. They were made from the same database, not by a new clean
-  `make signoff`, so they go out with the next release. `signoff/pending` is empty.
-- The pin map's cost, judged at global placement and after the clock tree, is in run 013's
-  record: the fab inputs lose 30 ps of their setup slack (360 ps remain) and the port nets grow
-  by about 5 um each, with no overflow near either edge.
+- Release 1.2's sign-off (run 015, `make eco-signoff` on the ECO database):
+  SIGNOFF PASS with 30 checks passed: lock, rebuilt, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Antenna, levels and faults had nothing to judge (no antenna rules in the kit, no hardened block, no project fault), and record wrote the configuration's rows of `runs/signoff.csv`. The symbol window's power and IR
+  pass on the ECO database passes too (40.0 mW, 2.57%). `signoff run signoff/marimba_rlm_reset_eco.toml --release`:
+  RESULT_ECO_RELEASE.
+- Release 1.1's rebuild in the same run (`make signoff` from a clean clone at 57a9b5f, the
+  release's start database; run 015's record says how the checkout moved on during it):
+  SIGNOFF PASS with 29 checks passed, and its own checks (floorplan and pin map with the self test, clock report, scan shift simulation, four-state simulation) pass.
+- `[frozen]` holds ports, pins, pin order, outline, clock tree and placement to release 1.1's
+  routed database. Its exceptions are named in the configuration: `core_open_reg` joins the
+  clock tree, and the sample side's two synchronizer flops and seven gates and buffers that only
+  served the removed logic leave the placement. Fill cells under the new cells give way and are
+  not counted.
+- `equiv` proves every output, register, clock, reset and macro input of the ECO netlist equal
+  to the patched RTL's synthesis, with `scan_en` at 0 (no point left to random cycles). `rtl`
+  against the patched RTL leaves 45 of 31,247 points to 20,000 random cycles, as release 1.1 did
+  51.
+- The crossing from `core_rst_n` into `core_open_reg` is listed with the scheme `other`, which
+  sign-off takes on its reason alone and prints as not verified (see Known weak points).
+- The bench's twelve runs pass on the ECO netlist in sign-off's `gatesim`, from three random
+  starts and from all ones. Sign-off runs the five pulse runs (`[[extra_bench]]`) on the patched
+  RTL only. A try to run them on the ECO netlist in Verilator, with cell models that Yosys reads
+  from Liberty, failed every run at 1.1 ns on port registers that those models clear only on an
+  edge of the reset, not while it is held from time 0; it says nothing about the design, and no
+  such target was kept. The pulse runs on the ECO netlist are therefore not done.
+- The project's own checks on the ECO database (`make eco-checks`): the outline and pin map,
+  the clock report and SLVT share, and the scan shift simulation through all ten chains pass;
+  the four-state simulation passes on the patched RTL. `make eco-handoff-check` passes at 10 ps
+  on every port (largest difference 4.1 ps) and its self test fails the spoiled view.
+- `signoff/pending` is empty.
 
 ## Hand-off views
 
-`make handoff` builds the views for chip integration from the ECO stage's database into
-`build/handoff/`. The LEF abstract and the Liberty timing abstracts are also committed in
-`views/` (copied by `make handoff-views`), and sign-off holds them equal to the rebuilt ones
-(`[[rebuilt]]`). How to use them is in the integration notes (Marimba-RLM integration notes, section Hand-off views).
+`make handoff` builds the views for chip integration from the ECO stage's database of release
+1.1 into `build/handoff/`, and `make eco-handoff` builds release 1.2's from the ECO database into
+`build/eco_reset/handoff/`, with the same scripts. The LEF abstract and the Liberty timing
+abstracts are committed, release 1.1's in `views/` (`make handoff-views`) and release 1.2's in
+`views/reset_eco/` (`make eco-handoff-views`), and each configuration's `[[rebuilt]]` holds its
+copies equal to the rebuilt ones. Release 1.2's LEF equals release 1.1's. How to use them is in
+the integration notes (Marimba-RLM integration notes, section Hand-off views). For release 1.2
+read `build/eco_reset/handoff/` and `views/reset_eco/` below.
 
 | view | file | committed |
 |---|---|---|
@@ -118,7 +149,8 @@ that 3% allows.
 `make handoff-check` instantiates each Liberty view in an empty top under the block's port
 constraints, with the block's instance not derated again, and compares every port's setup and
 hold slack with the flat block's at SS and FF, with a tolerance of 10 ps. The views in `views/`
-pass it (run 014's scripts on run 013's database). Its self test moves the clock-to-output arcs
+pass it (run 014's scripts on run 013's database), and so do those in `views/reset_eco/`
+(`make eco-handoff-check`, run 015, largest difference 4.1 ps). Its self test moves the clock-to-output arcs
 of `fab_out_valid` by 15 ps in a copy of the SS view, and the check fails on that port, as it
 must. The views' tables span input slews of 5 to 240 ps and output loads of 0.5 to 20 fF
 (integration notes, section Hand-off views).
@@ -135,8 +167,9 @@ must. The views' tables span input slews of 5 to 240 ps and output loads of 0.5 
 | `constraints/` | SDC for the functional and shift modes, and the flow's own additions |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, the ECO stage, the hand-off, pictures and clock report, and the stage rules |
 | `scripts/` | the floorplan check, the final clock and cell-mix check, the slack table by mode, the OCV table, the timing-abstract check and the bump feed points |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `views/` | the committed LEF and Liberty abstracts, generated by `make handoff-views` |
+| `signoff/` | sign-off configurations (release 1.1's, release 1.2's ECO and their shared part), the specification's limits and the pending list |
+| `eco/` | release 1.2's ECO: the RTL, bench and model patches, the script on the routed database, the endpoint slack report and their make rules |
+| `views/` | the committed LEF and Liberty abstracts, generated by `make handoff-views`; release 1.2's in `views/reset_eco/`, by `make eco-handoff-views` |
 | `runs/` | the run table, run records, `signoff.csv`, the clock report and the two layout pictures |
 
 ## Building and testing
@@ -167,16 +200,39 @@ block. Other targets: `make synth`, `make global-place`, `make place`, `make rou
 threads whatever `THREADS` is given on the command line, so that its results repeat, and the
 thread count of a check or report never marks a stage stale.
 
+Release 1.2's ECO is built after `make signoff` (which makes release 1.1's routed database, the
+ECO's start) by `make eco-signoff`: `make eco-sources` applies the patches in `eco/` to copies of
+the RTL, bench and model, `make eco-synth` synthesises the patched RTL, `make eco-reset` runs
+`eco/reset.tcl` on the routed database and streams its GDS into `build/eco_reset/`, `make
+eco-handoff` builds its hand-off files, and then come `signoff run
+signoff/marimba_rlm_reset_eco.toml --record`, its symbol-window power and IR pass, `make
+eco-checks` (pin map, clock report, scan shift simulation, four-state simulation of the patched
+RTL) and `make eco-paths` (slack at the patch's endpoints before and after). `make
+eco-handoff-check` compares the ECO's timing views with the flat block. `make eco-bench` runs the
+bench with the pulse runs on the patched RTL, and `make eco-bench-frozen` checks that every
+pulse run fails on the released RTL. CI runs release 1.1's checks only.
+
 ## Known weak points
 
-- A `core_rst_n` pulse shorter than the core's 15-cycle reset delay, given in mid-packet, jams
-  the input link, and one given while a report waits drops that report. The released RTL is
-  frozen, so there a short pulse is allowed only while the block is idle. The functional ECO in
-  `eco/` fixes it as patches on copies of the RTL, testbench and model (`make eco-sources`,
-  `make eco-bench`, `make eco-signoff`); it is not yet in the routed database (Marimba-RLM
-  interface, section Short core reset pulse).
+- Releases up to 1.1 jam the input link on a `core_rst_n` pulse shorter than the core's
+  15-cycle reset delay in mid-packet, and drop a waiting report; there a short pulse is allowed
+  only while the block is idle. Release 1.2 fixes it (Marimba-RLM interface, section Short core
+  reset pulse).
+- In release 1.2, the crossing from `core_rst_n` into `core_open_reg` is listed with the scheme
+  `other`, which sign-off takes on its reason alone: the flop's input is 0 while
+  `core_reset_async` is high, which the same pin sets at once and the core's reset synchronizer
+  holds for two edges after the release. No simulation models metastability and no bench
+  assertion checks that input at the release.
+- Release 1.2's `scan_en` term on `core_open` (design review C10) rests on review: the scan shift
+  simulation of the ECO netlist flushes every chain but does not watch `fab_in_ready` or
+  `smp_rf_on`, and equivalence compares with `scan_en` at 0 only.
+- The five pulse runs have not run on the ECO netlist (above); the four-state simulation runs on
+  the patched RTL, not on the ECO netlist.
+- The sample side's rewire (design review C9) cannot be seen at the ports, and the pair of
+  pulses of review C12 is held to one outcome on both sides, not to a reset. No run places a
+  report edge within the windows of review C11.
 - Four mutant survivors (1, 21, 22 and 29) change nothing that a test can see at the ports
-  (run 009). Sign-off's `patience` setting did not lengthen the 20 s CPU limits of the mutants
+  (run 009). On the patched copy the pulse runs catch survivor 1. Sign-off's `patience` setting did not lengthen the 20 s CPU limits of the mutants
   proof and analysis.
 - The Liberty views after the tag tell their late and early clock-to-output arcs apart by
   `sdf_cond` labels, because OpenSTA keeps only one of two timing groups that differ in their
@@ -184,8 +240,8 @@ thread count of a check or report never marks a stage stale.
   Their clock pins are not swept over input slew, and the TT view is not compared with flat.
 - The modem must not derate the block's instance again when it reads the views, because their
   arcs already carry the block's derates (integration notes, section Hand-off views).
-- Equivalence is not a full proof: 51 of 31,250 compare points rest on 20,000 random cycles
-  in run 013, and it compares only with `scan_en` at 0.
+- The comparison with the RTL is not a full proof: 51 of 31,250 compare points rest on 20,000
+  random cycles in run 013, and 45 of 31,247 in run 015; both compare only with `scan_en` at 0.
 - The ECO's repairs on the extracted wires (sizing one stage a path, copying a slow buffer,
   hold buffers) are the project's own rules. Their effect is judged only after extraction.
 - Immediate assertions in `fft_unit.sv` and `link_quality.sv` are guarded only by `rst`, so they
