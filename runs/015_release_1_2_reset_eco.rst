@@ -241,7 +241,7 @@ One clean clone of main (``/work/rel12``, its ``build/`` a link to an empty fold
    of 88,498, scan shift simulation through all ten chains with chain 8 at 541, four-state
    simulation of the patched RTL); ``make eco-paths`` gives the endpoint table above.
 4. At 34f3e96: ``make eco-handoff-check`` and ``signoff run signoff/marimba_rlm_reset_eco.toml
-   --release`` (``build/signoff/reset_eco_release``): RELEASE_RESULTS.
+   --release`` (``build/signoff/reset_eco_release``): ``make eco-handoff-check`` passes at 10 ps on every port of the four SS and FF views (largest difference 4.1 ps, ``smp_data[0]`` hold at FF) and its self test fails the spoiled ``fab_out_valid``; the release run ends SIGNOFF PASS with 31 checks passed, ``record`` among them (23 figures within 2% of ``runs/signoff.csv``).
 
 Release 1.1's figures in the table of section Slack and hold come from step 1, release 1.2's
 from step 3.

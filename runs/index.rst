@@ -141,7 +141,7 @@ Runs
      -
    * - 015 release 1.2, reset ECO on release 1.1's database
      - 57a9b5f rebuild, 7694d02 ECO, a057778 ECO sign-off, 34f3e96 release
-     - clean rebuild, sign-off PASS; ECO, GDS, ECO sign-off PASS
+     - clean rebuild, sign-off PASS; ECO, GDS, ECO sign-off PASS, release PASS
      - +7.1
      - 0
      - +6.9

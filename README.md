@@ -98,7 +98,7 @@ that 3% allows.
 - Release 1.2's sign-off (run 015, `make eco-signoff` on the ECO database):
   SIGNOFF PASS with 30 checks passed: lock, rebuilt, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Antenna, levels and faults had nothing to judge (no antenna rules in the kit, no hardened block, no project fault), and record wrote the configuration's rows of `runs/signoff.csv`. The symbol window's power and IR
   pass on the ECO database passes too (40.0 mW, 2.57%). `signoff run signoff/marimba_rlm_reset_eco.toml --release`:
-  RESULT_ECO_RELEASE.
+  SIGNOFF PASS with 31 checks passed, record among them (run 015, at 34f3e96).
 - Release 1.1's rebuild in the same run (`make signoff` from a clean clone at 57a9b5f, the
   release's start database; run 015's record says how the checkout moved on during it):
   SIGNOFF PASS with 29 checks passed, and its own checks (floorplan and pin map with the self test, clock report, scan shift simulation, four-state simulation) pass.
