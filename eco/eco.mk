@@ -117,7 +117,7 @@ eco-reset: $(ECO_RESET)/marimba_rlm.gds $(ECO_SYNTH_NETLIST)
 # shift simulation of the ECO netlist against its chain list. The four-state
 # simulation runs on the patched RTL (eco-xsim), as release 1.1's runs on its
 # RTL.
-.PHONY: eco-checks eco-sign
+.PHONY: eco-checks
 eco-checks: $(ECO_RESET)/marimba_rlm.odb
 	$(MAKE) check-floorplan check-floorplan-selftest CHECK_DB=$(ECO_RESET)/marimba_rlm.odb
 	@mkdir -p $(ECO_RESET)/check

@@ -30,7 +30,6 @@ source $::env(FLOW_DIR)/clock_report.tcl
 set out $::env(ECO_OUT)
 file mkdir $out
 set block [ord::get_db_block]
-set db [ord::get_db]
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_START)/marimba_rlm.spef
 }
@@ -56,7 +55,6 @@ proc net_signatures {block} {
   return $signatures
 }
 set before [net_signatures $block]
-set start_cells [llength [$block getInsts]]
 
 # HELPERS
 # Every name is looked up and a missing one stops the run, so the patch
@@ -280,17 +278,16 @@ foreach row [$block getRows] {
   dict set rows [lindex [$row getOrigin] 1] $row
 }
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Each run is its first and last x.
 proc fill_runs {cells} {
   set runs {}
   foreach cell [lsort -integer -index 0 $cells] {
-    lassign $cell x1 x2 inst
+    lassign $cell x1 x2
     if {[llength $runs] > 0 && [lindex $runs end 1] == $x1} {
       lset runs end 1 $x2
-      lset runs end 2 [concat [lindex $runs end 2] [list $cell]]
     } else {
-      lappend runs [list $x1 $x2 [list $cell]]
+      lappend runs [list $x1 $x2]
     }
   }
   return $runs
@@ -351,7 +348,7 @@ while {[llength $pending] > 0} {
         break
       }
       foreach run [fill_runs [dict get $fill_by_row $y]] {
-        lassign $run x1 x2 cells
+        lassign $run x1 x2
         if {$x2 - $x1 < $width} {
           continue
         }
@@ -409,7 +406,7 @@ puts [exec cat $out/patch.rpt]
 
 # SCAN CHAINS
 # The chain list of release 1.1 without the removed flops.
-set removed_names [lmap entry $removed {lindex $entry 0}]
+set removed_names [lmap entry $removed {string map {\\ {}} [lindex $entry 0]}]
 set in [open $::env(ECO_START_CHAINS)]
 set chains {}
 foreach line [split [string trimright [read $in] \n] \n] {
@@ -417,7 +414,7 @@ foreach line [split [string trimright [read $in] \n] \n] {
     lappend chains [list $id $clock $polarity {}]
   } else {
     set name [string map {\\ {}} [string trim $line]]
-    if {$name ni [string map {\\ {}} $removed_names]} {
+    if {$name ni $removed_names} {
       lset chains end 3 [concat [lindex $chains end 3] [list [string trim $line]]]
     }
   }
