@@ -5,7 +5,8 @@
 ECO_RTL := build/eco_rtl
 ECO_TB := build/eco_tb
 ECO_MODEL := build/eco_model
-ECO_DESIGN := build/eco_design.json
+ECO_DESIGN := build/eco_design_released.json
+ECO_DESIGN_PULSE := build/eco_design_pulse.json
 ECO_STAMP := build/eco_sources/inputs.sha
 ECO_PATCHES := eco/rtl.diff eco/tb.diff eco/model.diff
 
@@ -31,9 +32,18 @@ $(ECO_DESIGN): $(ECO_STAMP)
 	ln -s $(CURDIR)/tests $(ECO_MODEL)/tests
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = ["$(ECO_RTL)/*.sv"]; d["bench"]["files"] = ["$(ECO_TB)/*.sv"]; \
-	  d["model"] = "$(ECO_MODEL)/model/marimba_model.py"; json.dump(d, open("$@", "w"), indent=2)'
+	  d["model"] = "$(ECO_MODEL)/model/marimba_model.py"; json.dump(d, open("$@", "w"), indent=2); \
+	  d["bench"]["plusargs"] = ["+test=" + t for t in "$(ECO_PULSE_TESTS)".split()]; \
+	  json.dump(d, open("$(ECO_DESIGN_PULSE)", "w"), indent=2)'
 
 eco-sources: $(ECO_DESIGN)
+
+# The design file of the pulse runs is the released one with the five pulse
+# runs as its bench list. Sign-off reads it as the variant runs=pulse of the
+# ECO configuration, whose gatesim then runs the pulse runs on the patched
+# synthesis and on the ECO netlist; the released file keeps the twelve runs.
+$(ECO_DESIGN_PULSE): $(ECO_DESIGN)
+	test -s $@
 
 # The patched RTL's synthesis, by the released synthesis script. The layout
 # ECO copies its changed cones, and equiv compares the ECO netlist with it.
@@ -113,8 +123,9 @@ $(ECO_RESET)/marimba_rlm.gds: $(ECO_RESET)/marimba_rlm.odb flow/stream_gds.py
 eco-reset: $(ECO_RESET)/marimba_rlm.gds $(ECO_SYNTH_NETLIST)
 
 # THE PROJECT'S OWN CHECKS ON THE ECO DATABASE
-# The pin map, the clock report with its gated and SLVT shares, and the scan
-# shift simulation of the ECO netlist against its chain list. The four-state
+# The pin map, the clock report with its gated and SLVT shares, the scan
+# shift simulation of the ECO netlist against its chain list, and the proofs
+# on core_open's next state. The four-state
 # simulation runs on the patched RTL (eco-xsim), as release 1.1's runs on its
 # RTL.
 .PHONY: eco-checks
@@ -125,7 +136,43 @@ eco-checks: $(ECO_RESET)/marimba_rlm.odb
 	  CHECK_OUT=$(ECO_RESET)/check $(OPENROAD) -no_init scripts/check_final.tcl
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_RESET)/marimba_rlm.v SCAN_CHAINS=$(ECO_RESET)/scan_chains.txt \
 	  SCAN_BUILD=$(ECO_RESET)/scansim
+	$(MAKE) eco-core-open eco-core-open-selftest
 	$(MAKE) eco-xsim
+
+# core_open_reg's D input, proved on the ECO netlist whatever the flops hold:
+# 1 whenever scan_en is 1, since in shift rst carries chain data that must
+# not reach the port synchronizers' sets (design review C10); 0 whenever
+# scan_en is 0 and the core's reset synchronizer holds the reset, which the
+# configuration's crossing from core_rst_n into core_open_reg gives as its
+# reason. The self test spoils one input of the patch's AO21 in a copy of
+# the netlist for each property (B, scan_en, tied low; A2, the synchronizer's
+# inverted output, tied high), and that property alone must then fail.
+CORE_OPEN_CHECK := $(ECO_RESET)/core_open_check
+CORE_OPEN_PIN_shift := B
+CORE_OPEN_TIE_shift := 1'b0
+CORE_OPEN_PIN_release := A2
+CORE_OPEN_TIE_release := 1'b1
+.PHONY: eco-core-open eco-core-open-selftest
+eco-core-open: $(ECO_RESET)/marimba_rlm.odb
+	$(PYTHON_EXE) scripts/core_open_check.py --netlist $(ECO_RESET)/marimba_rlm.v --out $(CORE_OPEN_CHECK)/eco \
+	  --liberty $(SCAN_LIBERTY)
+
+eco-core-open-selftest: eco-core-open-selftest-shift eco-core-open-selftest-release
+
+eco-core-open-selftest-%: $(ECO_RESET)/marimba_rlm.odb
+	@test -n "$(CORE_OPEN_PIN_$*)" || { echo "eco-core-open-selftest: no case $*"; exit 1; }
+	@mkdir -p $(CORE_OPEN_CHECK)/spoiled_$*
+	sed -E "/^ *AO21x1_ASAP7_75t_R eco_reset_open_next /,/\);/ s/\.$(CORE_OPEN_PIN_$*)\([^)]*\)/.$(CORE_OPEN_PIN_$*)($(CORE_OPEN_TIE_$*))/" \
+	  $(ECO_RESET)/marimba_rlm.v > $(CORE_OPEN_CHECK)/spoiled_$*/marimba_rlm.v
+	@! cmp -s $(ECO_RESET)/marimba_rlm.v $(CORE_OPEN_CHECK)/spoiled_$*/marimba_rlm.v \
+	  || { echo "eco-core-open-selftest-$*: the spoiling changed nothing"; exit 1; }
+	@$(PYTHON_EXE) scripts/core_open_check.py --netlist $(CORE_OPEN_CHECK)/spoiled_$*/marimba_rlm.v \
+	  --out $(CORE_OPEN_CHECK)/spoiled_$* --liberty $(SCAN_LIBERTY) > $(CORE_OPEN_CHECK)/spoiled_$*/verdict.txt || true
+	@cat $(CORE_OPEN_CHECK)/spoiled_$*/verdict.txt
+	@if [ "$$(grep -c '^FAIL ' $(CORE_OPEN_CHECK)/spoiled_$*/verdict.txt)" = 1 ] \
+	    && grep -q '^FAIL  $*: D (net .*) can differ' $(CORE_OPEN_CHECK)/spoiled_$*/verdict.txt; then \
+	  echo "eco-core-open-selftest-$*: the spoiled netlist fails $* alone, as it must"; \
+	else echo "eco-core-open-selftest-$*: the spoiled netlist does not fail $* alone"; exit 1; fi
 
 # HAND-OFF OF THE ECO DATABASE
 # The release's hand-off rules, pointed at the ECO database and folders of
@@ -153,7 +200,16 @@ eco-signoff: eco-reset eco-sources
 	signoff run signoff/marimba_rlm_reset_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/reset_eco --record
 	signoff run signoff/marimba_rlm_reset_eco.toml --only power,ir -D window=symbols -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/reset_eco_symbols
-	$(MAKE) eco-checks eco-paths
+	$(MAKE) eco-gatesim-pulse eco-checks eco-paths
+
+# The pulse runs on the netlists: sign-off's design, bench and gatesim checks
+# of the variant runs=pulse, whose bench list is the five pulse runs. The
+# verdict is SIGNOFF PARTIAL, since --only leaves the other checks out; a
+# failed check gives SIGNOFF FAIL and stops make.
+.PHONY: eco-gatesim-pulse
+eco-gatesim-pulse: $(ECO_DESIGN_PULSE) $(ECO_RESET)/marimba_rlm.odb $(ECO_SYNTH_NETLIST)
+	signoff run signoff/marimba_rlm_reset_eco.toml -D runs=pulse --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/reset_eco_pulse
 
 # Slack at the patch's endpoints, before (release 1.1's database) and after.
 .PHONY: eco-paths

@@ -3,7 +3,12 @@
 # bench that make eco-sources writes, the patched RTL's synthesis, and the
 # database that make eco-reset writes from release 1.1's.
 include = "signoff/marimba_rlm.common.toml"
-design = "build/eco_design.json"
+# The variant runs=pulse reads the design file whose bench list is the five
+# pulse runs (make eco-gatesim-pulse); the released file keeps the twelve.
+design = "build/eco_design_$runs.json"
+
+[vars]
+runs = "released"
 
 [files]
 synth = "build/eco_synth/marimba_rlm.v"
