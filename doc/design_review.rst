@@ -162,7 +162,8 @@ fix taken into the plan, and the test or run that covers it.
        decision (``core_open``), and ``rst`` lasts at least 8 cycles once entered.
      - bench run ``reset_core`` (8-cycle pulse before the first start), run 009; on the ECO's
        copy, runs ``reset_pulse_packet``, ``reset_pulse_report``, ``reset_pulse_band``,
-       ``reset_pulse_queue`` and ``reset_pulse_lengths``, each failing on the frozen RTL
+       ``reset_pulse_queue`` and ``reset_pulse_lengths``, each failing on the frozen RTL;
+       run 016 passes them on the patched synthesis and the ECO netlist (sign-off ``gatesim``)
    * - C8
      - The route stage repairs on global-route parasitics, and once extracted one path missed
        setup by 0.5 ps and one buffer of 89 loads had a 324.6 ps edge against 320 ps.
@@ -189,9 +190,10 @@ fix taken into the plan, and the test or run that covers it.
      - ``scan_en`` holds ``core_open`` high in shift. The flop has an asynchronous clear, so the
        scan stage leaves it off the chains, as it does the synchronizer flops.
      - run 015: the scan shift simulation of the ECO netlist passes through all ten chains, and
-       ``core_open_reg`` is on none. That simulation does not watch ``fab_in_ready`` or
-       ``smp_rf_on`` in shift, and equivalence compares with ``scan_en`` at 0 only, so the
-       ``scan_en`` term itself rests on this review
+       ``core_open_reg`` is on none. Run 016: ``make eco-core-open`` proves on the ECO netlist
+       that the flop's D input is 1 whenever ``scan_en`` is 1, whatever the flops hold, and its
+       self test fails a copy whose ``scan_en`` input of the patch's AO21 is tied low. No
+       simulation watches ``fab_in_ready`` or ``smp_rf_on`` in shift
    * - C11
      - With the ECO, the fab side learns of a core reset up to 9 ``fab_clk`` cycles after the
        assertion, instead of 2. A report whose header loads in that time is sent, and a wake-up

@@ -200,7 +200,7 @@ eco-signoff: eco-reset eco-sources
 	signoff run signoff/marimba_rlm_reset_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/reset_eco --record
 	signoff run signoff/marimba_rlm_reset_eco.toml --only power,ir -D window=symbols -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/reset_eco_symbols
-	$(MAKE) eco-gatesim-pulse eco-checks eco-paths
+	$(MAKE) eco-checks eco-gatesim-pulse eco-paths
 
 # The pulse runs on the netlists: sign-off's design, bench and gatesim checks
 # of the variant runs=pulse, whose bench list is the five pulse runs. The

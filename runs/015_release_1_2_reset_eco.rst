@@ -269,3 +269,8 @@ Not run or not settled
   low over the same time and blocks every push.
 * The pair-of-pulses case of review C12 is held to one outcome on both sides, not to a reset, and
   no run places a report edge within the windows of review C11.
+
+Run 016 later ran the pulse runs on the ECO netlist through sign-off's ``gatesim`` (a variant of
+the configuration whose bench list is the five pulse runs), and proved the condition of the
+``core_rst_n`` crossing's reason and review C10's ``scan_en`` term on the ECO netlist; its
+record gives the commands and results.

@@ -148,3 +148,12 @@ Runs
      - 0
      - 0
      - 11,683
+   * - 016 release 1.2 rebuilt on a new machine, pulse runs on the ECO netlist
+     - a6a8356 rebuild, ECO and release run; c0bdb75 pulse runs and proofs
+     - clean rebuild, sign-off PASS; ECO, views equal to the committed ones, release PASS
+     - +7.1
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 11,683

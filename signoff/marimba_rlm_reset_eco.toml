@@ -37,7 +37,10 @@ reason = "a functional ECO on the routed database: the patched RTL adds core_ope
 
 # CROSSINGS
 # Release 1.1's, after the patch's own. The first entry takes the crossing
-# from core_rst_n into core_open ahead of the general reset entry.
+# from core_rst_n into core_open ahead of the general reset entry. Its
+# reason's condition on D (0 while the core's reset synchronizer holds the
+# reset, outside shift) is proved on the ECO netlist by make eco-core-open;
+# the synchronizer's two stages are the RTL's reset_sync.
 [[crossing]]
 scheme = "other"
 from = ["core_rst_n"]

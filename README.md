@@ -13,7 +13,7 @@ gates and ten scan chains.
 The picture is release 1.1's database (run 013). Release 1.2 differs from it by 11 cells added
 and 9 removed, below the picture's resolution; run 015's record lists them with their places.
 
-Release 1.2 (tag `release-1.2`) is release 1.1's routed database with one functional ECO:
+Release 1.2 (tag `release-1.2`, commit a6a8356) is release 1.1's routed database with one functional ECO:
 every `core_rst_n` pulse, whatever its length, is now taken alike by the core and the fab and
 sample sides (Marimba-RLM interface, section Short core reset pulse). The ECO is a script on the
 routed database (`make eco-reset`), and its own sign-off configuration,
@@ -99,9 +99,17 @@ that 3% allows.
   SIGNOFF PASS with 30 checks passed: lock, rebuilt, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Antenna, levels and faults had nothing to judge (no antenna rules in the kit, no hardened block, no project fault), and record wrote the configuration's rows of `runs/signoff.csv`. The symbol window's power and IR
   pass on the ECO database passes too (40.0 mW, 2.57%). `signoff run signoff/marimba_rlm_reset_eco.toml --release`:
   SIGNOFF PASS with 31 checks passed, record among them (run 015, at 34f3e96).
-- Release 1.1's rebuild in the same run (`make signoff` from a clean clone at 57a9b5f, the
+- Release 1.1's rebuild in run 015 (`make signoff` from a clean clone at 57a9b5f, the
   release's start database; run 015's record says how the checkout moved on during it):
   SIGNOFF PASS with 29 checks passed, and its own checks (floorplan and pin map with the self test, clock report, scan shift simulation, four-state simulation) pass.
+- Run 016 rebuilt release 1.2 from a clean clone of a6a8356 on a new machine, under `signoff
+  1.6d`: `make signoff` ended SIGNOFF PASS with 29 checks and the same figures as run 015, its
+  own checks passed and its pictures and clock report came out equal to the committed ones;
+  `make eco-reset` gave the same patch; the ECO's hand-off views came out byte for byte equal to
+  `views/reset_eco/`, whose timing check passed (largest difference 4.1 ps); and `signoff run
+  signoff/marimba_rlm_reset_eco.toml --release` ended SIGNOFF PASS with 31 checks, the same
+  figures and `record` among them. The tags `release-1.0`, `release-1.1` and `release-1.2`,
+  lost with the old machine, were made again at b26f99c, 913fbdc and a6a8356.
 - `[frozen]` holds ports, pins, pin order, outline, clock tree and placement to release 1.1's
   routed database. Its exceptions are named in the configuration: `core_open_reg` joins the
   clock tree, and the sample side's two synchronizer flops and seven gates and buffers that only
@@ -114,11 +122,16 @@ that 3% allows.
 - The crossing from `core_rst_n` into `core_open_reg` is listed with the scheme `other`, which
   sign-off takes on its reason alone and prints as not verified (see Known weak points).
 - The bench's twelve runs pass on the ECO netlist in sign-off's `gatesim`, from three random
-  starts and from all ones. Sign-off runs the five pulse runs (`[[extra_bench]]`) on the patched
-  RTL only. A try to run them on the ECO netlist in Verilator, with cell models that Yosys reads
-  from Liberty, failed every run at 1.1 ns on port registers that those models clear only on an
-  edge of the reset, not while it is held from time 0; it says nothing about the design, and no
-  such target was kept. The pulse runs on the ECO netlist are therefore not done.
+  starts and from all ones (run 015). The five pulse runs, which the full configuration runs on
+  the patched RTL (`[[extra_bench]]`, since the bench holds twelve runs at most), pass sign-off's
+  `gatesim` on the patched synthesis and on the ECO netlist, from the same four starts, in the
+  configuration's variant `runs=pulse` (`make eco-gatesim-pulse`, run 016 at c0bdb75, SIGNOFF
+  PARTIAL with design, bench and gatesim passed, since `--only` leaves the rest out).
+- `make eco-core-open` proves on the ECO netlist that `core_open_reg`'s D input is 1 whenever
+  `scan_en` is 1 (design review C10) and 0 whenever `scan_en` is 0 and the core's reset
+  synchronizer holds the reset (the reason of the `core_rst_n` crossing into the flop), whatever
+  the flops hold; its self test fails a copy for each property with one input of the patch's
+  AO21 tied (run 016).
 - The project's own checks on the ECO database (`make eco-checks`): the outline and pin map,
   the clock report and SLVT share, and the scan shift simulation through all ten chains pass;
   the four-state simulation passes on the patched RTL. `make eco-handoff-check` passes at 10 ps
@@ -206,8 +219,9 @@ the RTL, bench and model, `make eco-synth` synthesises the patched RTL, `make ec
 `eco/reset.tcl` on the routed database and streams its GDS into `build/eco_reset/`, `make
 eco-handoff` builds its hand-off files, and then come `signoff run
 signoff/marimba_rlm_reset_eco.toml --record`, its symbol-window power and IR pass, `make
-eco-checks` (pin map, clock report, scan shift simulation, four-state simulation of the patched
-RTL) and `make eco-paths` (slack at the patch's endpoints before and after). `make
+eco-checks` (pin map, clock report, scan shift simulation, the proofs on `core_open` with
+their self test, four-state simulation of the patched RTL), `make eco-gatesim-pulse` (the pulse
+runs on both netlists) and `make eco-paths` (slack at the patch's endpoints before and after). `make
 eco-handoff-check` compares the ECO's timing views with the flat block. `make eco-bench` runs the
 bench with the pulse runs on the patched RTL, and `make eco-bench-frozen` checks that every
 pulse run fails on the released RTL. CI runs release 1.1's checks only.
@@ -219,15 +233,14 @@ pulse run fails on the released RTL. CI runs release 1.1's checks only.
   only while the block is idle. Release 1.2 fixes it (Marimba-RLM interface, section Short core
   reset pulse).
 - In release 1.2, the crossing from `core_rst_n` into `core_open_reg` is listed with the scheme
-  `other`, which sign-off takes on its reason alone: the flop's input is 0 while
-  `core_reset_async` is high, which the same pin sets at once and the core's reset synchronizer
-  holds for two edges after the release. No simulation models metastability and no bench
-  assertion checks that input at the release.
-- Release 1.2's `scan_en` term on `core_open` (design review C10) rests on review: the scan shift
-  simulation of the ECO netlist flushes every chain but does not watch `fab_in_ready` or
-  `smp_rf_on`, and equivalence compares with `scan_en` at 0 only.
-- The five pulse runs have not run on the ECO netlist (above); the four-state simulation runs on
-  the patched RTL, not on the ECO netlist.
+  `other`, which sign-off takes on its reason and prints as not verified. The reason's condition
+  on the flop's input is proved on the ECO netlist (`make eco-core-open`, run 016); that the
+  core's reset synchronizer holds for two edges after the release comes from its RTL, and no
+  simulation models metastability.
+- Review C10's `scan_en` term is proved at `core_open_reg`'s input (run 016), but no simulation
+  watches `fab_in_ready` or `smp_rf_on` during shift, and equivalence compares with `scan_en`
+  at 0 only.
+- The four-state simulation runs on the patched RTL, not on the ECO netlist.
 - The sample side's rewire (design review C9) cannot be seen at the ports, and the pair of
   pulses of review C12 is held to one outcome on both sides, not to a reset. No run places a
   report edge within the windows of review C11.
