@@ -20,7 +20,11 @@ ECO_PULSE_TESTS := reset_pulse_packet reset_pulse_report reset_pulse_band reset_
 $(ECO_STAMP): FORCE
 	$(call stamp,,$(wildcard rtl/*.sv tb/*.sv model/*.py) design.json $(ECO_PATCHES) eco/eco.mk)
 
-$(ECO_DESIGN): $(ECO_STAMP)
+# The design file of the pulse runs is the released one with the five pulse
+# runs as its bench list. Sign-off reads it as the variant runs=pulse of the
+# ECO configuration, whose gatesim then runs the pulse runs on the patched
+# synthesis and on the ECO netlist; the released file keeps the twelve runs.
+$(ECO_DESIGN) $(ECO_DESIGN_PULSE) &: $(ECO_STAMP)
 	rm -rf $(ECO_RTL) $(ECO_TB) $(ECO_MODEL)
 	mkdir -p $(ECO_RTL) $(ECO_TB) $(ECO_MODEL)/model
 	cp rtl/*.sv $(ECO_RTL)/
@@ -32,18 +36,11 @@ $(ECO_DESIGN): $(ECO_STAMP)
 	ln -s $(CURDIR)/tests $(ECO_MODEL)/tests
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  d["files"] = ["$(ECO_RTL)/*.sv"]; d["bench"]["files"] = ["$(ECO_TB)/*.sv"]; \
-	  d["model"] = "$(ECO_MODEL)/model/marimba_model.py"; json.dump(d, open("$@", "w"), indent=2); \
+	  d["model"] = "$(ECO_MODEL)/model/marimba_model.py"; json.dump(d, open("$(ECO_DESIGN)", "w"), indent=2); \
 	  d["bench"]["plusargs"] = ["+test=" + t for t in "$(ECO_PULSE_TESTS)".split()]; \
 	  json.dump(d, open("$(ECO_DESIGN_PULSE)", "w"), indent=2)'
 
 eco-sources: $(ECO_DESIGN)
-
-# The design file of the pulse runs is the released one with the five pulse
-# runs as its bench list. Sign-off reads it as the variant runs=pulse of the
-# ECO configuration, whose gatesim then runs the pulse runs on the patched
-# synthesis and on the ECO netlist; the released file keeps the twelve runs.
-$(ECO_DESIGN_PULSE): $(ECO_DESIGN)
-	test -s $@
 
 # The patched RTL's synthesis, by the released synthesis script. The layout
 # ECO copies its changed cones, and equiv compares the ECO netlist with it.

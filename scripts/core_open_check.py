@@ -15,7 +15,8 @@ reset synchronizers. Its flop is on no scan chain.
 The cells get their functions from the kit's Liberty. Every flop output and
 every input port that a property does not set is left free, and so is every
 output of a cell without a function (clock gates, macros), which can only
-make a proof fail. Yosys's SAT solver proves each property. A missing flop or
+make a proof fail. Yosys's SAT solver proves each property, in one session
+that reads the netlist once. A missing flop or
 net, a proof that finds a counterexample, a crash or a time-out fails.
 """
 import argparse
@@ -46,35 +47,40 @@ def pin_net(text, netlist, instance, pin):
     return net[1:] if net.startswith("\\") else net
 
 
-def prove(name, sets, net, value, args, out):
-    """Runs one proof and returns its verdict line."""
-    folder = out / name
-    folder.mkdir(parents=True, exist_ok=True)
+def prove(properties, args, out):
+    """Proves every property in one Yosys session and returns a verdict each.
+
+    The netlist and Liberty are read once. Each property is one sat command,
+    without -verify so that a counterexample does not stop the next; the log
+    is split at each SAT pass, in the order of the properties."""
+    out.mkdir(parents=True, exist_ok=True)
     lines = [f"read_liberty -ignore_miss_func -ignore_miss_dir -nooverwrite {lib}" for lib in args.liberty]
     lines += [f"read_liberty -lib -nooverwrite {lib}" for lib in args.liberty]
-    lines += [
-        f"read_verilog -defer {args.netlist}",
-        "hierarchy -top marimba_rlm",
-        "flatten",
-        "async2sync",
-        "sat -seq 1 -ignore_unknown_cells -show-inputs -verify -prove {} {} {}".format(
-            net, value, " ".join(f"-set {signal} {level}" for signal, level in sets)),
-    ]
-    script = folder / "proof.ys"
+    lines += [f"read_verilog -defer {args.netlist}", "hierarchy -top marimba_rlm", "flatten", "async2sync"]
+    for _, sets, net, value in properties:
+        lines.append("sat -seq 1 -ignore_unknown_cells -show-inputs -prove {} {} {}".format(
+            net, value, " ".join(f"-set {signal} {level}" for signal, level in sets)))
+    script = out / "proof.ys"
     script.write_text("\n".join(lines) + "\n")
-    log = folder / "proof.log"
+    log = out / "proof.log"
     try:
-        subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(script)], stdout=subprocess.DEVNULL,
-                       stderr=subprocess.STDOUT, timeout=args.timeout)
+        status = subprocess.run(["yosys", "-q", "-l", str(log), "-s", str(script)], stdout=subprocess.DEVNULL,
+                                stderr=subprocess.STDOUT, timeout=args.timeout).returncode
     except subprocess.TimeoutExpired:
-        return False, f"{name}: the proof did not end within {args.timeout} s"
+        return [(False, f"{name}: the proof did not end within {args.timeout} s") for name, *_ in properties]
     text = log.read_text() if log.exists() else ""
-    condition = " and ".join(f"{signal} = {level}" for signal, level in sets)
-    if "SAT proof finished - no model found: SUCCESS!" in text and "ERROR" not in text:
-        return True, f"{name}: D (net {net}) is {value} whenever {condition}"
-    if "SAT proof finished - model found: FAIL!" in text:
-        return False, f"{name}: D (net {net}) can differ from {value} with {condition}, see {log}"
-    return False, f"{name}: yosys ended with no verdict, see {log}"
+    passes = text.split("Executing SAT pass")[1:]
+    results = []
+    for index, (name, sets, net, value) in enumerate(properties):
+        part = passes[index] if index < len(passes) else ""
+        condition = " and ".join(f"{signal} = {level}" for signal, level in sets)
+        if status == 0 and "SAT proof finished - no model found: SUCCESS!" in part and "ERROR" not in part:
+            results.append((True, f"{name}: D (net {net}) is {value} whenever {condition}"))
+        elif "SAT proof finished - model found: FAIL!" in part:
+            results.append((False, f"{name}: D (net {net}) can differ from {value} with {condition}, see {log}"))
+        else:
+            results.append((False, f"{name}: yosys ended with status {status} and no verdict, see {log}"))
+    return results
 
 
 def main():
@@ -93,10 +99,10 @@ def main():
     sync_bar = pin_net(text, args.netlist, SYNC, "QN")
     out = Path(args.out)
 
-    results = [
-        prove("shift", [("scan_en", 1)], d_net, 1, args, out),
-        prove("release", [("scan_en", 0), (sync_bar, 0)], d_net, 0, args, out),
-    ]
+    results = prove([
+        ("shift", [("scan_en", 1)], d_net, 1),
+        ("release", [("scan_en", 0), (sync_bar, 0)], d_net, 0),
+    ], args, out)
     for passed, line in results:
         print(("PASS  " if passed else "FAIL  ") + line)
     if all(passed for passed, _ in results):
