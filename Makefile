@@ -22,6 +22,7 @@ FLOORPLAN_INPUT := $(SCAN_ODB)
 FLOORPLAN_ODB := build/floorplan/$(DESIGN).odb
 PDN_ODB := build/pdn/$(DESIGN).odb
 GLOBAL_PLACE_ODB := build/global_place/$(DESIGN).odb
+SPARES_ODB := build/spares/$(DESIGN).odb
 PLACE_ODB := build/place/$(DESIGN).odb
 
 all: place
@@ -136,10 +137,11 @@ model-test:
 unit: unit-search unit-symbol
 
 # CONTINUOUS INTEGRATION
-# The function checks and the flow through global placement run side by
-# side. The flow is held to its endpoint, constraint, macro and supply
-# checks, the early sign-off, the floorplan check and the scan flush on the
-# globally placed database.
+# The function checks and the flow through global placement and the spare
+# cells run side by side. The flow is held to its endpoint, constraint,
+# macro and supply checks on the globally placed database, and to the
+# floorplan check, the early sign-off and the scan flush on the spare
+# stage's.
 .PHONY: ci-function ci-flow
 
 ci:
@@ -150,9 +152,9 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 ci-flow:
-	$(MAKE) -j1 global-place check-global-place
-	$(MAKE) -j1 check-floorplan check-floorplan-selftest CHECK_DB=$(GLOBAL_PLACE_ODB) CHECK_LEGALIZED=0
-	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACE_ODB) -j 8 --out build/signoff/ci-early
+	$(MAKE) -j1 global-place check-global-place spares
+	$(MAKE) -j1 check-floorplan check-floorplan-selftest CHECK_DB=$(SPARES_ODB) CHECK_LEGALIZED=0
+	signoff run signoff/$(DESIGN).toml --early $(SPARES_ODB) -j 8 --out build/signoff/ci-early
 	$(MAKE) -j1 build/global_place/$(DESIGN).v
 	$(MAKE) -j1 scan-sim SCAN_NETLIST=build/global_place/$(DESIGN).v
 
@@ -163,6 +165,6 @@ build/global_place/$(DESIGN).v: $(GLOBAL_PLACE_ODB)
 
 clean:
 	rm -rf build/xsim build/kit build/synth build/lanes build/scan build/floorplan build/pdn build/global_place \
-	  build/place build/cts build/route build/eco build/scansim build/handoff build/handoff_check build/selftest
+	  build/spares build/place build/cts build/route build/eco build/scansim build/handoff build/handoff_check build/selftest
 
 FORCE:

@@ -457,6 +457,111 @@ grouped the same way, at most 16 to a ``BUFx8``, which gives 20 and then 2 buffe
 buffer. The net is held constant in both sign-off modes, so only slew and capacitance limits apply
 to it.
 
+Spare cells
+-----------
+
+A fix found after the base build should go into the layout by a change of the metal layers
+alone, so the base carries spare cells. They are placed in groups over the whole standard-cell
+area, closer together where the control logic is, because that is where late fixes land. Spares
+are counted apart from the design: they are not part of its cell estimate or its size, and
+reports give them on a line of their own.
+
+Mix
+~~~
+
+One group covers one small fix of the kinds that this block is likely to need. The mix follows
+from the gates that each of them takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fix
+     - gates
+   * - a counter's clear
+     - NAND2 or NOR2 into the next count, or AO21 with an inverter
+   * - one more term in an enable
+     - AND2 or OR2, or AO21 or OA21 where the term meets a clear
+   * - an inverted polarity
+     - INV
+   * - one more flop of delay
+     - DFF, with an INV where the polarity matters (ASAP7's flops give QN only)
+   * - a mux on a configuration bit
+     - AO22 with an INV on the select
+   * - a small compare (2 or 3 bits)
+     - XNOR2 or XOR2 for each bit, then NAND2 and NOR2 or AND2 to reduce
+   * - a new wire longer than about 20 um at SS
+     - BUF
+
+A group holds the cells below, all LVT, the flavour of the design's flops, so that a spare on a
+tight path is no slower than the gate that it joins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+   * - ``DFFHQNx1``
+     - 2
+   * - ``INVx1``
+     - 3
+   * - ``BUFx2``
+     - 1
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AO22x1``
+     - 1 each
+   * - ``XNOR2x1``
+     - 2
+   * - ``XOR2x1``
+     - 1
+   * - ``TIELOx1`` (ties)
+     - 5
+
+That is 18 gates and flops with 36 inputs, and with the ties 23 cells, 8.8 um of row and 2.4 um2 a
+group. Two flops allow a
+two-bit retiming or a flop with an inverted copy. Three inverters cover a QN to Q turn, a mux
+select and one polarity fix in the same group.
+
+Groups and their places
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is cut into 6 x 4 tiles of 37.2 x 37.3 um, and each tile gets a group at its center.
+Each quarter tile (18.6 x 18.6 um) that holds at least 40 cells of the control logic at global
+placement gets a group of its own at its center, and a tile whose four quarters all have one
+needs no center group. The control logic is the packet port and report path (``u_packet_*``,
+``u_report_*``), the configuration registers, the clock control, the search sequencer, the
+window controller and link quality. In release 1.1's global placement these lie in the north
+half, and the rule gives about 44 groups, of which about 20 stand on quarters: a pitch of about
+18.6 um over the control logic and 37.2 um over the lanes, the ring and the FFT datapath.
+
+A group's target is moved to the nearest free sites where a macro, its halo or a channel's
+edge covers it, so every standard-cell site must lie within 40 um (Manhattan) of the center of a
+full group, and every site of a quarter with its own group within 20 um. Release 1.1's placement
+gives at most 38.5 um.
+
+At 40 um a new wire on M2 or M3 adds about 1.3 kOhm and 7 fF, about 5 ps of wire delay and 20 to
+40 ps more in the x1 gate that drives it at SS. A fix that reaches a spare and comes back
+therefore costs a path up to about 80 ps at SS. A fix on a path with less setup slack than that
+must use the nearest group and a ``BUFx2`` on the longer wire.
+
+Building them
+~~~~~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``) runs after global placement and scan stitching and before
+timing repair. It finds the tile and quarter centers and the control logic by query, places each
+cell of a group on the nearest free sites around its target and fixes it there (FIRM), so that
+legalization, the clock tree and the ECO stage place the design around the spares and never move
+them. Every name starts with ``spare_``: ``spare_<group>_<cell>_<index>``, and the tie nets are
+``spare_<group>_tie_<index>_net``. Inputs are tied low through the group's own ``TIELOx1`` cells
+at most 8 loads each, and outputs stay open. Gates, ties and tie nets are ``dont_touch``, so
+repair neither sizes nor buffers them. The flops are not, because the tree builder stops on a
+``dont_touch`` register. Their clock pins are tied low, so no clock net reaches them and the tree
+never takes them. No spare is in a scan chain, since the chains are stitched before the stage.
+
+The floorplan check holds the spares to this section: the groups and their mix, the distance
+rule, every input on a spare tie within the fanout of 8, every output open, placement fixed,
+none in a chain and none on a clock net.
+
 Power
 -----
 

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 read_libraries slow $repair_vts
-read_db $::env(BUILD_DIR)/global_place/marimba_rlm.odb
+read_db $::env(BUILD_DIR)/spares/marimba_rlm.odb
 set out $::env(BUILD_DIR)/place
 file mkdir $out
 set block [ord::get_db_block]

@@ -50,7 +50,11 @@ $(BUILD_DIR)/global_place/marimba_rlm.odb: $(BUILD_DIR)/pdn/marimba_rlm.odb $(KI
     $(call stage_stamp,global_place,flow/global_place.tcl flow/buffer_loads.tcl flow/settings.tcl $(FUNC_SDC) $(SCAN_STITCH_TCL))
 	$(call run_stage,global_place)
 
-$(BUILD_DIR)/place/marimba_rlm.odb: $(BUILD_DIR)/global_place/marimba_rlm.odb $(KIT_LIBS) \
+$(BUILD_DIR)/spares/marimba_rlm.odb: $(BUILD_DIR)/global_place/marimba_rlm.odb $(KIT_LIBS) \
+    $(call stage_stamp,spares,flow/spares.tcl flow/settings.tcl)
+	$(call run_stage,spares)
+
+$(BUILD_DIR)/place/marimba_rlm.odb: $(BUILD_DIR)/spares/marimba_rlm.odb $(KIT_LIBS) \
     $(call stage_stamp,place,flow/place.tcl flow/settings.tcl $(FUNC_SDC))
 	$(call run_stage,place)
 
@@ -88,10 +92,11 @@ $(BUILD_DIR)/eco/marimba_rlm.gds: $(BUILD_DIR)/eco/marimba_rlm.odb flow/stream_g
 	  --allow-empty 'fake(ram|regfile).*' --out $@ > $(BUILD_DIR)/eco/stream.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(BUILD_DIR)/eco/stream.log; exit 1; }
 
-.PHONY: floorplan pdn global-place place cts route eco gds check-floorplan check-floorplan-selftest
+.PHONY: floorplan pdn global-place spares place cts route eco gds check-floorplan check-floorplan-selftest
 floorplan: $(BUILD_DIR)/floorplan/marimba_rlm.odb
 pdn: $(BUILD_DIR)/pdn/marimba_rlm.odb
 global-place: $(BUILD_DIR)/global_place/marimba_rlm.odb
+spares: $(BUILD_DIR)/spares/marimba_rlm.odb
 place: $(BUILD_DIR)/place/marimba_rlm.odb
 cts: $(BUILD_DIR)/cts/marimba_rlm.odb
 route: $(BUILD_DIR)/route/marimba_rlm.odb
@@ -100,8 +105,9 @@ gds: $(BUILD_DIR)/eco/marimba_rlm.gds
 
 # CHECKS
 # The floorplan check reads the final database in make signoff and the
-# globally placed one in CI. Its self test swaps two bits of a bus in a copy,
-# and the check must fail on both.
+# spare stage's in CI. Its self test swaps two bits of a bus in one copy,
+# and the check must fail on both, and removes the spare group of the
+# quarter tile with the most control cells in another, which must fail too.
 CHECK_DB ?= $(BUILD_DIR)/eco/marimba_rlm.odb
 CHECK_LEGALIZED ?= 1
 SWAP_PINS := fab_in_data[3] fab_in_data[4]
@@ -122,3 +128,13 @@ check-floorplan-selftest: $(CHECK_DB)
 	  || { echo "check-floorplan-selftest: no failure on $$pin"; exit 1; }; \
 	done
 	@echo "check-floorplan-selftest: the swapped pins fail, as they must"
+	@CHECK_DB=$(CHECK_DB) SPOILED_DB=$(BUILD_DIR)/selftest/removed_spares.odb \
+	  $(OPENROAD) -no_init scripts/remove_spare_group.tcl > $(BUILD_DIR)/selftest/remove_spare_group.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/selftest/remove_spare_group.log; exit 1; }
+	@grep '^remove_spare_group:' $(BUILD_DIR)/selftest/remove_spare_group.log
+	@if $(FLOW_ENV) CHECK_DB=$(BUILD_DIR)/selftest/removed_spares.odb CHECK_LEGALIZED=$(CHECK_LEGALIZED) $(OPENROAD) -no_init \
+	  scripts/check_floorplan.tcl > $(BUILD_DIR)/selftest/check_spares.log 2>&1; then \
+	  echo "check-floorplan passed a database with a spare group removed"; exit 1; fi
+	@grep -F "no spare group of its own" $(BUILD_DIR)/selftest/check_spares.log \
+	  || { echo "check-floorplan-selftest: no failure on the removed spare group"; exit 1; }
+	@echo "check-floorplan-selftest: the removed spare group fails, as it must"

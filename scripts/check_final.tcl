@@ -68,13 +68,18 @@ if {$share < $min_gated} {
 }
 
 # CELL MIX
-# Fill, decap and tap cells are not counted.
+# Fill, decap and tap cells are not counted, and spares are counted apart.
 set cells 0
 set slvt 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [$master isFiller] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
     continue
   }
   incr cells
@@ -83,7 +88,7 @@ foreach inst [$block getInsts] {
   }
 }
 set slvt_share [expr {double($slvt) / $cells}]
-puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100 * $slvt_share}]]
+puts [format "cells %d, SLVT %d (%.1f%%), spares %d apart" $cells $slvt [expr {100 * $slvt_share}] $spares]
 if {$slvt_share > $max_slvt} {
   fail [format "SLVT share %.1f%% above %.1f%%" [expr {100 * $slvt_share}] [expr {100 * $max_slvt}]]
 }

@@ -390,6 +390,171 @@ if {!$scan_flops} {
   pass "$chained scan flops on [dict size $domains] clock domains"
 }
 
+# SPARES
+# Every spare_<group>_ group holds the plan's mix and its ties, fixed in
+# place. Every input is tied low, at most eight loads a tie, every output is
+# open, and no spare is a scan flop or on a clock net. Every row lies within
+# 40 um of a group's center, and a quarter tile with 50 or more cells of the
+# control logic has a group of its own, whose sites lie within 20 um of one.
+# The spare stage gives a quarter its group from 40 such cells, so that
+# legalization cannot move a quarter across the check's threshold.
+set before $failures
+set group_mix {DFFHQNx1 2 INVx1 3 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AO21x1 1 OA21x2 1 AO22x1 1 XNOR2x1 2 XOR2x1 1 TIELOx1 5}
+set tie_fanout 8
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+    dict lappend groups $group $inst
+  }
+}
+if {![dict size $groups]} {
+  fail "no spare cells"
+}
+
+set centers {}
+dict for {group cells} $groups {
+  set found [dict create]
+  set sum_x 0
+  set sum_y 0
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    dict incr found [regsub {_ASAP7_75t_.*$} $master ""]
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      fail "[$inst getName] is [$inst getPlacementStatus], not fixed"
+    }
+    if {![string match DFF* $master] && ![$inst isDoNotTouch]} {
+      fail "[$inst getName] is not dont_touch"
+    }
+    if {[string match SDF* $master] || [$inst findITerm SI] ne "NULL"} {
+      fail "[$inst getName] is a scan flop"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        if {[$iterm getNet] eq "NULL"} {
+          fail "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {[string match TIELO* $master]} {
+          if {$net eq "NULL"} {
+            fail "[$inst getName] ties nothing"
+            continue
+          }
+          set loads [expr {[llength [$net getITerms]] - 1}]
+          if {$loads > $tie_fanout || [llength [$net getBTerms]]} {
+            fail "[$inst getName] ties $loads loads, more than $tie_fanout"
+          }
+          foreach load [$net getITerms] {
+            if {![string match spare_${group}_* [[$load getInst] getName]]} {
+              fail "[$inst getName] ties [[$load getInst] getName], outside its group"
+            }
+          }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          fail "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]] ||
+          ![string match spare_${group}_tie_* [[$driver getInst] getName]]} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is not tied low by a spare tie of its group"
+      } elseif {[$net getSigType] eq "CLOCK"} {
+        fail "[$inst getName]/[[$iterm getMTerm] getName] is on a clock net"
+      }
+    }
+  }
+  foreach {cell count} $group_mix {
+    set have [expr {[dict exists $found $cell] ? [dict get $found $cell] : 0}]
+    if {$have != $count} {
+      fail "spare group $group has $have $cell, the plan gives $count"
+    }
+  }
+  if {[llength $cells] != 23} {
+    fail "spare group $group has [llength $cells] cells, the plan gives 23"
+  }
+  lappend centers [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}] $group]
+}
+
+proc nearest_group {x y} {
+  global centers
+  set best ""
+  foreach center $centers {
+    set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+set tile_width [expr {double([$core dx]) / 6}]
+set tile_height [expr {double([$core dy]) / 4}]
+set control_pattern {^u_(packet_|report_|window_controller|clock_control|config_regs)|^u_search_engine\.sequencer|^u_symbol_engine\.quality}
+set control [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp $control_pattern [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set i [expr {min(11, int(2 * ($x - [$core xMin]) / $tile_width))}]
+    set j [expr {min(7, int(2 * ($y - [$core yMin]) / $tile_height))}]
+    dict incr control "$i $j"
+  }
+}
+set dense {}
+dict for {quarter count} $control {
+  if {$count < 50} {
+    continue
+  }
+  lassign $quarter i j
+  set x_lo [expr {[$core xMin] + $i * $tile_width / 2}]
+  set y_lo [expr {[$core yMin] + $j * $tile_height / 2}]
+  set x_hi [expr {$x_lo + $tile_width / 2}]
+  set y_hi [expr {$y_lo + $tile_height / 2}]
+  set own 0
+  foreach center $centers {
+    lassign $center x y
+    if {$x >= $x_lo && $x < $x_hi && $y >= $y_lo && $y < $y_hi} {
+      set own 1
+    }
+  }
+  if {!$own} {
+    fail [format "quarter %d %d at %.1f %.1f um holds %d control cells and no spare group of its own" \
+      $i $j [um $x_lo] [um $y_lo] $count]
+  }
+  lappend dense [list $x_lo $y_lo $x_hi $y_hi]
+}
+
+set worst 0
+set worst_dense 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $dbu} {
+    set distance [nearest_group $x $y]
+    set worst [expr {max($worst, $distance)}]
+    foreach area $dense {
+      lassign $area x_lo y_lo x_hi y_hi
+      if {$x >= $x_lo && $x < $x_hi && $y >= $y_lo && $y < $y_hi} {
+        set worst_dense [expr {max($worst_dense, $distance)}]
+      }
+    }
+  }
+}
+if {$worst > 40 * $dbu} {
+  fail [format "a row site lies %.1f um from the nearest spare group, more than 40 um" [um $worst]]
+}
+if {$worst_dense > 20 * $dbu} {
+  fail [format "a site of a control quarter lies %.1f um from the nearest spare group, more than 20 um" [um $worst_dense]]
+}
+if {$failures == $before} {
+  pass [format "%d spare groups of 23 cells, every site within %.1f um of one, control quarters (%d) within %.1f um" \
+    [dict size $groups] [um $worst] [llength $dense] [um $worst_dense]]
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failures"
   exit 1
