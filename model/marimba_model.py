@@ -10,7 +10,7 @@ DEFAULT_LANES = 12
 
 # core_rst_n pulses in core_clk cycles
 PULSE_IGNORED_BELOW = 10
-RESET_LEAST_CYCLES = 45
+RESET_LEAST_CYCLES = 14
 
 # Samples are integer arrays of shape (n, 4) in smp_data order (antenna 0 I and Q, then antenna 1).
 
@@ -528,7 +528,7 @@ class Block:
         self.flags = (0, 0, 0)
 
     def core_pulse(self, cycles):
-        """A core_rst_n pulse while the block is idle, with every report taken."""
+        """A core_rst_n pulse between packets, which every side of the block takes alike."""
         if cycles >= RESET_LEAST_CYCLES:
             self.core_reset()
         elif cycles >= PULSE_IGNORED_BELOW:

@@ -2,7 +2,7 @@
 module capture_smp (
   input  logic        smp_clk,
   input  logic        smp_reset,
-  input  logic        core_reset,     // synchronized copy of the core reset
+  input  logic        core_reset,     // copy of the core reset, asserted at once
   input  logic        rf_on_clear,    // asynchronous copy of either reset
   input  logic        request,        // from the core, asynchronous
   input  logic [63:0] smp_data,
@@ -25,8 +25,8 @@ module capture_smp (
     .q  (request_seen)
   );
 
-  // The sample rule at the port names smp_rst_n itself, so the push is blocked by the
-  // asynchronous reset. Only one Gray bit depends on it, so a late assertion still leaves a
+  // The sample rule at the port names both reset pins, so the push is blocked by the
+  // asynchronous resets. Only one Gray bit depends on it, so a late assertion still leaves a
   // consistent pointer.
   assign closed = smp_reset | core_reset;
   assign push = smp_valid & smp_rf_on & !closed & (fifo_level != 4'd8);

@@ -8,6 +8,7 @@ module dfe_driver #(
   input  logic        smp_rst_n,
   input  logic        core_rst_n,
   input  logic        smp_rf_on,
+  input  logic        rf_on_resumes,        // the next rise of smp_rf_on continues the wake-up
   input  int          spacing [WAKES],      // smp_clk cycles per offered sample
   input  int          first_sample [WAKES], // file index of sample 0 of each wake-up
   output logic [63:0] smp_data,
@@ -69,7 +70,7 @@ module dfe_driver #(
   // DRIVE ON THE FALLING EDGE
   // The request rises on a rising edge, so the new wake-up is seen here before its first sample is taken.
   always @(negedge smp_clk) begin
-    if (armed && smp_rf_on && !request_seen && wakeups < WAKES) begin
+    if (armed && smp_rf_on && !request_seen && !rf_on_resumes && wakeups < WAKES) begin
       position = first_sample[wakeups];
       wakeups = wakeups + 1;
     end
