@@ -96,6 +96,7 @@ signoff: gds
 	signoff run signoff/$(DESIGN).toml --only power,ir -D window=symbols -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/symbols
 	$(MAKE) check-floorplan check-floorplan-selftest check-final scan-sim xsim
+	$(MAKE) core-open core-open-selftest gatesim-pulse
 	$(MAKE) mode-slack pictures clock-report
 
 # Clock report, gated share and SLVT share of the routed database. The self
@@ -108,6 +109,45 @@ check-final-selftest: $(BUILD_DIR)/eco/marimba_rlm.odb
 	  scripts/check_final.tcl > $(BUILD_DIR)/signoff/check_final_selftest.log 2>&1; then \
 	  echo "check_final passed a 100 ps insertion target"; exit 1; \
 	else grep FAIL $(BUILD_DIR)/signoff/check_final_selftest.log; fi
+
+# PULSE RUNS ON THE NETLISTS
+# gatesim runs only the design file's bench, so the variant runs=pulse of the
+# configuration reads a copy of design.json whose bench list is the pulse
+# runs of [[extra_bench]]. --only leaves the other checks out, so the verdict
+# is SIGNOFF PARTIAL; a failed check gives SIGNOFF FAIL and stops make.
+PULSE_DESIGN := build/design_pulse.json
+
+$(PULSE_DESIGN): design.json signoff/$(DESIGN).toml
+	@mkdir -p $(@D)
+	python3 -c 'import json, tomllib; design = json.load(open("design.json")); \
+	  extra = tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["extra_bench"]; \
+	  design["bench"]["plusargs"] = [arg for bench in extra for arg in bench["plusargs"]]; \
+	  json.dump(design, open("$@", "w"), indent=2)'
+
+.PHONY: gatesim-pulse
+gatesim-pulse: $(PULSE_DESIGN) $(SYNTH_NETLIST) $(BUILD_DIR)/eco/marimba_rlm.odb
+	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/pulse
+
+# CORE_OPEN PROOFS
+# Two proofs on core_open_reg's D input of the final netlist: 1 whenever
+# scan_en is 1 (rst carries chain data in shift), and 0 whenever scan_en is 0
+# and the core's reset synchronizer holds the reset (the reason of the
+# core_rst_n crossing into the flop). The self test ties each input of D's
+# driver low and high in turn and must see each property fail alone.
+CORE_OPEN_NETLIST ?= $(BUILD_DIR)/eco/$(DESIGN).v
+CORE_OPEN_OUT ?= $(BUILD_DIR)/signoff/core_open
+.PHONY: core-open core-open-selftest
+
+$(BUILD_DIR)/eco/$(DESIGN).v: $(BUILD_DIR)/eco/$(DESIGN).odb ;
+
+core-open: $(CORE_OPEN_NETLIST)
+	$(PYTHON_EXE) scripts/core_open_check.py --netlist $(CORE_OPEN_NETLIST) --out $(CORE_OPEN_OUT)/proof \
+	  --liberty $(SCAN_LIBERTY)
+
+core-open-selftest: $(CORE_OPEN_NETLIST)
+	$(PYTHON_EXE) scripts/core_open_check.py --netlist $(CORE_OPEN_NETLIST) --out $(CORE_OPEN_OUT)/selftest \
+	  --liberty $(SCAN_LIBERTY) --selftest
 
 # Setup and hold of the final database by mode and corner, with the flow's
 # own constraints beside sign-off's two modes.
@@ -148,6 +188,8 @@ ci:
 ci-function:
 	$(MAKE) -j1 model-test unit xsim xsim-selftest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) -j1 $(PULSE_DESIGN)
+	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench -j 8 --out build/signoff/ci-pulse
 
 ci-flow:
 	$(MAKE) -j1 global-place check-global-place

@@ -1,5 +1,10 @@
-include = "signoff/marimba_rlm.common.toml"
-design = "design.json"
+# The variant runs=pulse takes its design file from the second include, whose
+# bench list is the five core_rst_n pulse runs, so that gatesim runs them on
+# both netlists (make gatesim-pulse). The default variant reads design.json.
+include = ["signoff/marimba_rlm.common.toml", "signoff/marimba_rlm.runs_$runs.toml"]
+
+[vars]
+runs = "released"
 
 [files]
 synth = "build/synth/marimba_rlm.v"
@@ -7,10 +12,33 @@ odb = "build/eco/marimba_rlm.odb"
 gds = "build/eco/marimba_rlm.gds"
 
 # CROSSINGS
+# The crossing from core_rst_n into core_open comes ahead of the general reset
+# entry. Its reason's condition on D is proved on the final netlist by make
+# core-open. The synchronizer's two stages are the RTL's reset_sync.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_clock_control.core_open_reg"]
+reason = "core_rst_n clears core_open at once; outside shift the flop's input is 0 while core_reset_async is high, which core_rst_n sets at once and the core's two-stage reset synchronizer holds for two core_clk edges after the release, so the release never meets a changing input"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "smp_rst_n", "fab_rst_n"]
 reason = "each reset is asserted asynchronously and released through a synchronizer in every domain that uses it"
+
+# core_open is a register of the core domain on the set pins of the sample
+# and fabric sides' core reset synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_control.core_open_reg"]
+reason = "core_open asserts the sample and fabric sides' core reset at once and is released through each side's two-stage reset synchronizer"
+
+# rst is held for at least eight core_clk cycles once entered (7.1 ns), which
+# is more than two fab_clk periods of 2.5 ns.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.rst_reg"]
+reason = "a level held for at least eight core cycles, sampled by the fabric side's two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -30,6 +58,21 @@ reason = "levels that are held for many cycles: the RF-on request, its echo from
 scheme = "qualified"
 from = ["u_sample_fifo.memory[*][*]_reg", "u_packet_fifo.memory[*][*]_reg", "u_report_fifo.memory[*][*]_reg"]
 reason = "FIFO words, read only after the synchronized write pointer shows them"
+
+# PULSE RUNS
+# The bench holds twelve runs at most, so the core_rst_n pulse runs stand in
+# a second bench list of the same testbench. It counts for coverage and
+# mutants, but not at a release.
+[[extra_bench]]
+top = "marimba_rlm_tb"
+files = ["tb/*.sv"]
+plusargs = [
+  "+test=reset_pulse_packet",
+  "+test=reset_pulse_report",
+  "+test=reset_pulse_band",
+  "+test=reset_pulse_queue",
+  "+test=reset_pulse_lengths",
+]
 
 # HAND-OFF VIEWS
 # make handoff builds them from the ECO stage's database, and make

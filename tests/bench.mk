@@ -1,8 +1,14 @@
 # TOP-LEVEL TESTBENCH
 
 BENCH_BUILD ?= build/bench
-BENCH_TESTS := clean odd_start small_window retrigger miss side_hyp config_during back_to_back \
-               reset_core reset_smp reset_fab workload
+BENCH_RUNS := clean odd_start small_window retrigger miss side_hyp config_during back_to_back \
+              reset_core reset_smp reset_fab workload
+
+# The bench holds twelve runs at most, so the core_rst_n pulse runs stand in
+# the configuration's second bench list.
+BENCH_PULSE_RUNS := $(shell python3 -c 'import tomllib; print(*(arg.removeprefix("+test=") for bench in \
+  tomllib.load(open("signoff/marimba_rlm.toml", "rb")).get("extra_bench", []) for arg in bench["plusargs"]))')
+BENCH_TESTS ?= $(BENCH_RUNS) $(BENCH_PULSE_RUNS)
 BENCH_PERIOD_NS ?= 0.889
 BENCH_RTL ?= $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 BENCH_FILES := $(wildcard $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))
@@ -41,13 +47,14 @@ $(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
 
 # Every run goes ahead even when one fails, and the summary lists each verdict.
 bench: $(BENCH_BUILD)/obj/bench
+	@test -n "$(BENCH_PULSE_RUNS)" || { echo "signoff/marimba_rlm.toml lists no pulse runs"; exit 1; }
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_BUILD)/$$test.log; \
 	  $(BENCH_BUILD)/obj/bench +verilator+seed+1 +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || true; \
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 	  seconds=$$(grep -oE 'cpu [0-9.]+ s' $$log | tail -1); \
-	  printf '%-14s %-28s %s\n' $$test "$${verdict:-no verdict}" "$$seconds"; \
+	  printf '%-20s %-28s %s\n' $$test "$${verdict:-no verdict}" "$$seconds"; \
 	  if [ "$$verdict" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|%(Error|Fatal)' $$log; then failed=$$((failed + 1)); fi; \
 	done; \
 	test $$failed -eq 0 || { echo "$$failed runs failed"; exit 1; }
