@@ -54,8 +54,10 @@ xsim: $(XSIM_MODELS)
 
 # SELF-TEST
 # Each case takes the reset away from one register in a copy of the RTL. The run must then
-# end on an unknown value, not on a compile error or a time-out.
-XSIM_BAD_CASES := fifo_pointer rejected_count
+# end on an unknown value, not on a compile error or a time-out. The pulse case instead has the
+# fab side flush on the pin again, as before the short pulse fix, and the run must then fail in
+# the pulse phase.
+XSIM_BAD_CASES := fifo_pointer rejected_count pulse_flush
 
 # The packet FIFO write pointer feeds fab_in_ready through the FIFO level
 XSIM_BAD_fifo_pointer_FILE := async_fifo.sv
@@ -64,6 +66,10 @@ XSIM_BAD_fifo_pointer_SED := /g_direct/,/endgenerate/ s/write_pointer <= '0;/wri
 # The rejected-packet count is a report field
 XSIM_BAD_rejected_count_FILE := packet_decoder.sv
 XSIM_BAD_rejected_count_SED := s/rejected <= '0;/rejected <= rejected;/
+
+XSIM_BAD_pulse_flush_FILE := clock_control.sv
+XSIM_BAD_pulse_flush_SED := /core_reset_fab_sync \(/,/\);/ s/\.d *\(rst\)/.d  (~core_rst_n)/
+XSIM_BAD_pulse_flush_ERROR := in phase pulse
 
 xsim-selftest: $(addprefix xsim-selftest-,$(XSIM_BAD_CASES))
 
@@ -77,7 +83,7 @@ xsim-selftest-%: $(XSIM_MODELS)
 	  || { echo "XSIM SELFTEST $*: the patch no longer changes $(XSIM_BAD_$*_FILE)"; exit 1; }
 	$(call xsim_compile,$(XSIM_BUILD)/selftest/$*,$(addprefix $(XSIM_BUILD)/selftest/$*/rtl/,$(notdir $(XSIM_RTL))))
 	$(call xsim_simulate,$(XSIM_BUILD)/selftest/$*)
-	@grep -qE '^XSIM ERROR .*unknown' $(XSIM_BUILD)/selftest/$*/run.log \
+	@grep -qE '^XSIM ERROR .*$(or $(XSIM_BAD_$*_ERROR),unknown)' $(XSIM_BUILD)/selftest/$*/run.log \
 	  && grep -E '^XSIM (PASS|FAIL)' $(XSIM_BUILD)/selftest/$*/run.log | tail -1 | grep -q '^XSIM FAIL' \
-	  || { echo "XSIM SELFTEST $*: the check did not fail on the unknown value"; exit 1; }
+	  || { echo "XSIM SELFTEST $*: the check did not fail $(or $(XSIM_BAD_$*_ERROR),on the unknown value)"; exit 1; }
 	@echo "XSIM SELFTEST $*: failed as expected"

@@ -6,6 +6,8 @@ module xsim_tb;
   localparam real REPORT_WAIT_NS = 100000.0;
   localparam real RUN_LIMIT_NS = 600000.0;
   localparam int  SAMPLES_BEFORE_RESET = 150;
+  localparam int  PULSE_CYCLES = 6;          // under the core's 15-cycle reset delay
+  localparam int  SAMPLES_BEFORE_PULSE = 400;
 
   // CLOCKS
   logic core_clk = 1'b0;
@@ -351,9 +353,15 @@ module xsim_tb;
 
   // RESETS
   task automatic wait_samples(input int count);
-    int first;
-    while (smp_rf_on !== 1'b1)
+    int  first;
+    real deadline;
+
+    deadline = $realtime + REPORT_WAIT_NS;
+    while (smp_rf_on !== 1'b1) begin
       @(posedge smp_clk);
+      if ($realtime > deadline)
+        fail($sformatf("no capture within %0.0f ns", REPORT_WAIT_NS));
+    end
     first = taken;
     while (taken - first < count)
       @(posedge smp_clk);
@@ -386,6 +394,27 @@ module xsim_tb;
     offer_word(header(8'h01, 8'd1));
     send_word(SEARCH_PAYLOAD);
     start_wakeup(tag + 16'd1, 1'b0);
+  endtask
+
+  // A core_rst_n pulse shorter than the reset delay leaves the core running, closes the fab and
+  // sample ports while it lasts and reopens them afterwards.
+  task automatic core_pulse();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (PULSE_CYCLES)
+      @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  // One pulse cuts the search configuration after its header, a second comes during the capture
+  // once the planted peak has been taken. The wake-up must report as usual.
+  task automatic pulse_in_traffic(input logic [15:0] tag);
+    send_word(header(8'h01, 8'd1));
+    core_pulse();
+    send_word(SEARCH_PAYLOAD);
+    start_wakeup(tag, 1'b0);
+    wait_samples(SAMPLES_BEFORE_PULSE);
+    core_pulse();
   endtask
 
   // RUN
@@ -432,6 +461,12 @@ module xsim_tb;
     reset_in_traffic(phase, 16'h0030);
     wait_report(16'h0030, 1'b0);
     wait_report(16'h0031, 1'b0);
+    $display("XSIM phase %-8s control outputs known, %s", phase, summary(first_report));
+
+    phase = "pulse";
+    first_report = reports_checked;
+    pulse_in_traffic(16'h0040);
+    wait_report(16'h0040, 1'b0);
     $display("XSIM phase %-8s control outputs known, %s", phase, summary(first_report));
 
     #200;
