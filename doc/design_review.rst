@@ -156,14 +156,17 @@ fix taken into the plan, and the test or run that covers it.
        drops the rest of the packet on the fab side while the core still waits for it, so the
        link jams and no wake-up starts; a report waiting in the FIFO is also lost.
      - medium
-     - None in the frozen RTL, whose interface note allows a short pulse only while the block
-       is idle. The functional ECO lets the core alone decide: the fab side drops and flushes
-       only on a synchronized copy of ``rst``, both port clears release only after the core's
-       decision (``core_open``), and ``rst`` lasts at least 8 cycles once entered.
-     - bench run ``reset_core`` (8-cycle pulse before the first start), run 009; on the ECO's
-       copy, runs ``reset_pulse_packet``, ``reset_pulse_report``, ``reset_pulse_band``,
-       ``reset_pulse_queue`` and ``reset_pulse_lengths``, each failing on the frozen RTL;
-       run 016 passes them on the patched synthesis and the ECO netlist (sign-off ``gatesim``)
+     - The core alone decides: the fab side drops and flushes only on a synchronized copy of
+       ``rst``, both port clears release only after the core's decision (``core_open``), and
+       ``rst`` lasts at least 8 cycles once entered. Release 1.2 made this change as a
+       functional ECO, and the RTL carries it from release 1.3. Releases up to 1.1 allow a short
+       pulse only while the block is idle.
+     - bench run ``reset_core`` (8-cycle pulse before the first start); the pulse runs
+       ``reset_pulse_packet``, ``reset_pulse_report``, ``reset_pulse_band``,
+       ``reset_pulse_queue`` and ``reset_pulse_lengths``, each failing on the RTL of releases up
+       to 1.1, in the sign-off configuration's second bench list and, through its variant
+       ``runs=pulse``, in sign-off ``gatesim`` on the synthesized and final netlists
+       (``make gatesim-pulse``); the four-state simulation's pulse phase
    * - C8
      - The route stage repairs on global-route parasitics, and once extracted one path missed
        setup by 0.5 ps and one buffer of 89 loads had a 324.6 ps edge against 320 ps.
@@ -173,29 +176,30 @@ fix taken into the plan, and the test or run that covers it.
        before any cell is added, so that the new nets get guides.
      - run 011 (tries 2 to 4) and sign-off ``slack``, ``electrical``, ``routing`` and ``lvs``
    * - C9
-     - With the ECO, the sample side's copy of the core reset still came from a two-flop
+     - With the fix, the sample side's copy of the core reset still came from a two-flop
        synchronizer on the pin. A 13 ns pulse that falls just after an ``smp_clk`` edge and rises
        before the next is never sampled there, while the core sees 14 or 15 cycles and is reset.
      - medium
      - ``core_reset_smp`` is taken from the sample side's reset synchronizer, which is set at the
        fall of every pulse and released with ``rf_on_clear``. The plain synchronizer is removed.
-     - run ``reset_pulse_queue`` places a 14-cycle pulse between two ``smp_clk`` edges during
-       capture. It passes with the old wiring too, because ``smp_rf_on`` is held low over the
-       same time and blocks every push, so no run tells the two apart.
+     - pulse run ``reset_pulse_queue`` places a 14-cycle pulse between two ``smp_clk`` edges
+       during capture. It passes with the old wiring too, because ``smp_rf_on`` is held low over
+       the same time and blocks every push, so no run tells the two apart.
    * - C10
-     - With the ECO, the asynchronous sets of the two port reset synchronizers follow
+     - With the fix, the asynchronous sets of the two port reset synchronizers follow
        ``core_open``, whose input follows ``rst``. In scan shift ``rst`` carries chain data, so
        the port clears pulse and clear ``fab_in_ready`` and ``smp_rf_on``.
      - medium
      - ``scan_en`` holds ``core_open`` high in shift. The flop has an asynchronous clear, so the
        scan stage leaves it off the chains, as it does the synchronizer flops.
-     - run 015: the scan shift simulation of the ECO netlist passes through all ten chains, and
-       ``core_open_reg`` is on none. Run 016: ``make eco-core-open`` proves on the ECO netlist
-       that the flop's D input is 1 whenever ``scan_en`` is 1, whatever the flops hold, and its
-       self test fails a copy whose ``scan_en`` input of the patch's AO21 is tied low. No
-       simulation watches ``fab_in_ready`` or ``smp_rf_on`` in shift
+     - ``make core-open`` proves on the final netlist that the flop's D input is 1 whenever
+       ``scan_en`` is 1, whatever the flops hold. Its self test ties each input of the cell
+       that drives D, found from the netlist, and must see this proof fail alone on one of
+       those copies. The scan shift simulation runs through every chain of the final netlist,
+       and ``core_open_reg`` is on none. No simulation watches ``fab_in_ready`` or ``smp_rf_on``
+       in shift
    * - C11
-     - With the ECO, the fab side learns of a core reset up to 9 ``fab_clk`` cycles after the
+     - With the fix, the fab side learns of a core reset up to 9 ``fab_clk`` cycles after the
        assertion, instead of 2. A report whose header loads in that time is sent, and a wake-up
        ending within the reset delay may write its report, but the note still said that reports
        not begun are dropped and a running wake-up has no report.
@@ -211,6 +215,6 @@ fix taken into the plan, and the test or run that covers it.
      - Text. The note says that the ports reopen once the core has decided on that pulse, and that
        a second pulse within 17 cycles can still make the pair a reset, which drops what was
        taken in between.
-     - run ``reset_pulse_band`` (two 5-cycle pulses in mid-packet whose falls are 14 cycles
-       apart). The pair outcome is given as either, so the run holds both sides to one outcome
-       but not to a reset.
+     - pulse run ``reset_pulse_band`` (two 5-cycle pulses in mid-packet whose falls are 14
+       cycles apart). The pair outcome is given as either, so the run holds both sides to one
+       outcome but not to a reset.

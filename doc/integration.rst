@@ -13,7 +13,8 @@ gives SIGNOFF PASS with 29 checks passed. Release 1.2 is release 1.1's routed da
 functional ECO for short ``core_rst_n`` pulses (run 015): 11 cells added in fill sites, 9
 removed, no cell moved, pins, outline, power grid and clock tree kept. Its differences for the
 modem top are given under Resets, Scan and Hand-off views; every other table holds for both
-releases. Tables still marked run 011 (release 1.0) were not
+releases. Release 1.3 is a new build from RTL that carries the same change, and its figures will
+replace these once it has run. Tables still marked run 011 (release 1.0) were not
 measured again on release 1.1. The pins moved between the two releases, so their figures differ
 in detail, and the outline, macros and power grid are the same.
 
@@ -328,9 +329,9 @@ Resets
 
 Each reset is active low and asserted asynchronously. It is released through a two-flop
 synchronizer in every domain that uses it. Apart from the synchronizers and three port registers
-(``smp_rf_on``, ``fab_in_ready``, ``fab_out_valid``), and from release 1.2 the flop
-``core_open`` that reopens the fab and sample ports after a ``core_rst_n`` pulse, every flop has a
-synchronous reset, so the clocks must run while a reset is held.
+(``smp_rf_on``, ``fab_in_ready``, ``fab_out_valid``) and the flop ``core_open``, which reopens
+the fab and sample ports after a ``core_rst_n`` pulse, every flop has a synchronous reset, so the
+clocks must run while a reset is held.
 
 .. list-table:: Each reset alone (Marimba-RLM interface, section Resets)
    :header-rows: 1
@@ -363,15 +364,14 @@ At power-up all three resets are asserted together and held for at least 40 ns, 
 RTL needs all three clocks to run. The tap store comes up undefined and must be loaded with a taps
 packet before the first wake-up.
 
-Release 1.2 changes what a short ``core_rst_n`` pulse does (run 015). The core logic alone
-decides whether a pulse is a reset: it enters reset once it has seen the pin low for 15
-``core_clk`` cycles and then stays in reset for at least 8 cycles. The fab and sample sides
+The core logic alone decides whether a ``core_rst_n`` pulse is a reset: it enters reset once it
+has seen the pin low for 15 ``core_clk`` cycles and then stays in reset for at least 8 cycles. The fab and sample sides
 follow that decision, so every pulse is either a core reset on all sides or no reset at all, and
 a pulse of any length may come at any time, in mid-packet, during a wake-up or while a report
 waits. ``fab_in_ready`` and ``smp_rf_on`` still fall at once and reopen once the core has decided
 on the pulse.
 
-.. list-table:: ``core_rst_n`` pulses from release 1.2 (Marimba-RLM interface, section Short core reset pulse)
+.. list-table:: ``core_rst_n`` pulses (Marimba-RLM interface, section Short core reset pulse)
    :header-rows: 1
 
    * - low for
@@ -391,11 +391,13 @@ for a pulse after ``core_rst_n`` has been high for at least 17 ``core_clk`` cycl
 pulse within that time can join the first into one reset (Marimba-RLM interface, section Short
 core reset pulse).
 
-Releases up to 1.1 keep the older rule. There a pulse shorter than 10 ``core_clk`` cycles is
-allowed only while the block is idle (no wake-up running, no packet partly taken and every report
-taken), a pulse from 10 cycles to 40 ns is never allowed, and a pulse of 40 ns or more is a core
-reset. A short pulse in mid-packet jams the input link there, because the fab side drops the rest
-of the cut packet while the core, which is not reset, still waits for it.
+This behaviour is in the RTL from release 1.3. Release 1.2 has it as a functional ECO on
+release 1.1's routed database, and releases up to 1.1 keep the older rule. There a pulse shorter
+than 10 ``core_clk`` cycles is allowed only while the block is idle (no wake-up running, no
+packet partly taken and every report taken), a pulse from 10 cycles to 40 ns is never allowed,
+and a pulse of 40 ns or more is a core reset. A short pulse in mid-packet jams the input link
+there, because the fab side drops the rest of the cut packet while the core, which is not reset,
+still waits for it.
 
 The following are not settled:
 
@@ -491,7 +493,7 @@ order in ``build/global_place/scan_chains.txt``. The hops are those that the glo
    * - 8
      - ``smp_clk``
      - ``smp_clk``
-     - 543 (541 from release 1.2)
+     - 543
      - 0
      - inverted
      - 4,000
@@ -505,16 +507,18 @@ order in ``build/global_place/scan_chains.txt``. The hops are those that the glo
 
 The chains hold 9,964 of the 9,979 registers. The 15 left out have an asynchronous set or clear,
 which no ASAP7 scan flop has. They are the twelve flops of the six reset synchronizers and the port
-registers of ``smp_rf_on``, ``fab_in_ready`` and ``fab_out_valid``. Release 1.2 removes the two
-flops of the sample side's plain core reset synchronizer, which headed chain 8, and adds
-``core_open``, which has an asynchronous clear and is on no chain: its chains hold 9,962 of 9,978
-registers, chain 8 has 541 stages and still returns its input inverted, and the scan shift
-simulation of its netlist passes through all ten chains (run 015). The two modes are functional
+registers of ``smp_rf_on``, ``fab_in_ready`` and ``fab_out_valid``. The two modes are functional
 and shift, and no separate capture mode is constrained.
 
+The short pulse fix removes the two flops of the sample side's plain core reset synchronizer,
+which headed chain 8, and adds ``core_open``, which has an asynchronous clear and is on no
+chain. Release 1.2's ECO database has 541 stages on chain 8, and its chains hold 9,962 of 9,978
+registers (run 015). From release 1.3 the chains are cut again from the new synthesis, so the
+lengths and counts above are those of releases up to 1.1 and will be replaced by the new build's.
+
 ``scan_en`` drives 9,971 SE pins, those of the 9,964 scan flops and of the seven regional gates
-(9,969 in release 1.2, whose ``core_open`` reads ``scan_en`` at its data input as well).
-The placement stage builds its tree by location: the pins are cut into groups of at most 32
+in releases up to 1.1. From release 1.2 ``core_open`` reads ``scan_en`` at its data input as
+well, so that it stays high in shift. The placement stage builds its tree by location: the pins are cut into groups of at most 32
 along the longer side of their box, each group gets a ``BUFx4_ASAP7_75t_L`` at its centroid, and
 the buffers are grouped the same way, at most 16 to a ``BUFx8_ASAP7_75t_L``.
 
@@ -638,13 +642,13 @@ each mode and corner of the constraints and the timing views, because with sever
 loaded the fast view takes the slow clock-to-output delays. ``make handoff-views`` copies the LEF
 abstract and the five Liberty views into ``views/``, where they are committed, and sign-off holds
 the committed copies equal to the built ones. The tag release-1.1 holds views of run 013's
-database written by ``write_timing_model``. From release 1.2, ``views/`` holds release 1.1's
-database's views written by the view script described below, and ``views/reset_eco/`` holds
-those of release 1.2's ECO database (``make eco-handoff``, ``make eco-handoff-views``), which
-are the views to use with release 1.2. Its LEF is byte for byte release 1.1's. In its Liberty
-views ``core_rst_n`` times against ``core_clk`` only, because it no longer reaches the fab and
-sample sides' synchronizers, and the setup of ``scan_in[8]`` grows by 119 ps at SS, because its
-first flop is now behind a hold buffer; every other pin moves by 2.2 ps at most (run 015).
+database written by ``write_timing_model``. The committed ``views/`` still hold release 1.1's
+database's views written by the view script described below. Release 1.2's views, from its ECO
+database, stand in ``views/reset_eco/`` at the tag release-1.2. Their LEF is byte for byte
+release 1.1's. In their Liberty views ``core_rst_n`` times against ``core_clk`` only, because it
+no longer reaches the fab and sample sides' synchronizers, and the setup of ``scan_in[8]`` grows
+by 119 ps at SS, because its first flop is behind a hold buffer. Every other pin moves by 2.2 ps
+at most (run 015). Release 1.3's views are written by ``make handoff-views`` from the new build.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -750,7 +754,7 @@ On release 1.0's database the check passes, and every port is within 3.1 ps of f
 1.1's database (run 013) it passes too, with the largest difference 4.1 ps (``smp_data[0]`` hold
 at FF), and the ``write_timing_model`` views of the tag release-1.1 fail it at 30 ps on three
 inputs (``smp_valid`` 40.3 ps, ``fab_in_valid`` 39.6 ps and ``fab_out_ready`` 30.2 ps better on
-the SS view than flat). On release 1.2's ECO database (``make eco-handoff-check``, run 015) it
+the SS view than flat). On release 1.2's ECO database (run 015) it
 passes with the same largest difference, 4.1 ps (``smp_data[0]`` hold at FF), and its self test
 fails the spoiled ``fab_out_valid``. The table
 gives the largest difference of each view (view slack less flat slack, so a positive figure

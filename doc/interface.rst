@@ -577,7 +577,8 @@ The L1 controller cannot tell which outcome a pulse of 10 to 13 cycles, or such 
 After one it should send the configuration and the BLER table again and set filter restart in
 the next start packet.
 
-Releases up to 1.1 behave by the earlier rule, in which the fab side drops the cut packet and
-the waiting reports at every pulse while the core ignores one shorter than 10 cycles. There a
-``core_rst_n`` pulse shorter than 40 ns is allowed only while the block is idle, with no packet
-partly taken and every report taken.
+This is the behaviour of the RTL from release 1.3. Release 1.2 has the same behaviour, made as
+a functional ECO on release 1.1's routed database. Releases up to 1.1 behave by the earlier
+rule, in which the fab side drops the cut packet and the waiting reports at every pulse while the
+core ignores one shorter than 10 cycles. There a ``core_rst_n`` pulse shorter than 40 ns is
+allowed only while the block is idle, with no packet partly taken and every report taken.

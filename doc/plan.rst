@@ -368,6 +368,10 @@ scan flop with an asynchronous reset. The reset synchronizers are not scanned.
      - level through a two-flop synchronizer
    * - each reset into the other domains
      - two-flop synchronizer
+   * - core reset decision (``rst``), core to fab
+     - level held at least 8 ``core_clk`` cycles, through a two-flop synchronizer
+   * - port release (``core_open``), core to fab and smp
+     - asynchronous set of each side's core reset synchronizer, released through it
 
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one period of the faster
 clock and has ``set_false_path -hold``.
@@ -378,6 +382,16 @@ controller when the sample domain is reset, sees the other domain's reset only t
 two-flop synchronizer, so it never samples a changing reset. The input port closes before the
 core logic enters reset, and the fab side tracks packet boundaries through a core reset, so a
 packet cut by the reset is dropped whole.
+
+The core alone decides whether a ``core_rst_n`` pulse is a reset. It enters reset after 15
+cycles of the pin low and then holds ``rst`` for at least 8 cycles, long enough to empty the
+input FIFO and to be seen by the fab side's synchronizer. The fab side drops a cut packet and
+flushes waiting reports only on its synchronized copy of ``rst``. Both port clears follow the
+core flop ``core_open``, which ``core_rst_n`` clears at once and which rises only after the core
+has let the pulse pass or left its reset, so a pulse shorter than the delay closes the ports and
+resets nothing. ``scan_en`` holds ``core_open`` high in shift, because ``rst`` carries chain data
+there. The sample side has no plain synchronizer of the pin any more, since its reset
+synchronizer already blocks pushes from the fall of the pin until the ports reopen.
 
 Floorplan
 ---------
