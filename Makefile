@@ -97,8 +97,8 @@ signoff: gds
 	signoff run signoff/$(DESIGN).toml --only power,ir -D window=symbols -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/symbols
 	$(MAKE) check-floorplan check-floorplan-selftest check-final scan-sim xsim
-	$(MAKE) core-open core-open-selftest gatesim-pulse
-	$(MAKE) mode-slack pictures clock-report
+	$(MAKE) core-open core-open-selftest gatesim-pulse check-lef-pins check-lef-pins-selftest
+	$(MAKE) mode-slack spare-cost pictures clock-report
 
 # Clock report, gated share and SLVT share of the routed database. The self
 # test asks for an insertion no tree can give and must see the check fail.
@@ -149,6 +149,18 @@ core-open: $(CORE_OPEN_NETLIST)
 core-open-selftest: $(CORE_OPEN_NETLIST)
 	$(PYTHON_EXE) scripts/core_open_check.py --netlist $(CORE_OPEN_NETLIST) --out $(CORE_OPEN_OUT)/selftest \
 	  --liberty $(SCAN_LIBERTY) --selftest
+
+# Setup and hold near each spare group after the clock tree, at SS and FF.
+.PHONY: spare-cost
+spare-cost: $(BUILD_DIR)/cts/marimba_rlm.odb
+	@mkdir -p $(BUILD_DIR)/signoff/spare_cost
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) COST_CORNER=$$corner COST_SPARES_DB=$(BUILD_DIR)/spares/marimba_rlm.odb COST_DB=$< \
+	    openroad -exit -no_splash -threads 1 -no_init scripts/spare_cost.tcl \
+	    > $(BUILD_DIR)/signoff/spare_cost/$$corner.log 2>&1 & \
+	done; wait; \
+	grep -h '^spare_cost ' $(BUILD_DIR)/signoff/spare_cost/*.log | tee $(BUILD_DIR)/signoff/spare_cost.txt; \
+	test $$(grep -c '^spare_cost ' $(BUILD_DIR)/signoff/spare_cost.txt) -eq 2
 
 # Setup and hold of the final database by mode and corner, with the flow's
 # own constraints beside sign-off's two modes.

@@ -73,6 +73,28 @@ handoff-views: $(HANDOFF_DIR)/marimba_rlm.lef $(HANDOFF_LIBS)
 	mkdir -p views
 	cp $^ views/
 
+# PIN SHAPES
+# The abstract's signal pins must keep release 1.1's shapes, which the
+# modem's routing is drawn against. The self test swaps two pins of a bus in
+# a copy and must see both fail.
+LEF_PINS_REFERENCE := tests/cases/release_1_1_lef_pins.txt
+.PHONY: check-lef-pins check-lef-pins-selftest
+
+check-lef-pins: $(HANDOFF_DIR)/marimba_rlm.lef
+	python3 scripts/lef_pins.py --lef $< --reference $(LEF_PINS_REFERENCE)
+
+check-lef-pins-selftest: $(HANDOFF_DIR)/marimba_rlm.lef
+	@mkdir -p $(BUILD_DIR)/selftest
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  first, second = (re.search(r"PIN %s\n.*?RECT ([^;]*);" % re.escape(name), text, re.S).group(1) for name in sys.argv[2:4]); \
+	  open(sys.argv[4], "w").write(text.replace(first, "@").replace(second, first).replace("@", second))' \
+	  $< 'fab_in_data[3]' 'fab_in_data[4]' $(BUILD_DIR)/selftest/swapped_pins.lef
+	@if python3 scripts/lef_pins.py --lef $(BUILD_DIR)/selftest/swapped_pins.lef --reference $(LEF_PINS_REFERENCE) \
+	  > $(BUILD_DIR)/selftest/lef_pins.log; then echo "check-lef-pins passed swapped pins"; exit 1; fi
+	@test "$$(grep -c '^FAIL: pin fab_in_data\[[34]\] is' $(BUILD_DIR)/selftest/lef_pins.log)" = 2 \
+	  || { cat $(BUILD_DIR)/selftest/lef_pins.log; echo "check-lef-pins-selftest: no failure on the swapped pins"; exit 1; }
+	@echo "check-lef-pins-selftest: the swapped pins fail, as they must"
+
 # TIMING VIEW CHECK
 # Port slack at the top of an empty wrapper around each view, under the
 # hand-off constraints with the block's own drivers and loads, against the
