@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and again later for
-resets, crossings and power. Each row gives the failing case that was shown, its severity, the
+resets, crossings and power, and for the spare cells before release 1.3 was built (rows S1 to
+S7, three late fixes worked through the plan on release 1.1's routed database). Each row gives the failing case that was shown, its severity, the
 fix taken into the plan, and the test or run that covers it.
 
 .. list-table::
@@ -218,3 +219,64 @@ fix taken into the plan, and the test or run that covers it.
      - pulse run ``reset_pulse_band`` (two 5-cycle pulses in mid-packet whose falls are 14
        cycles apart). The pair outcome is given as either, so the run holds both sides to one
        outcome but not to a reset.
+   * - S1
+     - A fix that reaches a spare 40 um away costs about 100 ps at SS, not the 80 ps that the plan
+       gave: the x1 driver loses 39 ps to 7.4 fF of new wire, a spare AND2x2 into 8 fF takes
+       52.6 ps and a 40 um leg on M2 is 1.85 kOhm. A ``BUFx2`` on one leg makes it 113 ps.
+     - medium
+     - The plan gives about 60 ps inside a quarter and 100 ps at 40 um, and a ``BUFx2`` only on a
+       leg over about 80 um.
+     - the three worked fixes (estimates on release 1.1's routed database); ``make spare-cost``
+       gives the slack near each group in the release run
+   * - S2
+     - A mux on a configuration bit placed in front of ``entries[41][0]``, from the AO22x1 and INV
+       of the nearest group (13.7 um), leaves -39.4 ps at SS, about -55 ps with the new wire's
+       load. 703 of the 743 configuration registers have under 100 ps of setup slack at D, while
+       their outputs have over 400 ps.
+     - medium
+     - The plan puts a fix on a configuration bit on the register's output side, and gives the
+       slack at the control registers' D pins. No setup reserve is built in, because it would
+       cost every one of those 885 paths.
+     - none before a fix is made; every fix is timed before it is taken (plan, section Spare
+       cells)
+   * - S3
+     - The trial database has 88 unclocked register pins (the spare flops) and 704 gates with
+       constant outputs, and the floorplan rule that every spare output is open fails as soon as
+       a spare is used.
+     - medium
+     - Sign-off's ``constrained`` check takes tied clock pins (``--early`` on the trial spare
+       database passed), and ``structure`` judges constant outputs at ports only (it passed on
+       the trial database with 2 listed port bits). The floorplan check treats a spare with a pin
+       on a design net as in use and no longer counts its group as full.
+     - ``signoff --early`` in CI on the spare stage's database; the whole sign-off of the release
+       run; ``make check-floorplan``, which fails when a used spare leaves a control quarter
+       without a full group
+   * - S4
+     - A spare DFF with an INV has no synchronous reset, and the plan named no clock for a used
+       spare flop. In a worked retiming the nearest leaf of the loads' region left 14.5 ps of hold
+       at FF after 21 ps of net skew.
+     - low
+     - A NAND2 of the data and ``rst_n`` in front of the flop gives the reset and the true
+       polarity. A used flop is clocked from the nearest leaf of its loads' region and its hold is
+       checked at FF.
+     - none before a fix is made
+   * - S5
+     - Control cells are counted by name, and the flat netlist names only registers, so the
+       threshold of 40 means 40 registers (``u_window_controller`` shows 237 named cells against
+       about 1,500 planned).
+     - low
+     - Text: the plan says named cells, in practice registers.
+     - ``make check-floorplan`` counts the same names
+   * - S6
+     - "within 40 um of a full group" is open to reading as tile groups only, over which the
+       worst site is 55.6 um away (38.1 um over all groups).
+     - low
+     - Text: any full group, of either kind.
+     - ``make check-floorplan`` (distance over every full group)
+   * - S7
+     - The plan said nothing stands between an enable flop and ENA, but ASAP7's flops give QN only
+       and every enable passes an INVx1. The ENA paths keep 376 ps or more at SS.
+     - low
+     - Text: the inverter that turns QN into Q is named.
+     - the clock tree stage stops unless each ENA comes from a flop on ``core_clk`` through
+       buffers and inverters only; sign-off's gating checks

@@ -216,7 +216,7 @@ The decoder, the window controller's state, the FIFO pointers and the synchroniz
 free clock, about 5% of the core flops, so at least 85% of them sit behind a gate.
 
 Each enable is made one cycle early and registered by a flop placed beside its gate, with nothing
-between that flop and ENA. The enable flops are ordinary leaves of the free tree. Every enable is
+between that flop and ENA but the inverter that turns the flop's QN into Q. The enable flops are ordinary leaves of the free tree. Every enable is
 forced on while the synchronized core reset is asserted, and the reset is held two cycles after
 the gates open, so every gated flop takes its synchronous reset.
 
@@ -498,9 +498,10 @@ from the gates that each of them takes:
    * - an inverted polarity
      - INV
    * - one more flop of delay
-     - DFF, with an INV where the polarity matters (ASAP7's flops give QN only)
+     - DFF behind a NAND2 of the data and ``rst_n``, which gives the design's synchronous reset
+       and the true polarity at QN (ASAP7's flops give QN only)
    * - a mux on a configuration bit
-     - AO22 with an INV on the select
+     - AO22 with an INV on the select, on the register's output side
    * - a small compare (2 or 3 bits)
      - XNOR2 or XOR2 for each bit, then NAND2 and NOR2 or AND2 to reduce
    * - a new wire longer than about 20 um at SS
@@ -532,31 +533,44 @@ tight path is no slower than the gate that it joins:
      - 5
 
 That is 18 gates and flops with 36 inputs, and with the ties 23 cells, 8.8 um of row and 2.4 um2 a
-group. Two flops allow a
-two-bit retiming or a flop with an inverted copy. Three inverters cover a QN to Q turn, a mux
-select and one polarity fix in the same group.
+group. Two flops allow a two-bit retiming or a flop with an inverted copy. Three inverters cover a
+QN to Q turn, a mux select and one polarity fix in the same group. A flop with reset takes one of
+the two NAND2 gates, so a group serves one retimed bit and a counter's clear at once, and a second
+retimed bit with reset takes its NAND2 from the next group.
 
 Groups and their places
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The core is cut into 6 x 4 tiles of 37.2 x 37.3 um, and each tile gets a group at its center.
-Each quarter tile (18.6 x 18.6 um) that holds at least 40 cells of the control logic at global
-placement gets a group of its own at its center, and a tile whose four quarters all have one
-needs no center group. The control logic is the packet port and report path (``u_packet_*``,
-``u_report_*``), the configuration registers, the clock control, the search sequencer, the
-window controller and link quality. In release 1.1's global placement these lie in the north
+Each quarter tile (18.6 x 18.6 um) that holds at least 40 named cells of the control logic at
+global placement gets a group of its own at its center, and a tile whose four quarters all have
+one needs no center group. Synthesis gives gates numbers and keeps the RTL's names on registers,
+so the named cells are in practice registers. The control logic is the packet port and report
+path (``u_packet_*``, ``u_report_*``), the configuration registers, the clock control, the search
+sequencer, the window controller and link quality. In release 1.1's global placement these lie in the north
 half, and the rule gives about 44 groups, of which about 20 stand on quarters: a pitch of about
 18.6 um over the control logic and 37.2 um over the lanes, the ring and the FFT datapath.
 
 A group's target is moved to the nearest free sites where a macro, its halo or a channel's
-edge covers it, so every standard-cell site must lie within 40 um (Manhattan) of the center of a
-full group, and every site of a quarter with its own group within 20 um. Release 1.1's placement
-gives at most 38.5 um.
+edge covers it, so every standard-cell site must lie within 40 um (Manhattan) of the center of
+some full group, of either kind, and every site of a quarter with its own group within 20 um.
+Release 1.1's placement gives at most 38.5 um. Over the tile centers alone it would be 55.6 um.
 
-At 40 um a new wire on M2 or M3 adds about 1.3 kOhm and 7 fF, about 5 ps of wire delay and 20 to
-40 ps more in the x1 gate that drives it at SS. A fix that reaches a spare and comes back
-therefore costs a path up to about 80 ps at SS. A fix on a path with less setup slack than that
-must use the nearest group and a ``BUFx2`` on the longer wire.
+Using a spare
+~~~~~~~~~~~~~
+
+A fix that reaches a spare 40 um away and comes back adds two legs of new wire. On M2 a leg is
+about 1.85 kOhm and 7 fF, which costs the driving x1 gate about 40 ps at SS (5.6 ps/fF) and the
+wire about 8 ps, and the spare gate itself takes about 50 ps into 8 fF. A fix inside one quarter
+therefore costs a path about 60 ps at SS, and one at 40 um about 100 ps. A ``BUFx2`` pays only on
+a leg over about 80 um, where it joins two groups. In release 1.1 at SS, 885 of the 3,323
+registers of the control logic have less than 100 ps of setup slack at their D pins, among them
+703 of the 743 configuration registers (worst 7.1 ps), while their outputs have over 400 ps. A
+fix on a configuration bit therefore goes on the register's output side.
+
+A spare flop is clocked from the nearest leaf buffer of the region of its loads, so that it shares
+their clock down to the leaf, and its hold is checked at FF before the change is taken. Outside
+these rules every fix is timed as a whole before it is taken.
 
 Building them
 ~~~~~~~~~~~~~
@@ -574,7 +588,9 @@ never takes them. No spare is in a scan chain, since the chains are stitched bef
 
 The floorplan check holds the spares to this section: the groups and their mix, the distance
 rule, every input on a spare tie within the fanout of 8, every output open, placement fixed,
-none in a chain and none on a clock net.
+none in a chain and none on a clock net. A spare with a pin on a net of the design is in use: the check
+leaves its pins to the change that used it, and its group no longer counts as full for the
+distance rule.
 
 Power
 -----

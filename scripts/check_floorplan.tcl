@@ -397,8 +397,11 @@ if {!$scan_flops} {
 # 40 um of a group's center, and a quarter tile with 50 or more cells of the
 # control logic has a group of its own, whose sites lie within 20 um of one.
 # The spare stage gives a quarter its group from 40 such cells, so that
-# legalization cannot move a quarter across the check's threshold.
+# legalization cannot move a quarter across the check's threshold. A spare
+# with a pin on a net of the design is in use: its pins are left to the
+# change that used it, and its group is no longer full.
 set before $failures
+set in_use 0
 set group_mix {DFFHQNx1 2 INVx1 3 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AO21x1 1 OA21x2 1 AO22x1 1 XNOR2x1 2 XOR2x1 1 TIELOx1 5}
 set tie_fanout 8
 set groups [dict create]
@@ -416,8 +419,23 @@ dict for {group cells} $groups {
   set found [dict create]
   set sum_x 0
   set sum_y 0
+  set full 1
   foreach inst $cells {
     set master [[$inst getMaster] getName]
+    set used 0
+    if {![string match TIELO* $master]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ni {POWER GROUND} && $net ne "NULL" && ![string match spare_*_tie_*_net [$net getName]] &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          set used 1
+        }
+      }
+    }
+    if {$used} {
+      incr in_use
+      set full 0
+    }
     dict incr found [regsub {_ASAP7_75t_.*$} $master ""]
     lassign [$inst getLocation] x y
     incr sum_x $x
@@ -425,7 +443,7 @@ dict for {group cells} $groups {
     if {[$inst getPlacementStatus] ne "FIRM"} {
       fail "[$inst getName] is [$inst getPlacementStatus], not fixed"
     }
-    if {![string match DFF* $master] && ![$inst isDoNotTouch]} {
+    if {!$used && ![string match DFF* $master] && ![$inst isDoNotTouch]} {
       fail "[$inst getName] is not dont_touch"
     }
     if {[string match SDF* $master] || [$inst findITerm SI] ne "NULL"} {
@@ -436,6 +454,9 @@ dict for {group cells} $groups {
         if {[$iterm getNet] eq "NULL"} {
           fail "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
         }
+        continue
+      }
+      if {$used} {
         continue
       }
       set net [$iterm getNet]
@@ -477,7 +498,9 @@ dict for {group cells} $groups {
   if {[llength $cells] != 23} {
     fail "spare group $group has [llength $cells] cells, the plan gives 23"
   }
-  lappend centers [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}] $group]
+  if {$full} {
+    lappend centers [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}] $group]
+  }
 }
 
 proc nearest_group {x y} {
@@ -551,8 +574,8 @@ if {$worst_dense > 20 * $dbu} {
   fail [format "a site of a control quarter lies %.1f um from the nearest spare group, more than 20 um" [um $worst_dense]]
 }
 if {$failures == $before} {
-  pass [format "%d spare groups of 23 cells, every site within %.1f um of one, control quarters (%d) within %.1f um" \
-    [dict size $groups] [um $worst] [llength $dense] [um $worst_dense]]
+  pass [format "%d spare groups of 23 cells, %d full, %d spares in use, every site within %.1f um of a full group, control quarters (%d) within %.1f um" \
+    [dict size $groups] [llength $centers] $in_use [um $worst] [llength $dense] [um $worst_dense]]
 }
 
 if {$failures} {
