@@ -33,9 +33,10 @@ set tie_fanout 8
 
 # GROUP SITES
 # A coarse grid of 6 x 4 tiles over the core gets a group at each tile's
-# center. Each quarter tile that holds at least 40 cells of the control
-# logic at global placement gets a group of its own, and a tile whose four
-# quarters all have one needs no center group.
+# center. Each quarter tile that holds at least 40 named cells (registers,
+# since gates are numbered) of the control logic at global placement gets a
+# group of its own, and a tile whose four quarters all have one needs no
+# center group.
 set columns 6
 set rows_of_tiles 4
 set tile_width [expr {double([$core dx]) / $columns}]
