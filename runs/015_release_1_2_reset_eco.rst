@@ -220,7 +220,7 @@ the router touched. ``make eco-handoff-check`` compares the views with the flat 
 Release run
 -----------
 
-One clean clone of main (``/work/rel12``, its ``build/`` a link to an empty folder), in this order:
+One clean clone of main, with an empty ``build/``, in this order:
 
 1. ``make signoff`` at 57a9b5f: release 1.1's rebuild from synthesis to GDS, its hand-off views
    and its whole sign-off (``build/signoff/full``): SIGNOFF PASS with 29 checks passed, setup

@@ -9,12 +9,11 @@ the reason of the ``core_rst_n`` crossing into ``core_open_reg``. The tags ``rel
 (b26f99c), ``release-1.1`` (913fbdc) and ``release-1.2`` (a6a8356) were made again at the
 commits that the README and runs 011, 013 and 015 name.
 
-Folders: the clone ``/work/rel12`` at a6a8356 (``build/`` a link to an empty folder under
-``/var/cache``), and a second clone at c0bdb75 for the new targets, whose ``build/eco_reset`` and
-``build/eco_synth`` were links to the first clone's. There the new targets ran as ``make -o
-build/eco_reset/marimba_rlm.odb -o build/eco_synth/marimba_rlm.v eco-gatesim-pulse`` and ``make -o
-build/eco_reset/marimba_rlm.odb eco-core-open eco-core-open-selftest``, so that make took the
-first clone's database as it stood.
+Folders: a first clone at a6a8356 with an empty ``build/``, and a second clone at c0bdb75 for
+the new targets, whose ``build/eco_reset`` and ``build/eco_synth`` were links to the first
+clone's. There the new targets ran as ``make -o build/eco_reset/marimba_rlm.odb -o
+build/eco_synth/marimba_rlm.v eco-gatesim-pulse`` and ``make -o build/eco_reset/marimba_rlm.odb
+eco-core-open eco-core-open-selftest``, so that make took the first clone's database as it stood.
 
 Release 1.1's rebuild
 ---------------------
