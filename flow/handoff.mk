@@ -20,14 +20,32 @@ handoff: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
 
 # The hand-off reads the ECO stage's files as they stand and does not start
-# the layout stages. Its stamp changes only when one of those files does.
+# the layout stages. Its stamps hold the hashes of those files and of each
+# session's scripts, and are rewritten only when a hash changes, so a fresh
+# checkout or a touched file reruns nothing. They are written under make -n
+# too, so that a dry run shows only what is really stale.
 $(HANDOFF_DIR)/source.txt: FORCE
-	@mkdir -p $(HANDOFF_DIR)/work
-	@for suffix in odb def v spef gds; do \
+	+@mkdir -p $(HANDOFF_DIR)/work
+	+@for suffix in odb def v spef gds; do \
 	  test -s $(HANDOFF_FROM).$$suffix || { echo "handoff: $(HANDOFF_FROM).$$suffix is missing (make gds)"; exit 1; }; \
 	done
-	@stat -c '%n %s %Y' $(addprefix $(HANDOFF_FROM).,odb def v spef gds) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	+@sha256sum $(addprefix $(HANDOFF_FROM).,odb def v spef gds) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+HANDOFF_SCRIPTS.layout := flow/handoff/layout.tcl flow/settings.tcl
+HANDOFF_SCRIPTS.sdc := flow/handoff/sdc.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+HANDOFF_SCRIPTS.output_nets := flow/handoff/output_nets.py
+HANDOFF_SCRIPTS.view := flow/handoff/view.tcl
+HANDOFF_SCRIPTS.flat := scripts/abstract_slack.tcl constraints/func.sdc constraints/shift.sdc
+HANDOFF_SCRIPTS.top := scripts/abstract_slack.tcl scripts/abstract_check.py
+HANDOFF_SCRIPTS.spoil := scripts/abstract_check.py
+
+HANDOFF_STAMPS := $(foreach name,layout sdc output_nets view flat top spoil,$(HANDOFF_DIR)/work/$(name).sha)
+
+$(HANDOFF_STAMPS): $(HANDOFF_DIR)/work/%.sha: FORCE
+	+@mkdir -p $(@D)
+	+@sha256sum $(HANDOFF_SCRIPTS.$*) > $@.new
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
 
@@ -41,7 +59,7 @@ $(HANDOFF_DIR)/marimba_rlm.spef: $(HANDOFF_DIR)/source.txt
 	cp $(HANDOFF_FROM).spef $@
 
 $(addprefix $(HANDOFF_DIR)/marimba_rlm,.lef .v _physical.v .def) &: $(HANDOFF_DIR)/source.txt \
-    flow/handoff/layout.tcl flow/settings.tcl
+    $(HANDOFF_DIR)/work/layout.sha
 	$(HANDOFF_ENV) $(call handoff_run,flow/handoff/layout.tcl,$(HANDOFF_DIR)/work/layout.log)
 	@tail -n 1 $(HANDOFF_DIR)/work/layout.log
 
@@ -49,7 +67,7 @@ $(addprefix $(HANDOFF_DIR)/marimba_rlm,.lef .v _physical.v .def) &: $(HANDOFF_DI
 # Each mode and corner has its own session, because with several corners
 # loaded the fast view gets the slow clock-to-output.
 $(HANDOFF_DIR)/marimba_rlm_%.sdc: $(HANDOFF_DIR)/source.txt $(HANDOFF_DIR)/marimba_rlm.spef \
-    flow/handoff/sdc.tcl flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+    $(HANDOFF_DIR)/work/sdc.sha
 	$(HANDOFF_ENV) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_SDC_OUT=$@ HANDOFF_VIEW_SDC_OUT=$(HANDOFF_DIR)/work/$*_view.sdc \
 	  $(call handoff_run,flow/handoff/sdc.tcl,$(HANDOFF_DIR)/work/sdc_$*.log)
@@ -59,11 +77,11 @@ $(HANDOFF_DIR)/marimba_rlm_%.sdc: $(HANDOFF_DIR)/source.txt $(HANDOFF_DIR)/marim
 # clock-to-output delays over the load. OpenSTA keeps a net's reduced
 # parasitics when its load changes, so each load reads the output nets'
 # SPEF again.
-$(HANDOFF_DIR)/work/output_nets.spef: $(HANDOFF_DIR)/marimba_rlm.spef flow/handoff/output_nets.py
+$(HANDOFF_DIR)/work/output_nets.spef: $(HANDOFF_DIR)/marimba_rlm.spef $(HANDOFF_DIR)/work/output_nets.sha
 	$(PYTHON_EXE) flow/handoff/output_nets.py $< $@
 
 $(HANDOFF_DIR)/marimba_rlm_%.lib: $(HANDOFF_DIR)/marimba_rlm_%.sdc $(HANDOFF_DIR)/work/output_nets.spef \
-    flow/handoff/view.tcl
+    $(HANDOFF_DIR)/work/view.sha
 	$(HANDOFF_ENV) HANDOFF_CORNER=$(call handoff_corner,$*) HANDOFF_LIB_OUT=$@ \
 	  HANDOFF_VIEW_SDC=$(HANDOFF_DIR)/work/$*_view.sdc HANDOFF_OUTPUT_SPEF=$(HANDOFF_DIR)/work/output_nets.spef \
 	  $(call handoff_run,flow/handoff/view.tcl,$(HANDOFF_DIR)/work/view_$*.log)
@@ -90,13 +108,13 @@ CHECK_ENV = THREADS=$(THREADS) ABSTRACT_ODB=$(HANDOFF_FROM).odb ABSTRACT_SPEF=$(
   ABSTRACT_LEF=$(HANDOFF_DIR)/marimba_rlm.lef
 
 $(CHECK_DIR)/flat_%.txt: $(HANDOFF_DIR)/source.txt $(HANDOFF_DIR)/marimba_rlm.spef \
-    scripts/abstract_slack.tcl constraints/func.sdc constraints/shift.sdc
+    $(HANDOFF_DIR)/work/flat.sha
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_ENV) ABSTRACT_SIDE=flat ABSTRACT_MODE=$(call handoff_mode,$*) ABSTRACT_CORNER=$(call handoff_corner,$*) \
 	  ABSTRACT_OUT=$@ $(call handoff_run,scripts/abstract_slack.tcl,$(CHECK_DIR)/flat_$*.log)
 
 $(CHECK_DIR)/top_%.txt: $(CHECK_DIR)/marimba_rlm_%.lib $(HANDOFF_DIR)/marimba_rlm.lef \
-    scripts/abstract_slack.tcl scripts/abstract_check.py
+    $(HANDOFF_DIR)/work/top.sha
 	$(PYTHON_EXE) scripts/abstract_check.py top $< $(CHECK_DIR)/top_$*.v
 	$(CHECK_ENV) ABSTRACT_SIDE=top ABSTRACT_CORNER=$(call handoff_corner,$*) ABSTRACT_LIB=$< \
 	  ABSTRACT_TOP=$(CHECK_DIR)/top_$*.v ABSTRACT_SDC=$(HANDOFF_DIR)/marimba_rlm_$(subst spoiled_,,$*).sdc \
@@ -116,7 +134,7 @@ handoff-check: $(foreach view,$(CHECK_VIEWS),$(CHECK_DIR)/flat_$(view).txt $(CHE
 # The self test moves the clock-to-output arcs of one port by 15 ps in a
 # copy of the SS view, and the comparison must fail on that port.
 SPOILED_PORT := fab_out_valid
-$(CHECK_DIR)/marimba_rlm_spoiled_func_ss.lib: $(HANDOFF_DIR)/marimba_rlm_func_ss.lib scripts/abstract_check.py
+$(CHECK_DIR)/marimba_rlm_spoiled_func_ss.lib: $(HANDOFF_DIR)/marimba_rlm_func_ss.lib $(HANDOFF_DIR)/work/spoil.sha
 	@mkdir -p $(CHECK_DIR)
 	$(PYTHON_EXE) scripts/abstract_check.py spoil $< $@ --port $(SPOILED_PORT) --shift 15
 
