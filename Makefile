@@ -140,21 +140,27 @@ unit: unit-search unit-symbol
 # side. The flow is held to its endpoint, constraint, macro and supply
 # checks, the early sign-off, the floorplan check and the scan flush on the
 # globally placed database.
-.PHONY: ci-function ci-flow
+# The flow's serial chain to global placement is the longer part, so the
+# function part starts with its parallel sign-off run, beside the
+# single-threaded synthesis, scan and power grid, and leaves its light steps
+# for the time of global placement. The checks of the placed database are
+# independent and run side by side.
+.PHONY: ci-function ci-flow ci-early
 
 ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
 
 ci-function:
-	$(MAKE) -j1 model-test unit xsim xsim-selftest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	$(MAKE) -j1 model-test unit xsim xsim-selftest
 
 ci-flow:
-	$(MAKE) -j1 global-place check-global-place
-	$(MAKE) -j1 check-floorplan check-floorplan-selftest CHECK_DB=$(GLOBAL_PLACE_ODB) CHECK_LEGALIZED=0
-	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACE_ODB) -j 8 --out build/signoff/ci-early
-	$(MAKE) -j1 build/global_place/$(DESIGN).v
-	$(MAKE) -j1 scan-sim SCAN_NETLIST=build/global_place/$(DESIGN).v
+	$(MAKE) -j1 global-place build/global_place/$(DESIGN).v
+	$(MAKE) -j4 --output-sync=target check-global-place check-floorplan check-floorplan-selftest ci-early scan-sim \
+	  CHECK_DB=$(GLOBAL_PLACE_ODB) CHECK_LEGALIZED=0 SCAN_NETLIST=build/global_place/$(DESIGN).v THREADS=4
+
+ci-early:
+	signoff run signoff/$(DESIGN).toml --early $(GLOBAL_PLACE_ODB) -j 6 --out build/signoff/ci-early
 
 # Chains are stitched in global placement, so CI flushes them there.
 build/global_place/$(DESIGN).v: $(GLOBAL_PLACE_ODB)
