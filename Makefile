@@ -192,24 +192,29 @@ unit: unit-search unit-symbol
 # cells run side by side. The flow is held to its endpoint, constraint,
 # macro and supply checks on the globally placed database, and to the
 # floorplan check, the early sign-off and the scan flush on the spare
-# stage's.
-.PHONY: ci-function ci-flow
+# stage's. The flow's serial chain is the longer part, so the function part
+# starts with its parallel sign-off run, beside the single-threaded
+# synthesis, scan and power grid, and leaves its light steps for the time of
+# global placement. The checks of the placed database are independent and
+# run side by side.
+.PHONY: ci-function ci-flow ci-early
 
 ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
 
 ci-function:
-	$(MAKE) -j1 model-test unit xsim xsim-selftest
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) -j1 $(PULSE_DESIGN)
 	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench -j 8 --out build/signoff/ci-pulse
+	$(MAKE) -j1 model-test unit xsim xsim-selftest
 
 ci-flow:
-	$(MAKE) -j1 global-place check-global-place spares
-	$(MAKE) -j1 check-floorplan check-floorplan-selftest CHECK_DB=$(SPARES_ODB) CHECK_LEGALIZED=0
-	signoff run signoff/$(DESIGN).toml --early $(SPARES_ODB) -j 8 --out build/signoff/ci-early
-	$(MAKE) -j1 build/global_place/$(DESIGN).v
-	$(MAKE) -j1 scan-sim SCAN_NETLIST=build/global_place/$(DESIGN).v
+	$(MAKE) -j1 global-place spares build/global_place/$(DESIGN).v
+	$(MAKE) -j4 --output-sync=target check-global-place check-floorplan check-floorplan-selftest ci-early scan-sim \
+	  CHECK_DB=$(SPARES_ODB) CHECK_LEGALIZED=0 SCAN_NETLIST=build/global_place/$(DESIGN).v THREADS=4
+
+ci-early:
+	signoff run signoff/$(DESIGN).toml --early $(SPARES_ODB) -j 6 --out build/signoff/ci-early
 
 # Chains are stitched in global placement, so CI flushes them there.
 build/global_place/$(DESIGN).v: $(GLOBAL_PLACE_ODB)
