@@ -51,10 +51,14 @@ def is_physical(master):
 
 cells = []
 macros = []
+spares = collections.defaultdict(list)
 for inst in block.getInsts():
     master = inst.getMaster()
+    group = re.match(r"spare_(\d+)_", inst.getName())
     if master.isBlock():
         macros.append(inst)
+    elif group:
+        spares[int(group.group(1))].append(inst)
     elif not is_physical(master):
         cells.append(inst)
 index = {inst.getName(): number for number, inst in enumerate(cells)}
@@ -186,6 +190,7 @@ units.box("core", die.xMin(), die.yMin(), die.xMax(), die.yMax())
 for label, colour, pattern in UNITS:
     units.layer(label.replace(" ", "_"), colour, colour, label)
 units.layer("clock", "#000000", "#000000", "clock tree")
+units.layer("spare", "none", "#000000", "spare group")
 units.layer("unplaced", "#c8c8c8", "#c8c8c8", "no unit found")
 units.layer("macro", "#ffffff", "#202020", "")
 units.layer("macro_text", "#000000", "#000000", "")
@@ -203,6 +208,13 @@ for number, inst in enumerate(cells):
     box = inst.getBBox()
     units.box(layer, box.xMin(), box.yMin(), box.xMax(), box.yMax())
 draw_macros(units, "macro", "macro_text", 3.0, "center")
+
+# Each spare group is drawn as a 6 um square frame around its cells' center,
+# because its 23 cells are too small to show at this scale.
+for group, insts in spares.items():
+    x = sum((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 for inst in insts) / len(insts)
+    y = sum((inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 for inst in insts) / len(insts)
+    units.box("spare", x - 3 * dbu, y - 3 * dbu, x + 3 * dbu, y + 3 * dbu)
 
 # Ports: a bar outside the die along each cluster of pins on an edge, and a
 # mark on the clock pin.
