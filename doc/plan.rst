@@ -400,8 +400,8 @@ The core is a 1.5:1 rectangle, wider than tall, at 54% starting utilization (syn
 and macros over the core area). The macros take 4 x 1,404.5 + 351.1 + 4 x 234.1 = 6,905 um2. The plan
 counted about 6,500 um2 of synthesized cells, which gives about 24,800 um2, or 193 x 129 um.
 
-The RTL is frozen at commit 3e5bca4. Its netlist at 12 lanes has 10,998 um2 of cells after scan
-insertion (82,277 cells), so the core is (10,998 + 6,905) / 0.54 = 33,150 um2, and
+The RTL was frozen at commit 3e5bca4 for releases 1.0 to 1.2, and the outline comes from that
+netlist. At 12 lanes it has 10,998 um2 of cells after scan insertion (82,277 cells), so the core is (10,998 + 6,905) / 0.54 = 33,150 um2, and
 sqrt(33,150 / 1.5) = 148.7 um tall by 223.0 um wide. Rounding the width up to the 0.432 um site
 and the height up to the 2.16 um row pair gives a core of 223.344 x 149.04 um at 53.8%, and a ring
 of 2.16 um brings the die to 227.66 x 153.36 um (34,915 um2). Since the freeze the floorplan stage
@@ -409,6 +409,11 @@ takes these as fixed figures rather than deriving them from each netlist, so buf
 added by later stages cannot move the outline. Sign-off holds the die area between 34,880 and
 34,950 um2 and the core aspect between 1.49 and 1.51, and ``make check-floorplan`` checks the ratio
 and the utilization.
+
+Release 1.3's RTL is frozen at commit 9a42a6c. It carries release 1.2's fix for short
+``core_rst_n`` pulses in the RTL itself, since the five ``reset_pulse_*`` runs fail on 3e5bca4 (run
+015). Its synthesis has 81,955 cells, 322 fewer than 3e5bca4's, and the outline stays as derived
+above.
 
 .. list-table::
    :header-rows: 1
