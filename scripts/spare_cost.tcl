@@ -1,7 +1,8 @@
-# Worst setup and hold slack of the flop D pins and macro inputs within 10 um of
-# each spare group's center, on a database with spares and on one without,
-# with placement parasitics, and propagated clocks once the tree is built. The group centers come
-# from COST_SPARES_DB and are applied to COST_DB, which may be either.
+# Cell utilization around each spare group's center, and the worst setup
+# and hold slack of the flop D pins and macro inputs within 10 um of it, on
+# a database with spares or on one without, with placement parasitics and
+# propagated clocks once the tree is built. The group centers come from
+# COST_SPARES_DB and are applied to COST_DB.
 source flow/settings.tcl
 set corner $::env(COST_CORNER)
 set radius 10.0
@@ -50,6 +51,41 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Cell area over row area within 5 um of each center, spares included.
+set window 5.0
+set row_area [dict create]
+set cell_area [dict create]
+foreach center $centers {
+  dict set row_area [lindex $center 0] 0.0
+  dict set cell_area [lindex $center 0] 0.0
+}
+proc overlap {box center_x center_y} {
+  global dbu window
+  set dx [expr {min([$box xMax] / double($dbu), $center_x + $window) - max([$box xMin] / double($dbu), $center_x - $window)}]
+  set dy [expr {min([$box yMax] / double($dbu), $center_y + $window) - max([$box yMin] / double($dbu), $center_y - $window)}]
+  return [expr {$dx > 0 && $dy > 0 ? $dx * $dy : 0.0}]
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach center $centers {
+    lassign $center group center_x center_y
+    dict set row_area $group [expr {[dict get $row_area $group] + [overlap $box $center_x $center_y]}]
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach center $centers {
+    lassign $center group center_x center_y
+    if {abs([$box xMin] / double($dbu) - $center_x) < $window + 2 && abs([$box yMin] / double($dbu) - $center_y) < $window + 1} {
+      dict set cell_area $group [expr {[dict get $cell_area $group] + [overlap $box $center_x $center_y]}]
+    }
+  }
+}
+
 set near [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -72,6 +108,7 @@ foreach inst [$block getInsts] {
 
 set all_setup ""
 set all_hold ""
+set densities {}
 foreach center [lsort -integer -index 0 $centers] {
   lassign $center group center_x center_y
   set setup ""
@@ -101,8 +138,12 @@ foreach center [lsort -integer -index 0 $centers] {
       }
     }
   }
-  puts [format "group %2d at %6.1f %6.1f um: %4d endpoints, setup %s ps, hold %s ps" $group $center_x $center_y \
-    $count [expr {$setup eq "" ? "-" : [format %.1f $setup]}] [expr {$hold eq "" ? "-" : [format %.1f $hold]}]]
+  set rows [dict get $row_area $group]
+  set density [expr {$rows > 0 ? 100.0 * [dict get $cell_area $group] / $rows : 0.0}]
+  lappend densities $density
+  puts [format "group %2d at %6.1f %6.1f um: utilization %5.1f%%, %4d endpoints, setup %s ps, hold %s ps" \
+    $group $center_x $center_y $density $count \
+    [expr {$setup eq "" ? "-" : [format %.1f $setup]}] [expr {$hold eq "" ? "-" : [format %.1f $hold]}]]
   if {$setup ne ""} {
     set all_setup [expr {$all_setup eq "" ? $setup : min($all_setup, $setup)}]
   }
@@ -110,6 +151,7 @@ foreach center [lsort -integer -index 0 $centers] {
     set all_hold [expr {$all_hold eq "" ? $hold : min($all_hold, $hold)}]
   }
 }
-puts [format "spare_cost %s %s: worst setup %.1f ps, worst hold %.1f ps near the groups; whole design setup %.1f ps, hold %.1f ps" \
+puts [format "spare_cost %s %s: worst setup %.1f ps, worst hold %.1f ps near the groups, utilization around them %.1f%% on average and %.1f%% at most; whole design setup %.1f ps, hold %.1f ps" \
   $::env(COST_DB) [dict get $corner_codes $corner] $all_setup $all_hold \
+  [expr {[tcl::mathop::+ {*}$densities] / [llength $densities]}] [tcl::mathfunc::max {*}$densities] \
   [sta::worst_slack -max] [sta::worst_slack -min]]
