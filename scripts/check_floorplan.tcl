@@ -391,8 +391,8 @@ if {!$scan_flops} {
 }
 
 # SPARES
-# Every spare_<group>_ group holds the plan's mix and its ties, fixed in
-# place. Every input is tied low, at most eight loads a tie, every output is
+# Every spare_<group>_ group holds the plan's mix and its ties, fixed where
+# the spare stage put it. Every input is tied low, at most eight loads a tie, every output is
 # open, and no spare is a scan flop or on a clock net. Every row lies within
 # 40 um of a group's center, and a quarter tile with 50 or more cells of the
 # control logic has a group of its own, whose sites lie within 20 um of one.
@@ -502,6 +502,28 @@ dict for {group cells} $groups {
     lappend centers [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}] $group]
   }
 }
+
+# Every spare still stands where the spare stage put it.
+set spare_db [odb::dbDatabase_create]
+odb::read_db $spare_db $build/spares/marimba_rlm.odb
+set moved 0
+set placed 0
+foreach inst [[[$spare_db getChip] getBlock] getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  incr placed
+  set now [$block findInst [$inst getName]]
+  if {$now eq "NULL"} {
+    fail "[$inst getName] of the spare stage is gone"
+  } elseif {[$now getLocation] ne [$inst getLocation] || [$now getOrient] ne [$inst getOrient]} {
+    incr moved
+  }
+}
+if {$moved} {
+  fail "$moved of $placed spares stand elsewhere than the spare stage put them"
+}
+odb::dbDatabase_destroy $spare_db
 
 proc nearest_group {x y} {
   global centers
