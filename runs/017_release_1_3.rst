@@ -66,3 +66,34 @@ release run (966), because the stage fixes them before legalization.
 A trial of the same database through routing was stopped in detailed routing, so that it would
 not slow the release run. The routed cost of the spares is therefore judged on the release run
 alone, against release 1.2, where the new global placement differs too.
+
+The reset fix in the RTL
+------------------------
+
+The patches of release 1.2's ECO were applied to ``rtl/``, ``tb/`` and ``model/`` at 9a42a6c, the
+new RTL freeze. The synthesis at 9a42a6c is byte for byte the netlist that release 1.2's
+``make eco-synth`` wrote from the patched copy: 81,955 cells, 322 fewer than release 1.1's 82,277.
+Before the release run, on that commit and the configuration at b1cbb76:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make bench``
+     - 17 of 17 runs pass (twelve and the five pulse runs)
+   * - ``make xsim xsim-selftest``
+     - pass, with a pulse phase of two 6-cycle ``core_rst_n`` pulses (one after a search
+       header, one during capture); its new self-test case, the fab side flushed on the pin
+       again, fails in that phase, and the RTL at 3e5bca4 fails it too
+   * - sign-off ``lock,design,bench,coverage,mutants``
+     - pass: coverage 97.4% of lines and 96.4% of branches, mutants 27 of 30 and 17 of 20 in
+       control with the pulse runs (26 of 30 by the twelve alone); survivors 21, 22, 29 and,
+       in control, 92, 98, 104
+   * - ``make core-open core-open-selftest`` on the synthesis
+     - both proofs pass on the AO21 that drives ``core_open_reg``'s D; the self test sees the
+       shift proof fail alone with B tied low, and the release proof fail alone with A2 or B
+       tied high
+
+Tying A1 (the ``gate_force`` term) either way fails neither proof, so ``core_open``'s
+dependence on ``gate_force`` is covered by the pulse runs alone.
