@@ -5,39 +5,18 @@ marimba_rlm,bench_search_end_ns,54567
 marimba_rlm,bench_search_start_ns,46624
 marimba_rlm,bench_symbols_end_ns,150136
 marimba_rlm,bench_symbols_start_ns,145755
-marimba_rlm,cell_area_um2,11682.8
+marimba_rlm,cell_area_um2,11812.1
 marimba_rlm,core_area_um2,33287.2
 marimba_rlm,core_aspect,1.49855
 marimba_rlm,die_area_um2,34914.6
-marimba_rlm,excepted_endpoints,4620
+marimba_rlm,excepted_endpoints,4596
 marimba_rlm,exceptions,22
-marimba_rlm,hold_slack_ns,0.006867
+marimba_rlm,hold_slack_ns,0.008724
 marimba_rlm,lag_cycles_times_lanes,1536
 marimba_rlm,max_delays_ns,13.3889
 marimba_rlm,period_ns,0.8889
-marimba_rlm,power_mw,51.7937
-marimba_rlm,setup_slack_ns,0.007089
-marimba_rlm,synth_cells,82277
-marimba_rlm,timed_endpoints,41854
-marimba_rlm,wire_length_um,414732
-marimba_rlm_reset_eco,bench_lag_cycles,128
-marimba_rlm_reset_eco,bench_lanes,12
-marimba_rlm_reset_eco,bench_search_end_ns,54567
-marimba_rlm_reset_eco,bench_search_start_ns,46624
-marimba_rlm_reset_eco,bench_symbols_end_ns,150136
-marimba_rlm_reset_eco,bench_symbols_start_ns,145755
-marimba_rlm_reset_eco,cell_area_um2,11682.7
-marimba_rlm_reset_eco,core_area_um2,33287.2
-marimba_rlm_reset_eco,core_aspect,1.49855
-marimba_rlm_reset_eco,die_area_um2,34914.6
-marimba_rlm_reset_eco,excepted_endpoints,4596
-marimba_rlm_reset_eco,exceptions,22
-marimba_rlm_reset_eco,hold_slack_ns,0.006867
-marimba_rlm_reset_eco,lag_cycles_times_lanes,1536
-marimba_rlm_reset_eco,max_delays_ns,13.3889
-marimba_rlm_reset_eco,period_ns,0.8889
-marimba_rlm_reset_eco,power_mw,51.7952
-marimba_rlm_reset_eco,setup_slack_ns,0.007089
-marimba_rlm_reset_eco,synth_cells,81955
-marimba_rlm_reset_eco,timed_endpoints,41849
-marimba_rlm_reset_eco,wire_length_um,414750
+marimba_rlm,power_mw,51.655
+marimba_rlm,setup_slack_ns,0.016733
+marimba_rlm,synth_cells,81955
+marimba_rlm,timed_endpoints,41849
+marimba_rlm,wire_length_um,411160

@@ -76,6 +76,11 @@ plusargs = [
 
 # HAND-OFF VIEWS
 # make handoff builds them from the ECO stage's database, and make
-# handoff-views copies them to views/. A new base build has no committed
-# views until its release run has written them, so the [[rebuilt]] entries
-# that hold views/ to the rebuilt files come back with the views.
+# handoff-views copies them to views/.
+[[rebuilt]]
+committed = "views/marimba_rlm.lef"
+built = "build/handoff/marimba_rlm.lef"
+
+[[rebuilt]]
+committed = "views/marimba_rlm_*.lib"
+built = "build/handoff/marimba_rlm_*.lib"
