@@ -552,6 +552,43 @@ OpenSTA outside the flow, on the database and SPEF of run 011 at SS with the 5% 
 same query on run 008, whose ``scan_en`` was buffered by timing repair alone, gave 2,300 ps and
 283 ps.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries 42 groups of spare cells (966 cells, run 017), so that a late
+fix can be made in the metal layers alone, without a new base. Each group holds two
+``DFFHQNx1``, three ``INVx1``, one ``BUFx2``, two each of ``NAND2x1``, ``NOR2x1`` and
+``XNOR2x1``, one each of ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AO22x1`` and
+``XOR2x1``, all LVT, and five ``TIELOx1`` cells that tie every input low. Outputs are open, and
+the flops' clock pins are tied low, so no spare switches, is timed or is on a scan chain or clock
+net. The spares are not counted in the block's cell figures.
+
+Groups stand on a grid of 37.2 x 37.3 um tiles over the core, and every 18.6 um quarter tile that
+holds much of the control logic (packet port, report path, configuration, clock control, window
+controller, search sequencer and link quality) has a group of its own. In release 1.3 that is 23
+tile groups and 19 quarter groups, mostly in the north half. Every standard-cell site lies within
+38.5 um (Manhattan) of a group, and every site of a control quarter within 18.5 um. The layout
+picture in the README marks each group.
+
+A metal-only change uses them as follows:
+
+* Names start with ``spare_``: ``spare_<group>_<cell>_<index>``, with tie nets
+  ``spare_<group>_tie_<index>_net``. A ``[frozen]`` table that keeps the base layers names them
+  under ``except`` where the change rewires them.
+* The spares are fixed (FIRM) and ``dont_touch``, apart from the flops. A change clears
+  ``dont_touch`` on the cells and tie nets that it rewires, disconnects their inputs from the tie
+  net and connects the new nets, then routes only the nets whose pins changed.
+* A fix costs a path about 60 ps at SS inside a quarter and about 100 ps with a group 40 um away.
+  A fix on a configuration bit goes on the register's output side, because most configuration
+  registers have little setup slack at their inputs. A used flop takes its data through a
+  ``NAND2`` with ``rst_n`` for the synchronous reset, and its clock from the nearest leaf buffer
+  of its loads' region, and its hold is checked at FF.
+* ``make check-floorplan`` counts a spare with a pin on a design net as in use, and its group no
+  longer counts as full for the distance rules.
+
+The plan (Marimba-RLM design plan, section Spare cells) gives the reasons for the mix and the
+grid.
+
 Power
 -----
 
