@@ -202,3 +202,59 @@ off a non-leaf buffer onto the nearest leaf would remove it, and is left to the 
 
 Setup and hold both end above release 1.2's, so no margin was given away, and nothing was tried
 on them.
+
+Own checks, hand-off and release run
+------------------------------------
+
+``make signoff`` ran the project's own checks on the final database after the command. All
+passed:
+
+.. code-block:: text
+
+   ok: 42 spare groups of 23 cells, 42 full, 0 spares in use, every site within 38.5 um of a full group, control quarters (19) within 18.5 um
+   check-floorplan-selftest: the removed spare group fails, as it must
+   cells 88696, SLVT 739 (0.8%), spares 966 apart
+   chain 8  smp_clk   length  541  seen 541 inverted   PASS
+   XSIM PASS at 146831.1 ns, 7 reports
+   PASS  release: D (net _015766_) is 0 whenever scan_en = 0 and _009967_ = 0
+   CORE OPEN SELFTEST PASS: each property fails alone with one input of _150207_ tied
+   PASS  gatesim      10 of 10 items passed
+   LEF PINS PASS: 225 signal pins of build/handoff/marimba_rlm.lef equal tests/cases/release_1_1_lef_pins.txt
+
+The floorplan check of b1cbb76 has no test of the spares' places. Main's version, which holds
+every spare to the place that the spare stage gave it, was run by hand on the final database and
+passed. ``make spare-cost`` gave setup +0.8 ps at SS and hold +10.6 ps at FF near the groups after
+the tree (placement parasitics), and cell utilization around them of 52.8% on average (main's
+version of the script, by hand). The layout picture was drawn again by main's picture script,
+which frames the spare groups; the clock trunk picture it draws is equal to the run's.
+
+``make handoff-check handoff-check-selftest`` in the same clone:
+
+.. code-block:: text
+
+   func_ss: 437 port checks, largest difference setup +3.1 ps (scan_in[4]), hold +3.6 ps (scan_in[3])
+   func_ff: 437 port checks, largest difference setup -2.9 ps (scan_in[3]), hold +3.5 ps (scan_in[3])
+   largest difference +3.6 ps (func_ss scan_in[3] hold), tolerance 10.0 ps
+   handoff-check-selftest: the spoiled fab_out_valid fails, as it must
+
+The views of ``build/handoff`` were committed at 640b706 (``views/``, as ``make handoff-views``
+copies them), with the ``[[rebuilt]]`` entries and this run's ``runs/signoff.csv``. Between
+b1cbb76 and 640b706 no input of any stage changed, only the views, the configuration's
+``[[rebuilt]]`` entries, checks and reports that no stage reads, and documents. ``signoff run
+signoff/marimba_rlm.toml --release`` in a clone at 640b706 on this run's build:
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS marimba_rlm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+At a release sign-off counts only the design's own twelve runs for coverage and mutants (97.4%,
+96.4%, 26 of 30 and 17 of 20), since the pulse runs are ``[[extra_bench]]``.
+
+What this run did not do
+------------------------
+
+* The routed cost of the spares on an unchanged placement: the trial through routing was stopped.
+* A simulation that watches ``fab_in_ready`` or ``smp_rf_on`` during shift.
+* A fix with a spare: the review's three fixes are estimates on release 1.1's database.

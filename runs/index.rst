@@ -157,3 +157,12 @@ Runs
      - 0
      - 0
      - 11,683
+   * - 017 release 1.3, reset fix in the RTL, spare cells
+     - b1cbb76 rebuild, 640b706 views and release run
+     - clean rebuild, sign-off PASS, hand-off check PASS, release PASS
+     - +16.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 11,812 (99.8 of spares)
