@@ -101,8 +101,8 @@ dependence on ``gate_force`` is covered by the pulse runs alone.
 The release run
 ---------------
 
-``make signoff`` ran from a clean clone at b1cbb76, beside the checkout, with an empty ``build/``
-under ``/var/cache`` and an empty ``HOME``. It was stopped once, 35 minutes in, at the start of
+``make signoff`` ran from a clean clone at b1cbb76, beside the checkout, with an empty ``build/`` (a link to an empty folder outside the clone)
+and an empty ``HOME``. It was stopped once, 35 minutes in, at the start of
 the route stage, when a command meant for a trial route elsewhere on the machine ended this run's
 route process too. ``make signoff`` was started again in the same clone at the same commit, with
 no pull. It resumed at the route stage, and no finished stage ran again (the stage stamps had not
