@@ -1,27 +1,34 @@
 Marimba-RLM integration notes
 =============================
 
-Marimba-RLM is the radio-link-monitoring block of the modem, one flat ASAP7 block with nine SRAMs,
-seven regional clock gates and ten scan chains, closed at 1.125 GHz on ``core_clk``. This note
-gives what the modem top needs to place, clock, power, reset and test it. What the ports mean is in
-the interface note (Marimba-RLM interface), and the reasons behind the floorplan and the clock tree
-are in the plan (Marimba-RLM design plan).
+Marimba-RLM is the radio-link-monitoring block of the modem. It is one flat ASAP7 block with nine
+SRAMs, seven regional clock gates and ten scan chains, closed at 1.125 GHz on ``core_clk``, and it
+carries spare cells for fixes in the metal layers. This note gives what the modem top needs to
+place, clock, power, reset and test it. What the ports mean is in the interface note (Marimba-RLM
+interface), and the reasons behind the floorplan and the clock tree are in the plan (Marimba-RLM
+design plan).
 
-Each table names the run that it was taken from. Release 1.1 is run 013 (commit 913fbdc), a
-rebuild from a clean checkout by ``make signoff`` whose whole sign-off (``build/signoff/full``)
-gives SIGNOFF PASS with 29 checks passed. Release 1.2 is release 1.1's routed database with one
-functional ECO for short ``core_rst_n`` pulses (run 015): 11 cells added in fill sites, 9
-removed, no cell moved, pins, outline, power grid and clock tree kept. Its differences for the
-modem top are given under Resets, Scan and Hand-off views; every other table holds for both
-releases. Release 1.3 is a new build from RTL that carries the same change, and its figures will
-replace these once it has run. Tables still marked run 011 (release 1.0) were not
-measured again on release 1.1. The pins moved between the two releases, so their figures differ
-in detail, and the outline, macros and power grid are the same.
+These notes describe release 1.3, a new base build. Its RTL carries the fix for short ``core_rst_n``
+pulses, which release 1.2 (run 015, commit a6a8356) added as a functional ECO on release 1.1's
+routed database. A stage after global placement adds the spare cells. The outline, pin map, macro
+places, power grid and clock plan are those of release 1.1, so the signal pins of the LEF abstract
+keep their shapes and places. The placement, clock tree and routing are new. For the modem top,
+release 1.3 therefore differs from release 1.2 in its timing views and in every figure that rests on
+placement and routing, among them the clock arrivals, port timing, scan chain lengths, power and IR
+drop.
+
+Each table names the run that it was taken from. Release 1.3 is run 017, a rebuild by
+``make signoff`` from a clean checkout of commit b1cbb76, and its hand-off views are committed at
+640b706. Its whole sign-off (``build/signoff/full``) gives SIGNOFF PASS with 28 checks passed. The
+figures that the new build cannot change, such as the outline, the pin map and the supply pins, were
+checked on run 017 and are given as its figures. An earlier run is named only where its figures are
+kept for comparison. Releases 1.1 and 1.2 are described by these notes as they stand at commits
+913fbdc and a6a8356.
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline, run 011 (commit 8db7877)
+.. list-table:: Outline, run 017 (commit b1cbb76)
    :header-rows: 1
 
    * - item
@@ -51,9 +58,10 @@ by a later stage, so their places stay the same from release to release. Every b
 and in index order, bit 0 first: from west to east on the north edge and from south to north on
 the east edge. ``smp_data`` keeps the grouping of the interface specification (section Sample
 bus). The floorplan check (``make check-floorplan``) holds every pin of the database to the map
-by edge, layer, position and fixed status.
+by edge, layer, position and fixed status. In run 017 all 225 signal pins pass it, and the LEF
+abstract is byte for byte that of release 1.1.
 
-.. list-table:: Pin map
+.. list-table:: Pin map, run 017 (commit b1cbb76)
    :header-rows: 1
 
    * - group, in order
@@ -127,9 +135,10 @@ the edge at the clock pin. The minimum is 0 for every budget. Sign-off drives ev
 ``BUFx2_ASAP7_75t_R`` and adds an outside load of 4 fF on the east pins and 10 fF on the north
 pins (none on ``core_clk``). Every output leaves a register through a ``BUFx2_ASAP7_75t_L`` port
 buffer. The last column gives the capacitance that the modem's driver sees at each input (first
-buffer and wire) and the wire inside the block behind each output, from the block's SPEF at SS.
+buffer and wire) and the wire inside the block behind each output, as the block's Liberty view at
+SS gives it.
 
-.. list-table:: Pin budgets (capacitance inside from run 011, commit 8db7877)
+.. list-table:: Pin budgets (capacitance inside from run 017, commit b1cbb76)
    :header-rows: 1
 
    * - pins
@@ -145,77 +154,77 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``core_clk``, ``scan_clk`` in shift
      - clock
      - 0
-     - 2.1 to 2.7
+     - 2.7
    * - ``smp_clk``
      - in
      - E, M4
      - ``smp_clk``
      - clock
      - 4
-     - 7.5 to 8.0
+     - 7.5
    * - ``smp_valid``
      - in
      - E, M4
      - ``smp_clk``
      - 7,300
      - 4
-     - 3.0 to 3.1
+     - 5.9
    * - ``smp_rst_n``
      - in
      - E, M4
      - asynchronous
      - reset, see Resets
      - 4
-     - 3.1 to 3.2
+     - 7.3
    * - ``smp_rf_on``
      - out
      - E, M4
      - ``smp_clk``
      - 6,500
      - 4
-     - 2.5
+     - 2.4
    * - ``smp_data[63:0]``
      - in
      - E, M4
      - ``smp_clk``
      - 7,300
      - 4
-     - 0.6 to 11.3
+     - 0.8 to 10.8
    * - ``scan_en``
      - in
      - N, M5
      - none
      - held at 0 in func, 1 in shift
      - 10
-     - 0.7 to 0.8
+     - 0.8
    * - ``scan_in[9:0]``
      - in
      - N, M5
      - see Scan
      - see Scan
      - 10
-     - 1.2 to 10.3
+     - 1.5 to 9.0
    * - ``core_rst_n``
      - in
      - N, M5
      - asynchronous
      - reset, see Resets
      - 10
-     - 3.1 to 3.2
+     - 2.6
    * - ``scan_out[9:0]``
      - out
      - N, M5
      - see Scan
      - see Scan
      - 10
-     - 0.3 to 0.5
+     - 0.3 to 0.4
    * - ``fab_in_data[63:0]``
      - in
      - N, M5
      - ``fab_clk``
      - 1,300
      - 10
-     - 0.7 to 10.4
+     - 2.3 to 10.3
    * - ``fab_in_ready``
      - out
      - N, M5
@@ -229,42 +238,42 @@ buffer and wire) and the wire inside the block behind each output, from the bloc
      - ``fab_clk``
      - 1,300
      - 10
-     - 0.8 to 0.9
+     - 0.8
    * - ``fab_out_data[63:0]``
      - out
      - N, M5
      - ``fab_clk``
      - 1,300
      - 10
-     - 0.2 to 3.9
+     - 0.2 to 2.8
    * - ``fab_out_ready``
      - in
      - N, M5
      - ``fab_clk``
      - 1,300
      - 10
-     - 1.8 to 1.9
+     - 2.6
    * - ``fab_out_valid``
      - out
      - N, M5
      - ``fab_clk``
      - 1,300
      - 10
-     - 1.0
+     - 1.2
    * - ``fab_rst_n``
      - in
      - N, M5
      - asynchronous
      - reset, see Resets
      - 10
-     - 2.1 to 2.2
+     - 2.9
    * - ``fab_clk``
      - in
      - N, M5
      - ``fab_clk``
      - clock
      - 10
-     - 7.1 to 7.7
+     - 7.4
    * - ``VDD``, ``VSS``
      - inout
      - M9
@@ -290,7 +299,7 @@ midpoint of the early and late arrival at each register clock pin, averaged over
 the clock (SRAM clock pins are left out). The specification allows 350 ps of ``core_clk`` insertion
 at SS.
 
-.. list-table:: Clock arrival in ps, sign-off of run 013 (commit 913fbdc)
+.. list-table:: Clock arrival in ps, sign-off of run 017 (commit b1cbb76)
    :header-rows: 1
 
    * - clock
@@ -302,27 +311,29 @@ at SS.
    * - ``core_clk``, ``scan_clk``
      - 888.9, 10,000
      - 25
-     - 273.3
-     - 217.1
-     - 187.7
+     - 277.2
+     - 220.5
+     - 190.8
    * - ``smp_clk``
      - 16,276
      - 490
-     - 137.4
-     - 100.3
-     - 81.0
+     - 134.3
+     - 98.0
+     - 79.2
    * - ``fab_clk``
      - 2,500
      - 75
-     - 158.9
-     - 113.5
-     - 89.3
+     - 158.5
+     - 113.2
+     - 89.0
 
-Hold uncertainty is 10 ps on every clock. At SS the latest ``core_clk`` leaf sees 319.1 ps with
-the late derate and the flow's extraction (42.0 ps of skew, the ECO stage's clock report of run
-013), and sign-off gives 38.5 ps of skew. Sign-off's port skew at the registers behind the ports
-is 8.0 ps on ``core_clk``, 5.9 ps on ``smp_clk`` and 7.7 ps on ``fab_clk`` at SS. The three functional clocks
-are asynchronous to one another, and every crossing is inside the block.
+Hold uncertainty is 10 ps on every clock. At SS the latest ``core_clk`` clock pin, that of ring
+bank 0's SRAM, sees 333.3 ps with the late derate and the flow's extraction, and the skew is
+71.0 ps (the ECO stage's clock report of run 017). Sign-off gives 65.3 ps of skew. The spread
+comes from the ring region, which runs from 262.3 ps at ``u_search_engine.ring.macro_data[7]_reg``
+to that SRAM, while every other region stays within 31 ps. Sign-off's port skew at the registers
+behind the ports is 5.8 ps on ``core_clk``, 4.7 ps on ``smp_clk`` and 8.6 ps on ``fab_clk`` at SS.
+The three functional clocks are asynchronous to one another, and every crossing is inside the block.
 
 Resets
 ------
@@ -422,9 +433,10 @@ region by region from west to east, and inside a region down and up strips about
 then cuts the list into chains. A ``core_clk`` chain crosses between regions at most twice, and
 the ``smp_clk`` and ``fab_clk`` chains never do. The chains below were traced from ``scan_out``
 back to ``scan_in`` through the final netlist (``build/eco/marimba_rlm.v``) and agree with the
-order in ``build/global_place/scan_chains.txt``. The hops are those that the global placement log reports.
+order in ``build/global_place/scan_chains.txt`` (scan shift simulation of run 017). The hops are
+those that the global placement log reports.
 
-.. list-table:: Scan chains, run 011 (commit 8db7877)
+.. list-table:: Scan chains, run 017 (commit b1cbb76)
    :header-rows: 1
 
    * - chain
@@ -493,7 +505,7 @@ order in ``build/global_place/scan_chains.txt``. The hops are those that the glo
    * - 8
      - ``smp_clk``
      - ``smp_clk``
-     - 543
+     - 541
      - 0
      - inverted
      - 4,000
@@ -505,24 +517,23 @@ order in ``build/global_place/scan_chains.txt``. The hops are those that the glo
      - true
      - 1,300
 
-The chains hold 9,964 of the 9,979 registers. The 15 left out have an asynchronous set or clear,
-which no ASAP7 scan flop has. They are the twelve flops of the six reset synchronizers and the port
-registers of ``smp_rf_on``, ``fab_in_ready`` and ``fab_out_valid``. The two modes are functional
-and shift, and no separate capture mode is constrained.
+The chains hold 9,962 of the 9,978 registers. The 16 left out have an asynchronous set or clear,
+which no ASAP7 scan flop has. They are the twelve flops of the six reset synchronizers, the port
+registers of ``smp_rf_on``, ``fab_in_ready`` and ``fab_out_valid``, and ``core_open``. The two
+modes are functional and shift, and no separate capture mode is constrained.
 
-The short pulse fix removes the two flops of the sample side's plain core reset synchronizer,
-which headed chain 8, and adds ``core_open``, which has an asynchronous clear and is on no
-chain. Release 1.2's ECO database has 541 stages on chain 8, and its chains hold 9,962 of 9,978
-registers (run 015). From release 1.3 the chains are cut again from the new synthesis, so the
-lengths and counts above are those of releases up to 1.1 and will be replaced by the new build's.
+Chain 8 has two stages fewer than in release 1.1 (543), because the short pulse fix removed the
+two flops of the sample side's plain core reset synchronizer, which headed it. Release 1.2's ECO
+database (run 015) has 541 stages on chain 8 as well.
 
-``scan_en`` drives 9,971 SE pins, those of the 9,964 scan flops and of the seven regional gates
-in releases up to 1.1. From release 1.2 ``core_open`` reads ``scan_en`` at its data input as
-well, so that it stays high in shift. The placement stage builds its tree by location: the pins are cut into groups of at most 32
-along the longer side of their box, each group gets a ``BUFx4_ASAP7_75t_L`` at its centroid, and
-the buffers are grouped the same way, at most 16 to a ``BUFx8_ASAP7_75t_L``.
+``scan_en`` drives 9,970 pins. They are the SE pins of the 9,962 scan flops and of the seven
+regional gates, and one input of the gate in front of ``core_open``'s data pin, which keeps
+``core_open`` high in shift. The placement stage builds its tree by location: the pins are cut
+into groups of at most 32 along the longer side of their box, each group gets a
+``BUFx4_ASAP7_75t_L`` at its centroid, and the buffers are grouped the same way, at most 16 to a
+``BUFx8_ASAP7_75t_L``.
 
-.. list-table:: ``scan_en`` tree, run 011 (commit 8db7877)
+.. list-table:: ``scan_en`` tree, run 017 (commit b1cbb76)
    :header-rows: 1
 
    * - level
@@ -532,25 +543,26 @@ the buffers are grouped the same way, at most 16 to a ``BUFx8_ASAP7_75t_L``.
    * - leaf
      - ``BUFx4_ASAP7_75t_L``
      - 312
-     - at most 32 SE pins
+     - 31 or 32 pins
    * - second
      - ``BUFx8_ASAP7_75t_L``
      - 20
-     - at most 16 leaf buffers
+     - 15 or 16 leaf buffers
    * - top
      - ``BUFx8_ASAP7_75t_L``
      - 2
      - 10 second-level buffers each
 
-The port buffer drives the two top buffers through a ``BUFx6f`` and, for one of them, a ``BUFx5``
-that timing repair added. ``scan_en`` is held constant in both modes and is not timed, so
-sign-off checks only the slew and capacitance of its tree, and the time that it needs to settle
-before the first shift edge or a capture edge is not signed off. We timed the tree once in
-OpenSTA outside the flow, on the database and SPEF of run 011 at SS with the 5% late derate and a
-``BUFx2_ASAP7_75t_R`` driver. The latest SE pin (``u_clock_control.enable[6]_reg/SE``) switches
-443 ps after the port, and the worst slew at an SE pin is 227 ps, against a limit of 320 ps. The
-same query on run 008, whose ``scan_en`` was buffered by timing repair alone, gave 2,300 ps and
-283 ps.
+The port buffer, a ``BUFx2_ASAP7_75t_L``, drives the two top buffers directly. ``scan_en`` is
+held constant in both modes and is not timed, so sign-off checks only the slew and capacitance of
+its tree, and the time that it needs to settle before the first shift edge or a capture edge is
+not signed off. We timed the tree in OpenSTA outside the flow, on the database and SPEF of run 017
+at SS with the 5% late derate and a ``BUFx2_ASAP7_75t_R`` driver. The latest SE pin
+(``u_clock_control.enable[6]_reg/SE``) switches 452.4 ps after the pin, and the driver adds
+38.5 ps ahead of the pin. The worst slew at an SE pin is 214.8 ps
+(``u_clock_control.enable[1]_reg/SE``), against a limit of 320 ps. The same query gave 443 ps and
+227 ps on run 011, and 2,300 ps and 283 ps on run 008, whose ``scan_en`` was buffered by timing
+repair alone.
 
 Spare cells
 -----------
@@ -599,7 +611,7 @@ strap of its rail beneath it. Sign-off feeds the grid at three points along the 
 strap (``[power]`` in ``signoff/marimba_rlm.toml``, written by ``scripts/bump_sources.tcl``).
 These bump positions are our assumption and must be checked against the modem's bump map.
 
-.. list-table:: M9 supply pins and feed points, run 011 (commit 8db7877)
+.. list-table:: M9 supply pins and feed points, run 017 (commit b1cbb76)
    :header-rows: 1
 
    * - rail
@@ -626,7 +638,7 @@ because the modem's grid above it has its own budget and the two drops add. Sign
 at TT from the activity of the testbench's sustained workload and runs two windows, the search
 (ring macros clocked every cycle) and the symbol window (FFT banks clocked as well).
 
-.. list-table:: Power and static IR drop at TT, sign-off of run 013 (commit 913fbdc)
+.. list-table:: Power and static IR drop at TT, sign-off of run 017 (commit b1cbb76)
    :header-rows: 1
 
    * - window
@@ -637,24 +649,24 @@ at TT from the activity of the testbench's sustained workload and runs two windo
      - ``VDD`` drop
      - ``VSS`` drop
    * - search
-     - 51.8
-     - 19.8
+     - 51.7
+     - 19.7
      - 6.6
      - 1.2
-     - 7.4 mV (1.05%)
-     - 11.9 mV (1.70%)
+     - 7.7 mV (1.10%)
+     - 11.7 mV (1.67%)
    * - symbols
      - 40.0
      - 30.1
      - 3.0
      - 1.2
      - 18.0 mV (2.57%)
-     - 14.5 mV (2.08%)
+     - 14.6 mV (2.08%)
 
 Sign-off takes the percentages against 0.7 V, the TT supply. Against the specification's 0.63 V
 at SS the worst drop (18.0 mV in the symbol window, at an FFT bank) is 2.86%, still within 3%.
-In the search window the worst drop is on ``VSS`` at a clock buffer of the ring's tree (at 167,
-26 um).
+In the search window the worst drop is on ``VSS`` at a clock buffer of the correlator's tree (at
+21, 37 um).
 The symbol window is run as ``signoff run --only power,ir -D window=symbols``
 (``build/signoff/symbols``).
 
@@ -666,7 +678,7 @@ The DFE abuts the east edge at x = 227.664 um. All 68 of its signals (``smp_clk`
 and no other signal pin is on that edge. The nearest supply straps are ``VDD`` at x = 224.48 um
 and ``VSS`` at 220.16 um, both inside the die. ``smp_clk`` comes from the DFE with its data, so
 the 7,300 ps input budget and the 6,500 ps output budget count from the DFE's own clock as it
-arrives at the block's reference register (136.6 ps after the pin at SS). Sign-off assumes the
+arrives at the block's reference register (134.3 ps after the pin at SS). Sign-off assumes the
 DFE drives each pin from a ``BUFx2_ASAP7_75t_R`` with 4 fF of wire.
 
 Hand-off views
@@ -678,14 +690,11 @@ Every file is written in an OpenROAD session of its own, one for the layout file
 each mode and corner of the constraints and the timing views, because with several corners
 loaded the fast view takes the slow clock-to-output delays. ``make handoff-views`` copies the LEF
 abstract and the five Liberty views into ``views/``, where they are committed, and sign-off holds
-the committed copies equal to the built ones. The tag release-1.1 holds views of run 013's
-database written by ``write_timing_model``. The committed ``views/`` still hold release 1.1's
-database's views written by the view script described below. Release 1.2's views, from its ECO
-database, stand in ``views/reset_eco/`` at the tag release-1.2. Their LEF is byte for byte
-release 1.1's. In their Liberty views ``core_rst_n`` times against ``core_clk`` only, because it
-no longer reaches the fab and sample sides' synchronizers, and the setup of ``scan_in[8]`` grows
-by 119 ps at SS, because its first flop is behind a hold buffer. Every other pin moves by 2.2 ps
-at most (run 015). Release 1.3's views are written by ``make handoff-views`` from the new build.
+the committed copies equal to the built ones. The committed views are those of run 017's
+database (commit 640b706). Their LEF is byte for byte release 1.1's. In their Liberty views
+``core_rst_n`` times against ``core_clk`` only, because it no longer reaches the fab and sample
+sides' synchronizers, as in release 1.2, whose views stand in ``views/reset_eco/`` at commit
+a6a8356.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -737,8 +746,8 @@ driving cell, so the slack at a port is the room that the view's arc must carry.
 * a late and an early clock-to-output arc on each output, indexed by the load,
 * the earliest and the latest clock insertion at the block's registers, as ``min_clock_tree_path``
   and ``max_clock_tree_path`` arcs of each clock pin,
-* the capacitance of each pin's net inside the block, and the cell area (18,474.9 um2, the sum of
-  the cells' Liberty areas).
+* the capacitance of each pin's net inside the block, and the cell area (18,577.1 um2 in run 017,
+  the sum of the cells' Liberty areas, with the 966 spares included).
 
 Every arc includes the 5% derates and the SRAM macros' 10%, so the modem must not derate the
 block's instance again. At the top this takes two lines (``u_block`` stands for the instance):
@@ -757,8 +766,8 @@ it, so each output table is indexed by the outside load plus the pin's capacitan
 The tables span the slews and loads that the modem top can present at the two signal edges. The
 DFE abuts the east edge, so its drivers see little more than the block's own pin, while the
 fabric's repeaters on the north edge drive some wire. Sign-off's own ``BUFx2_ASAP7_75t_R`` with
-4 fF or 10 fF of wire gives 31 to 159 ps at SS and 15 to 68 ps at FF. Outside the range a timer
-extrapolates.
+4 fF or 10 fF of wire gives 31 to 160 ps at SS and 16 to 68 ps at FF at the data inputs of run 017.
+Outside the range a timer extrapolates.
 
 .. list-table:: Range of the Liberty views' tables
    :header-rows: 1
@@ -769,8 +778,7 @@ extrapolates.
    * - input slew at the pin
      - 5, 10, 20, 40, 80, 160, 240 ps
      - a ``BUFx12_ASAP7_75t_R`` on a short wire at FF (about 9 ps) up to a ``BUFx2_ASAP7_75t_R``
-       on 10 fF of wire and the largest pin of the block (11.3 fF, ``smp_data[39]``) at SS
-       (about 160 ps), with room above
+       on 10 fF of wire at SS (160 ps at ``fab_in_data[34]``, a 10.2 fF pin), with room above
    * - load outside an output pin
      - 0.5, 1, 2, 4, 7, 10, 15, 20 fF
      - one small gate input (0.5 fF for a ``BUFx2`` input) up to a repeater input
@@ -788,18 +796,18 @@ well. ``make handoff-check-selftest`` moves the clock-to-output arcs of ``fab_ou
 the same way but is not compared.
 
 On release 1.0's database the check passes, and every port is within 3.1 ps of flat. On release
-1.1's database (run 013) it passes too, with the largest difference 4.1 ps (``smp_data[0]`` hold
-at FF), and the ``write_timing_model`` views of the tag release-1.1 fail it at 30 ps on three
-inputs (``smp_valid`` 40.3 ps, ``fab_in_valid`` 39.6 ps and ``fab_out_ready`` 30.2 ps better on
-the SS view than flat). On release 1.2's ECO database (run 015) it
-passes with the same largest difference, 4.1 ps (``smp_data[0]`` hold at FF), and its self test
-fails the spoiled ``fab_out_valid``. The table
-gives the largest difference of each view (view slack less flat slack, so a positive figure
-reads better on the view). Before is ``write_timing_model``'s views of run 011 with the reset
-ports left out. Counted with the resets at 10 ps, those views failed 289 port checks of each SS
-view and 30 of each FF view.
+1.1's database (run 013) it passes too, with the largest difference 4.1 ps (``smp_data[0]`` hold at
+FF), and the ``write_timing_model`` views of the tag release-1.1 fail it at 30 ps on three inputs
+(``smp_valid`` 40.3 ps, ``fab_in_valid`` 39.6 ps and ``fab_out_ready`` 30.2 ps better on the SS view
+than flat). On release 1.2's ECO database (run 015) it passes with the same largest difference,
+4.1 ps (``smp_data[0]`` hold at FF), and its self test fails the spoiled ``fab_out_valid``. On
+release 1.3's database (run 017) the check @@HANDOFF@@, with the largest difference @@HANDOFF@@, and
+its self test @@HANDOFF@@. The table gives the largest difference of each view (view slack less flat
+slack, so a positive figure reads better on the view). Before is ``write_timing_model``'s views of
+run 011 with the reset ports left out. Counted with the resets at 10 ps, those views failed 289 port
+checks of each SS view and 30 of each FF view. Now is the view script's views of run 017.
 
-.. list-table:: ``make handoff-check``, largest difference per view (ps)
+.. list-table:: ``make handoff-check``, largest difference per view (ps), runs 011 and 017
    :header-rows: 1
 
    * - view
@@ -809,24 +817,24 @@ view and 30 of each FF view.
      - hold now
    * - func_ss
      - +38.8 (``fab_in_valid``)
-     - +3.1 (``scan_in[5]``)
+     - @@HANDOFF@@
      - +25.3 (``scan_in[5]``)
-     - +2.2 (``smp_rf_on``)
+     - @@HANDOFF@@
    * - func_ff
      - +21.9 (``fab_in_valid``)
-     - -1.7 (``smp_data[39]``)
+     - @@HANDOFF@@
      - +14.7 (``scan_in[5]``)
-     - +2.1 (``smp_data[39]``)
+     - @@HANDOFF@@
    * - shift_ss
      - +38.8 (``fab_in_valid``)
-     - +3.1 (``scan_in[5]``)
+     - @@HANDOFF@@
      - +25.3 (``scan_in[5]``)
-     - +2.2 (``smp_rf_on``)
+     - @@HANDOFF@@
    * - shift_ff
      - +21.9 (``fab_in_valid``)
-     - -1.7 (``smp_data[39]``)
+     - @@HANDOFF@@
      - +14.7 (``scan_in[5]``)
-     - +2.1 (``smp_data[39]``)
+     - @@HANDOFF@@
 
 What remains is that the top's driver sees each input pin as one lumped capacitance rather than
 the wired net behind it, and that a timer interpolates between the grid points. The modem needs
@@ -839,13 +847,15 @@ Estimates and unchecked items
   corner, and their power is what Liberty gives plus 0.85 mW on each ring macro. Every timing
   figure through a macro, the power and the IR drop are therefore estimates.
 * The kit has no antenna rules, so antennas are not checked.
-* One RC rule set serves every corner, so the wire capacitance is 66.07 pF at SS and at FF.
+* One RC rule set serves every corner, so the wire capacitance is 66.27 pF at SS and at FF
+  (run 017).
 * Power comes from a simulation without cell delays, so glitch power is left out.
 * The drivers, loads and bump positions above are assumptions of this block, not the modem's
   figures.
-* Hold at FF has 8.4 ps of margin at sign-off, on a scan hop inside the ``cg_corr`` region.
-* ``scan_en`` is not timed by sign-off (443 ps at SS from one query outside the flow), and no
-  capture mode is constrained.
+* Hold at FF has 8.7 ps of margin at sign-off of run 017, from
+  ``u_search_engine.taps.macro_data[9]_reg`` to the tap store macro's ``wd_in[9]``.
+* ``scan_en`` is not timed by sign-off (452.4 ps at SS in run 017 from one query outside the
+  flow, see Scan), and no capture mode is constrained.
 * The Liberty views are compared with flat timing at SS and FF only, and only as OpenSTA reads
   them. The TT view is not compared, and sign-off has not yet read the views written this way.
 * The views' clock pins hold at sign-off's driver slew only (see Hand-off views).
