@@ -801,8 +801,8 @@ FF), and the ``write_timing_model`` views of the tag release-1.1 fail it at 30 p
 (``smp_valid`` 40.3 ps, ``fab_in_valid`` 39.6 ps and ``fab_out_ready`` 30.2 ps better on the SS view
 than flat). On release 1.2's ECO database (run 015) it passes with the same largest difference,
 4.1 ps (``smp_data[0]`` hold at FF), and its self test fails the spoiled ``fab_out_valid``. On
-release 1.3's database (run 017) the check @@HANDOFF@@, with the largest difference @@HANDOFF@@, and
-its self test @@HANDOFF@@. The table gives the largest difference of each view (view slack less flat
+release 1.3's database (run 017) the check passes, with the largest difference 3.6 ps (``scan_in[3]`` hold at
+SS), and its self test fails the spoiled ``fab_out_valid``. The table gives the largest difference of each view (view slack less flat
 slack, so a positive figure reads better on the view). Before is ``write_timing_model``'s views of
 run 011 with the reset ports left out. Counted with the resets at 10 ps, those views failed 289 port
 checks of each SS view and 30 of each FF view. Now is the view script's views of run 017.
@@ -817,24 +817,24 @@ checks of each SS view and 30 of each FF view. Now is the view script's views of
      - hold now
    * - func_ss
      - +38.8 (``fab_in_valid``)
-     - @@HANDOFF@@
+     - +3.1 (``scan_in[4]``)
      - +25.3 (``scan_in[5]``)
-     - @@HANDOFF@@
+     - +3.6 (``scan_in[3]``)
    * - func_ff
      - +21.9 (``fab_in_valid``)
-     - @@HANDOFF@@
+     - -2.9 (``scan_in[3]``)
      - +14.7 (``scan_in[5]``)
-     - @@HANDOFF@@
+     - +3.5 (``scan_in[3]``)
    * - shift_ss
      - +38.8 (``fab_in_valid``)
-     - @@HANDOFF@@
+     - +3.1 (``scan_in[4]``)
      - +25.3 (``scan_in[5]``)
-     - @@HANDOFF@@
+     - +3.6 (``scan_in[3]``)
    * - shift_ff
      - +21.9 (``fab_in_valid``)
-     - @@HANDOFF@@
+     - -2.9 (``scan_in[3]``)
      - +14.7 (``scan_in[5]``)
-     - @@HANDOFF@@
+     - +3.5 (``scan_in[3]``)
 
 What remains is that the top's driver sees each input pin as one lumped capacitance rather than
 the wired net behind it, and that a timer interpolates between the grid points. The modem needs
