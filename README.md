@@ -6,84 +6,78 @@ at three frequency hypotheses, transforms the four SSB symbols and turns PSS, SS
 quality into an SINR, a hypothetical PDCCH BLER and a filtered in-sync or out-of-sync decision.
 It is one flat block in ASAP7 at 1.125 GHz with nine SRAMs (four `fakeram_256x128` ring banks,
 one `fakeram7_256x32` tap store and four `fakeregfile_64x64` FFT banks), seven regional clock
-gates and ten scan chains.
+gates, ten scan chains and 42 groups of spare cells.
 
-<img src="runs/layout.png" width="640" alt="final layout, cells coloured by unit">
+<img src="runs/layout.png" width="640" alt="final layout, cells coloured by unit, spare groups framed">
 
-The picture is release 1.1's database (run 013). Release 1.2 differs from it by 11 cells added
-and 9 removed, below the picture's resolution; run 015's record lists them with their places.
+The picture is release 1.3's routed database (run 017). Each black frame marks a group of spare
+cells.
 
-Release 1.2 (tag `release-1.2`, commit a6a8356) is release 1.1's routed database with one functional ECO:
-every `core_rst_n` pulse, whatever its length, is now taken alike by the core and the fab and
-sample sides (Marimba-RLM interface, section Short core reset pulse). The ECO is a script on the
-routed database (`make eco-reset`), and its own sign-off configuration,
-`signoff/marimba_rlm_reset_eco.toml`, ends SIGNOFF PASS (run 015). `make signoff` still rebuilds
-release 1.1's database from the frozen RTL (commit 3e5bca4) and signs it off with
-`signoff/marimba_rlm.toml`. The RTL and bench changes of the ECO stand as patches in `eco/`.
+## Releases
 
-## What changed in release 1.2
+Each release is rebuilt from its own commit by the make targets named here, from a clean checkout
+with an empty `build/`. The table is the record of the releases; tags are only a convenience.
 
-- The patched `clock_control` lets the core alone decide on a `core_rst_n` pulse: `rst` holds
-  for at least 8 cycles once entered, a new flop `core_open` reopens the fab and sample ports
-  only after the core's decision, the fab side drops and flushes only on a synchronized `rst`,
-  and the sample side's plain synchronizer of the pin is gone. Five new bench runs
-  (`reset_pulse_*`) fail on the frozen RTL and pass on the patched copy (run 015).
-- `eco/reset.tcl` writes the change on release 1.1's routed database gate by gate: 11 cells
-  added in fill sites, 9 removed, none moved or resized, 44 nets routed again (30 whose pins
-  changed and 14 neighbours). Pins, outline, power grid and clock tree are kept, and sign-off's
-  `[frozen]` check holds them to release 1.1's database. `equiv` proves the ECO netlist equal to
-  the patched RTL's synthesis (`make eco-synth`).
-- Chain 8 has 541 stages instead of 543. `core_rst_n` times against `core_clk` only in the
-  hand-off views, now in `views/reset_eco/`; the LEF is unchanged (integration notes, sections
-  Resets, Scan and Hand-off views).
-- The sign-off settings that both configurations share are in `signoff/marimba_rlm.common.toml`.
+| release | commit | configuration | run | rebuilt by |
+|---|---|---|---|---|
+| 1.0 | b26f99c | `signoff/marimba_rlm.toml` | 011 | `make signoff` (release 1.0's own release run passed on views built by hand; `make signoff` from a clean clone fails `rebuilt` alone, run 012) |
+| 1.1 | 913fbdc | `signoff/marimba_rlm.toml` | 013, again in 016 | `make signoff`, then `make handoff-check` |
+| 1.2 | a6a8356 | `signoff/marimba_rlm_reset_eco.toml` | 015, again in 016 | `make signoff`, then `make eco-signoff` and `make eco-handoff-check` |
+| 1.3 | 640b706 | `signoff/marimba_rlm.toml` | 017 | `make signoff`, then `make handoff-check` |
 
-## What changed in release 1.1
+Run 017 built release 1.3's database at b1cbb76. Commit 640b706 adds the hand-off views that the
+run wrote, the `[[rebuilt]]` entries that compare them and the run's `runs/signoff.csv`, and the
+release run passed there. No input of any stage differs between the two commits.
 
-- The pins follow a fixed map, set and fixed at the floorplan, with every bus contiguous and in
-  index order (integration notes, section Pins). Release 1.0 had its buses in the string order of
-  the pin names and placed the pins again after a first global placement. The LEF abstract and
-  the Liberty views in `views/` are new for that reason.
-- `make signoff` builds the hand-off views before it runs the command. From a clean clone of
-  release 1.0, `make signoff` ended SIGNOFF FAIL on `rebuilt` alone, because nothing built the
-  views that it compares (run 012). Release 1.0's own release run had passed on views built by
-  hand in the same checkout.
-- CI runs the flow through global placement only, with the function checks beside it.
-- The flow runs at 8 threads whatever `THREADS` is given, and a check or report at another
-  thread count no longer marks a stage stale.
-- One proc places the buffers of the `scan_en` tree, the clock tree's leaf-span cut and the
-  ECO's slew step.
+## What changed in release 1.3
 
-Every figure of the table below differs from release 1.0's because the placement changed with
-the pins. Run 013's record compares them with run 011 and says where each difference comes from.
+Release 1.3 is a new base build, from the floorplan up, with the same outline, pin map, macro
+places, power grid, clock plan and targets as release 1.1.
+
+- The RTL carries release 1.2's fix for short `core_rst_n` pulses (Marimba-RLM interface,
+  section Short core reset pulse), frozen at 9a42a6c. The reason for the change after the
+  freeze is that the five `reset_pulse_*` runs fail on the RTL frozen at 3e5bca4 (run 015). The
+  five runs stand in the configuration as `[[extra_bench]]`, because the bench holds twelve runs
+  at most, and `make gatesim-pulse` runs them on both netlists. `make core-open` proves the
+  conditions on `core_open_reg`'s input on the final netlist, with a self test. The four-state
+  simulation has a phase with two short pulses. Release 1.2's `eco/` files, its configuration
+  and its views are not kept on main, since the release table rebuilds it from a6a8356.
+- A spare stage (`flow/spares.tcl`) after global placement places 42 groups of 23 spare cells
+  (Marimba-RLM design plan, section Spare cells), fixed, tied and `dont_touch`, named
+  `spare_*`. `make check-floorplan` holds them to the plan with a self test that removes a
+  group, and the layout picture frames them. The review of the plan before the build is rows
+  S1 to S7 of the design review.
+- `make check-lef-pins` holds the new LEF abstract's pin shapes to release 1.1's.
+- The hand-off's stamps hold content hashes, not file dates.
+- CI runs the spare stage, and the checks after placement run side by side.
 
 ## Targets and results
 
-Release 1.2's figures come from its ECO database and the ECO's sign-off in run 015 (section
-Release run of its record, commit a057778); the others name their run. Release 1.1's figures are
-in run 013's record and, where they differ, beside release 1.2's here.
+Every figure is release 1.3's, from run 017 at commit b1cbb76 (`make signoff` from a clean clone),
+unless another run is named. Release 1.2's figure stands beside it, from run 015.
 
-| target | specification | measured | run, commit |
+| target | specification | release 1.3, run 017 | release 1.2, run 015 |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 25 ps uncertainty | 888.9 ps | setup WNS +7.1 ps (func), +358.4 ps (shift at 10 ns; release 1.1 +259.3 ps on a path that the ECO removed), sign-off | run 015, a057778 |
-| hold at SS and FF, both modes | no violation | WNS +6.9 ps (FF, func and shift), sign-off | run 015, a057778 |
-| core_clk insertion at SS | 350 ps or less | 319.1 ps to the latest leaf, `make eco-checks`; sign-off's clock latency 273.3 ps | run 015, a057778 |
-| core_clk skew at SS | 80 ps or less | 42.0 ps over every flop and SRAM clock pin, `make eco-checks`; sign-off's 38.5 ps | run 015, a057778 |
-| core flops behind a regional gate | 85% or more | 95.4% (8,395 of 8,800) | run 015, a057778 |
-| SLVT cells | 25% or less | 0.9% (778 of 88,498 cells), `make eco-checks` | run 015, a057778 |
-| outline (frozen at the RTL freeze) | die 34,880 to 34,950 um2, core aspect 1.49 to 1.51 | 227.664 x 153.36 um, 34,915 um2; core 223.344 x 149.04 um, aspect 1.499 | run 015, a057778 |
-| pins | a fixed map, each bus in index order | 225 signal pins where the map puts them, fixed, `make check-floorplan` on the ECO database | run 015, a057778 |
-| signal layers | M1 to M7 | M2 to M7 used, sign-off routing passes | run 015, a057778 |
-| static IR drop, each rail | 3% or less | 1.70% (11.9 mV) in the search window, 2.57% (18.0 mV) in the symbol window, sign-off (against 0.7 V) | run 015, a057778 |
-| power at 888.9 ps | (no limit) | 51.8 mW in the search window, 40.0 mW in the symbol window | run 015, a057778 |
-| DRC beyond a stock block's / router violations | none | 0 / 0 | run 015, a057778 |
-| ECO: cells added / removed / moved / resized, nets routed again | goals 11 / 9 / 0 / 0 / 60 at most, set from the patch | 11 / 9 / 0 / 0 / 44 | run 015, a057778 |
-| lanes L | 12 to 16 | 12 | bench run workload, run 015 |
-| lag cycles x L | 1,536 or less | 128 x 12 = 1,536 | bench run workload, run 015 |
-| coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches (patched copy) | run 015, a057778 |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) by the released runs, 90.0% (27 of 30) with the pulse runs; 85% (17 of 20) in control (patched copy) | run 015, a057778 |
-| cells | about 82,000 at 12 lanes (the plan's 50,000 corrected at the first synthesis) | 81,955 at the patched RTL's synthesis (release 1.1: 82,277) | run 015, a057778 |
-| CI | about 20 minutes | 14 min 16 s from a clean clone with an empty HOME, alone on the machine | ba4fef1 |
+| core_clk at SS, 5% OCV, 25 ps uncertainty | 888.9 ps | setup WNS +16.7 ps (func), +359.2 ps (shift at 10 ns), sign-off | +7.1 ps, +358.4 ps |
+| hold at SS and FF, both modes | no violation | WNS +8.7 ps (FF, func and shift), +33.2 ps at SS, sign-off | +6.9 ps, +35.7 ps |
+| core_clk insertion at SS | 350 ps or less | 333.3 ps to the latest leaf (`make check-final`); sign-off's clock latency 277.2 ps | 319.1 ps; 273.3 ps |
+| core_clk skew at SS | 80 ps or less | 71.0 ps over every flop and SRAM clock pin (`make check-final`); sign-off's 65.3 ps | 42.0 ps; 38.5 ps |
+| core flops behind a regional gate | 85% or more | 95.4% (8,395 of 8,800) | 95.4% (8,395 of 8,800) |
+| SLVT cells | 25% or less | 0.8% (739 of 88,696 cells, spares apart) | 0.9% (778 of 88,498) |
+| outline (frozen at the RTL freeze) | die 34,880 to 34,950 um2, core aspect 1.49 to 1.51 | 227.664 x 153.36 um, 34,915 um2; core 223.344 x 149.04 um, aspect 1.499 | the same |
+| pins | a fixed map, each bus in index order | 225 signal pins where the map puts them (`make check-floorplan`); LEF pin shapes equal release 1.1's (`make check-lef-pins`) | the same map |
+| signal layers | M1 to M7 | M2 to M7 used, sign-off routing passes | the same |
+| static IR drop, each rail | 3% or less | 1.67% (11.7 mV) in the search window, 2.57% (18.0 mV) in the symbol window, sign-off (against 0.7 V) | 1.70%, 2.57% |
+| power at 888.9 ps | (no limit) | 51.7 mW in the search window, 40.0 mW in the symbol window | 51.8 mW, 40.0 mW |
+| DRC beyond a stock block's / router violations | none | 0 / 0 | 0 / 0 |
+| lanes L | 12 to 16 | 12 (bench run workload) | 12 |
+| lag cycles x L | 1,536 or less | 128 x 12 = 1,536 | the same |
+| coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches | 97.4%, 96.4% (patched copy) |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) by the twelve runs, 90.0% (27 of 30) with the pulse runs; 85% (17 of 20) in control | the same (patched copy) |
+| cells | about 82,000 at 12 lanes (the plan's 50,000 corrected at the first synthesis) | 81,955 at synthesis; 88,696 placed, spares apart | 81,955 (patched synthesis); 88,498 |
+| cell area and utilization | (no limit) | 11,812.1 um2 with 99.8 um2 of spares; 56.6% of the core with the macros | 11,682.7 um2; 56.3% |
+| spare cells | the plan's groups, mix and distances | 42 groups, 966 cells; every site within 38.5 um of a group, control quarters within 18.5 um (`make check-floorplan`) | none |
+| CI | about 20 minutes | 27 min 33 s from a clean clone with an empty HOME, alone on the machine, at 1ca5d76: over the aim (see Known weak points) | 27 min 27 s at efe96ab |
 
 The plan first estimated 50,000 cells. The first synthesis at 12 lanes gave about 82,000 (runs/001),
 because the lanes, post processor, tap rotator and FFT butterfly each came out larger than their
@@ -93,61 +87,44 @@ IR drop is given as sign-off reports it, against the TT supply of 0.7 V. Against
 specification's 0.63 V at SS the symbol window's 18.0 mV is 2.86%, within the 18.9 mV
 that 3% allows.
 
+Run 017's record compares every figure with release 1.2's and gives the cause of each difference.
+Setup and hold end above release 1.2's. The skew grew from 42.0 to 71.0 ps, within the target:
+one ring register was left by the tree builder on a second-level buffer, 29 ps ahead of every
+other ring leaf, and ring bank 0's clock pin ends 19 ps later than before.
+
 ## What is closed and what is open
 
-- Release 1.2's sign-off (run 015, `make eco-signoff` on the ECO database):
-  SIGNOFF PASS with 30 checks passed: lock, rebuilt, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Antenna, levels and faults had nothing to judge (no antenna rules in the kit, no hardened block, no project fault), and record wrote the configuration's rows of `runs/signoff.csv`. The symbol window's power and IR
-  pass on the ECO database passes too (40.0 mW, 2.57%). `signoff run signoff/marimba_rlm_reset_eco.toml --release`:
-  SIGNOFF PASS with 31 checks passed, record among them (run 015, at 34f3e96).
-- Release 1.1's rebuild in run 015 (`make signoff` from a clean clone at 57a9b5f, the
-  release's start database; run 015's record says how the checkout moved on during it):
-  SIGNOFF PASS with 29 checks passed, and its own checks (floorplan and pin map with the self test, clock report, scan shift simulation, four-state simulation) pass.
-- Run 016 rebuilt release 1.2 from a clean clone of a6a8356 on a new machine, under `signoff
-  1.6d`: `make signoff` ended SIGNOFF PASS with 29 checks and the same figures as run 015, its
-  own checks passed and its pictures and clock report came out equal to the committed ones;
-  `make eco-reset` gave the same patch; the ECO's hand-off views came out byte for byte equal to
-  `views/reset_eco/`, whose timing check passed (largest difference 4.1 ps); and `signoff run
-  signoff/marimba_rlm_reset_eco.toml --release` ended SIGNOFF PASS with 31 checks, the same
-  figures and `record` among them. The tags `release-1.0`, `release-1.1` and `release-1.2`,
-  lost with the old machine, were made again at b26f99c, 913fbdc and a6a8356.
-- `[frozen]` holds ports, pins, pin order, outline, clock tree and placement to release 1.1's
-  routed database. Its exceptions are named in the configuration: `core_open_reg` joins the
-  clock tree, and the sample side's two synchronizer flops and seven gates and buffers that only
-  served the removed logic leave the placement. Fill cells under the new cells give way and are
-  not counted.
-- `equiv` proves every output, register, clock, reset and macro input of the ECO netlist equal
-  to the patched RTL's synthesis, with `scan_en` at 0 (no point left to random cycles). `rtl`
-  against the patched RTL leaves 45 of 31,247 points to 20,000 random cycles, as release 1.1 did
-  51.
+- Release 1.3's sign-off (run 017, `make signoff` from a clean clone at b1cbb76): SIGNOFF PASS
+  with 28 checks passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+  structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
+  parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Frozen, antenna,
+  rebuilt, levels, faults and record had nothing to judge (no `[frozen]` table, no antenna rules
+  in the kit, no committed views yet, no hardened block, no project fault, and `--record` wrote
+  `runs/signoff.csv`). The symbol window's power and IR pass passes too (40.0 mW, 2.57%).
+- The project's own checks in the same run pass: floorplan, pin map and spares with both self
+  tests, clock and cell-mix check, scan shift through all ten chains (chain 8 now 541 flops),
+  four-state simulation with the pulse phase, both proofs on `core_open` with their self test,
+  the pulse runs on both netlists, and the LEF pin check with its self test.
+- `make handoff-check` passes at 10 ps on every port (largest difference 3.6 ps), and its self test
+  fails the spoiled view. `signoff run signoff/marimba_rlm.toml --release` at 640b706, with the
+  views committed and run 017's build: SIGNOFF PASS with 30 checks passed, `rebuilt` and
+  `record` among them.
+- `equiv` proves every output, register, clock, reset and macro input of the final netlist equal
+  to the synthesis, with `scan_en` at 0. `rtl` leaves 43 of 31,247 compare points to 20,000
+  random cycles.
 - The crossing from `core_rst_n` into `core_open_reg` is listed with the scheme `other`, which
   sign-off takes on its reason alone and prints as not verified (see Known weak points).
-- The bench's twelve runs pass on the ECO netlist in sign-off's `gatesim`, from three random
-  starts and from all ones (run 015). The five pulse runs, which the full configuration runs on
-  the patched RTL (`[[extra_bench]]`, since the bench holds twelve runs at most), pass sign-off's
-  `gatesim` on the patched synthesis and on the ECO netlist, from the same four starts, in the
-  configuration's variant `runs=pulse` (`make eco-gatesim-pulse`, run 016 at c0bdb75, SIGNOFF
-  PARTIAL with design, bench and gatesim passed, since `--only` leaves the rest out).
-- `make eco-core-open` proves on the ECO netlist that `core_open_reg`'s D input is 1 whenever
-  `scan_en` is 1 (design review C10) and 0 whenever `scan_en` is 0 and the core's reset
-  synchronizer holds the reset (the reason of the `core_rst_n` crossing into the flop), whatever
-  the flops hold; its self test fails a copy for each property with one input of the patch's
-  AO21 tied (run 016).
-- The project's own checks on the ECO database (`make eco-checks`): the outline and pin map,
-  the clock report and SLVT share, and the scan shift simulation through all ten chains pass;
-  the four-state simulation passes on the patched RTL. `make eco-handoff-check` passes at 10 ps
-  on every port (largest difference 4.1 ps) and its self test fails the spoiled view.
+- CI passes but takes 27 min 33 s alone on the machine (1ca5d76), over the 20 minutes aimed at.
+  Its cause and the fix it needs are under Known weak points.
 - `signoff/pending` is empty.
 
 ## Hand-off views
 
-`make handoff` builds the views for chip integration from the ECO stage's database of release
-1.1 into `build/handoff/`, and `make eco-handoff` builds release 1.2's from the ECO database into
-`build/eco_reset/handoff/`, with the same scripts. The LEF abstract and the Liberty timing
-abstracts are committed, release 1.1's in `views/` (`make handoff-views`) and release 1.2's in
-`views/reset_eco/` (`make eco-handoff-views`), and each configuration's `[[rebuilt]]` holds its
-copies equal to the rebuilt ones. Release 1.2's LEF equals release 1.1's. How to use them is in
-the integration notes (Marimba-RLM integration notes, section Hand-off views). For release 1.2
-read `build/eco_reset/handoff/` and `views/reset_eco/` below.
+`make handoff` builds the views for chip integration from the ECO stage's database into
+`build/handoff/`. The LEF abstract and the Liberty timing abstracts are committed in `views/`
+(`make handoff-views`), and the configuration's `[[rebuilt]]` holds the committed copies equal
+to the rebuilt ones. How to use them is in the integration notes (Marimba-RLM integration notes,
+section Hand-off views).
 
 | view | file | committed |
 |---|---|---|
@@ -161,12 +138,10 @@ read `build/eco_reset/handoff/` and `views/reset_eco/` below.
 
 `make handoff-check` instantiates each Liberty view in an empty top under the block's port
 constraints, with the block's instance not derated again, and compares every port's setup and
-hold slack with the flat block's at SS and FF, with a tolerance of 10 ps. The views in `views/`
-pass it (run 014's scripts on run 013's database), and so do those in `views/reset_eco/`
-(`make eco-handoff-check`, run 015, largest difference 4.1 ps). Its self test moves the clock-to-output arcs
-of `fab_out_valid` by 15 ps in a copy of the SS view, and the check fails on that port, as it
-must. The views' tables span input slews of 5 to 240 ps and output loads of 0.5 to 20 fF
-(integration notes, section Hand-off views).
+hold slack with the flat block's at SS and FF, with a tolerance of 10 ps. The views in `views/` pass it on run 017's database (largest difference 3.6 ps, `scan_in[3]` hold in `func_ss`). Its self test
+moves the clock-to-output arcs of `fab_out_valid` by 15 ps in a copy of the SS view, and the check
+fails on that port, as it must. The views' tables span input slews of 5 to 240 ps and output
+loads of 0.5 to 20 fF (integration notes, section Hand-off views).
 
 ## Layout of the repository
 
@@ -176,13 +151,12 @@ must. The views' tables span input slews of 5 to 240 ps and output loads of 0.5 
 | `rtl/` | SystemVerilog, one module per file; the top is `marimba_rlm` |
 | `model/` | the Python reference model, its tests and the vector generator |
 | `tb/` | the self-checking testbench and the project's own macro and clock-gate models |
-| `tests/` | generated vectors in `tests/cases/`, unit tests of the two engines in `tests/unit/`, the scan shift simulation in `tests/scan/` and the four-state simulation in `tests/xsim/` |
+| `tests/` | generated vectors and release 1.1's pin shapes in `tests/cases/`, unit tests of the two engines in `tests/unit/`, the scan shift simulation in `tests/scan/` and the four-state simulation in `tests/xsim/` |
 | `constraints/` | SDC for the functional and shift modes, and the flow's own additions |
-| `flow/` | Yosys and OpenROAD scripts, one a stage, the ECO stage, the hand-off, pictures and clock report, and the stage rules |
-| `scripts/` | the floorplan check, the final clock and cell-mix check, the slack table by mode, the OCV table, the timing-abstract check and the bump feed points |
-| `signoff/` | sign-off configurations (release 1.1's, release 1.2's ECO and their shared part), the specification's limits and the pending list |
-| `eco/` | release 1.2's ECO: the RTL, bench and model patches, the script on the routed database, the endpoint slack report and their make rules |
-| `views/` | the committed LEF and Liberty abstracts, generated by `make handoff-views`; release 1.2's in `views/reset_eco/`, by `make eco-handoff-views` |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, the hand-off, pictures and clock report, and the stage rules |
+| `scripts/` | the floorplan and spare check, the final clock and cell-mix check, the proofs on `core_open`, the LEF pin check, the spare cost report, the slack table by mode, the OCV table, the timing-abstract check and the bump feed points |
+| `signoff/` | the sign-off configuration with its shared part and its two bench variants, the specification's limits and the pending list |
+| `views/` | the committed LEF and Liberty abstracts, generated by `make handoff-views` |
 | `runs/` | the run table, run records, `signoff.csv`, the clock report and the two layout pictures |
 
 ## Building and testing
@@ -192,70 +166,80 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 pytest, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
 
 The test command is `bash .ci/run`. It installs what is missing and runs `make ci`, which runs
-two parts side by side. The function part runs the model tests, the unit tests of the search and
-symbol engines, the four-state simulation and its self test, and `signoff run --only
-lock,design,bench,coverage,mutants`. The flow part runs synthesis, scan insertion, the floorplan,
-the power grid and global placement, then on the globally placed database the endpoint,
-constraint, macro and supply checks, the floorplan check with its self test, `signoff run
---early`, and the scan shift simulation through all ten chains, which are stitched by then.
-Timing repair, legalization, the clock tree and routing are left to `make signoff`. From a clean
-clone with an empty HOME, alone on the machine, CI passed in 14 min 16 s at ba4fef1. Before
-release 1.1 it ran the flow through the whole placement stage and took 26 min 38 s at 70beea2.
+two parts side by side. The function part runs `signoff run --only
+lock,design,bench,coverage,mutants` (the five pulse runs count in coverage and mutants), the
+design and bench checks of the pulse variant, the model tests, the unit tests of the search and
+symbol engines, and the four-state simulation with its self test. The flow part runs synthesis,
+scan insertion, the floorplan, the power grid, global placement and the spare stage, then side by
+side the endpoint, constraint, macro and supply checks of the globally placed database, and on
+the spare stage's database the floorplan and spare check with its self test, `signoff run
+--early`, and the scan shift simulation through all ten chains. Timing repair, legalization, the
+clock tree and routing are left to `make signoff`. From a clean clone with an empty HOME, alone
+on the machine, CI passed in 27 min 33 s at 1ca5d76 (synthesis 2 min 32 s, power grid to the end
+of global placement 19 min 52 s, the spare stage 25 s, the checks after it about 4 min 45 s side
+by side; the function part runs beside the flow's chain and ends well before it).
 
 `make signoff` rebuilds everything to GDS (synthesis, scan, floorplan, power grid, global
-placement, placement, clock tree, route, ECO, stream), builds the hand-off views, runs the whole
-sign-off with `--record`, the symbol-window power and IR pass, the project's own checks, the
-slack table by mode (`make mode-slack`), the layout pictures (`make pictures`) and the clock
-report (`make clock-report`). `make handoff-check` then compares the timing views with the flat
-block. Other targets: `make synth`, `make global-place`, `make place`, `make route`, `make eco`,
-`make gds`, `make handoff`, `make lanes-N` (synthesis with N lanes), `make bench`, `make unit`,
-`make model-test`. A stage reruns when the content of its inputs changes. The flow runs at 8
-threads whatever `THREADS` is given on the command line, so that its results repeat, and the
-thread count of a check or report never marks a stage stale.
-
-Release 1.2's ECO is built after `make signoff` (which makes release 1.1's routed database, the
-ECO's start) by `make eco-signoff`: `make eco-sources` applies the patches in `eco/` to copies of
-the RTL, bench and model, `make eco-synth` synthesises the patched RTL, `make eco-reset` runs
-`eco/reset.tcl` on the routed database and streams its GDS into `build/eco_reset/`, `make
-eco-handoff` builds its hand-off files, and then come `signoff run
-signoff/marimba_rlm_reset_eco.toml --record`, its symbol-window power and IR pass, `make
-eco-checks` (pin map, clock report, scan shift simulation, the proofs on `core_open` with
-their self test, four-state simulation of the patched RTL), `make eco-gatesim-pulse` (the pulse
-runs on both netlists) and `make eco-paths` (slack at the patch's endpoints before and after). `make
-eco-handoff-check` compares the ECO's timing views with the flat block. `make eco-bench` runs the
-bench with the pulse runs on the patched RTL, and `make eco-bench-frozen` checks that every
-pulse run fails on the released RTL. CI runs release 1.1's checks only.
+placement, spares, placement, clock tree, route, ECO, stream), builds the hand-off views, runs the
+whole sign-off with `--record`, the symbol-window power and IR pass, and the project's own
+checks: the floorplan and spare check with its self tests, the clock and cell-mix check, the scan
+shift simulation, the four-state simulation, the proofs on `core_open` with their self test, the
+pulse runs on both netlists (`make gatesim-pulse`), the LEF pin check with its self test, then
+the slack table by mode (`make mode-slack`), the slack near the spares (`make spare-cost`), the
+layout pictures (`make pictures`) and the clock report (`make clock-report`). `make
+handoff-check` then compares the timing views with the flat block. Other targets: `make synth`,
+`make global-place`, `make spares`, `make place`, `make route`, `make eco`, `make gds`, `make
+handoff`, `make lanes-N` (synthesis with N lanes), `make bench` (the twelve runs and the five
+pulse runs), `make unit`, `make model-test`. A stage reruns when the content of its inputs
+changes. The flow runs at 8 threads whatever `THREADS` is given on the command line, so that its
+results repeat, and the thread count of a check or report never marks a stage stale.
 
 ## Known weak points
 
 - Releases up to 1.1 jam the input link on a `core_rst_n` pulse shorter than the core's
   15-cycle reset delay in mid-packet, and drop a waiting report; there a short pulse is allowed
-  only while the block is idle. Release 1.2 fixes it (Marimba-RLM interface, section Short core
-  reset pulse).
-- In release 1.2, the crossing from `core_rst_n` into `core_open_reg` is listed with the scheme
-  `other`, which sign-off takes on its reason and prints as not verified. The reason's condition
-  on the flop's input is proved on the ECO netlist (`make eco-core-open`, run 016); that the
-  core's reset synchronizer holds for two edges after the release comes from its RTL, and no
-  simulation models metastability.
-- Review C10's `scan_en` term is proved at `core_open_reg`'s input (run 016), but no simulation
-  watches `fab_in_ready` or `smp_rf_on` during shift, and equivalence compares with `scan_en`
-  at 0 only.
-- The four-state simulation runs on the patched RTL, not on the ECO netlist.
+  only while the block is idle. Release 1.2 fixes it by an ECO and release 1.3 in the RTL
+  (Marimba-RLM interface, section Short core reset pulse).
+- The crossing from `core_rst_n` into `core_open_reg` is listed with the scheme `other`, which
+  sign-off takes on its reason and prints as not verified. The reason's condition on the flop's
+  input is proved on the final netlist (`make core-open`, run 017); that the core's reset
+  synchronizer holds for two edges after the release comes from its RTL, and no simulation
+  models metastability. Tying the AO21's `gate_force` input either way fails neither proof, so
+  that term is covered by the pulse runs alone.
+- The five pulse runs are `[[extra_bench]]`, which sign-off counts for coverage and mutants but
+  not at a release. The figures that `--release` judges are the twelve runs' own.
+- Review C10's `scan_en` term is proved at `core_open_reg`'s input, but no simulation watches
+  `fab_in_ready` or `smp_rf_on` during shift, and equivalence compares with `scan_en` at 0 only.
 - The sample side's rewire (design review C9) cannot be seen at the ports, and the pair of
   pulses of review C12 is held to one outcome on both sides, not to a reset. No run places a
   report edge within the windows of review C11.
-- Four mutant survivors (1, 21, 22 and 29) change nothing that a test can see at the ports
-  (run 009). On the patched copy the pulse runs catch survivor 1. Sign-off's `patience` setting did not lengthen the 20 s CPU limits of the mutants
-  proof and analysis.
-- The Liberty views after the tag tell their late and early clock-to-output arcs apart by
-  `sdf_cond` labels, because OpenSTA keeps only one of two timing groups that differ in their
-  tables alone. Only OpenROAD, `sta` and sign-off's `rebuilt` and `corners` checks have read them.
-  Their clock pins are not swept over input slew, and the TT view is not compared with flat.
+- Mutant survivors 21, 22 and 29, and 92, 98 and 104 in control, change nothing that a test can
+  see at the ports. Sign-off's `patience` setting did not lengthen the 20 s CPU limits of the
+  mutants proof and analysis.
+- The spares' cost of a fix (about 60 ps inside a quarter, 100 ps at 40 um) and the slack
+  figures of the control registers rest on three fixes worked by hand on release 1.1's routed
+  database with estimated wires (design review S1 to S4). No spare has been used in a real
+  change yet.
+- The floorplan check gives a control quarter its own group from 50 control cells, the spare
+  stage from 40, so that legalization cannot move a quarter across the threshold. A quarter with
+  40 to 49 is not held to the 20 um rule.
+- CI takes 27 min 33 s alone on the machine (1ca5d76), against 14 min 16 s at ba4fef1 on the
+  machine before this one and the 20 minutes aimed at. The flow part is the critical path, and
+  global placement is 17 min 41 s of it: its first timing-driven pass rebuffers all 79,849
+  driver pins on one thread (562 s of a 933 s placement in a timed run at efe96ab). Nothing that
+  CI reads changed between ba4fef1 and efe96ab, and synthesis and scan insertion, also on one
+  thread, take about 2.5 times run 011's minute, so the growth is this machine's single-thread
+  speed. Running the checks after placement side by side saved 227 s. Making placement faster
+  changes the database, so it is left to the next base build with a full run.
+- The Liberty views tell their late and early clock-to-output arcs apart by `sdf_cond` labels,
+  because OpenSTA keeps only one of two timing groups that differ in their tables alone. Only
+  OpenROAD, `sta` and sign-off's `rebuilt` and `corners` checks have read them. Their clock pins
+  are not swept over input slew, and the TT view is not compared with flat.
 - The modem must not derate the block's instance again when it reads the views, because their
   arcs already carry the block's derates (integration notes, section Hand-off views).
-- The comparison with the RTL is not a full proof: 51 of 31,250 compare points rest on 20,000
-  random cycles in run 013, and 45 of 31,247 in run 015; both compare only with `scan_en` at 0.
-- The ECO's repairs on the extracted wires (sizing one stage a path, copying a slow buffer,
+- The comparison with the RTL is not a full proof: 43 of 31,247 compare points rest on 20,000 random
+  cycles in run 017, and it compares only with `scan_en` at 0.
+- The ECO stage's repairs on the extracted wires (sizing one stage a path, copying a slow buffer,
   hold buffers) are the project's own rules. Their effect is judged only after extraction.
 - Immediate assertions in `fft_unit.sv` and `link_quality.sv` are guarded only by `rst`, so they
   can fire at time 0 when flops start from random values before the first reset. RTL bench runs
