@@ -258,3 +258,34 @@ What this run did not do
 * The routed cost of the spares on an unchanged placement: the trial through routing was stopped.
 * A simulation that watches ``fab_in_ready`` or ``smp_rf_on`` during shift.
 * A fix with a spare: the review's three fixes are estimates on release 1.1's database.
+
+CI
+--
+
+CI took 27 min 27 s at efe96ab, against 14 min 16 s at ba4fef1. Timed step by step at efe96ab
+(on a busy machine), the flow part was the critical path and global placement 57% of it: its
+first timing-driven pass rebuffered all 79,849 driver pins on one thread, 562 s of a 933 s
+placement. No file that CI reads changed between ba4fef1 and efe96ab, and the single-thread
+steps (synthesis and scan insertion, 164 s against run 011's minute) show the slower machine.
+The checks after placement, 468 s one after another, now run side by side. At 1ca5d76, with the
+spare stage and the pulse runs added, CI passed from a clean clone with an empty HOME, alone on
+the machine, in 27 min 33 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - time
+   * - synthesis, scan, floorplan
+     - 2 min 43 s
+   * - power grid
+     - 2 min 11 s
+   * - global placement
+     - 17 min 41 s
+   * - spare stage
+     - 25 s
+   * - checks after it, side by side
+     - 4 min 44 s
+
+It stays over the 20 minutes aimed at. A faster global placement changes the database, so it is
+left to the next base build.
