@@ -276,10 +276,8 @@ the machine, in 27 min 33 s:
 
    * - part
      - time
-   * - synthesis, scan, floorplan
-     - 2 min 43 s
-   * - power grid
-     - 2 min 11 s
+   * - synthesis, scan, floorplan and power grid
+     - 4 min 43 s
    * - global placement
      - 17 min 41 s
    * - spare stage

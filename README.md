@@ -175,8 +175,8 @@ side the endpoint, constraint, macro and supply checks of the globally placed da
 the spare stage's database the floorplan and spare check with its self test, `signoff run
 --early`, and the scan shift simulation through all ten chains. Timing repair, legalization, the
 clock tree and routing are left to `make signoff`. From a clean clone with an empty HOME, alone
-on the machine, CI passed in 27 min 33 s at 1ca5d76 (synthesis 2 min 32 s, power grid to the end
-of global placement 19 min 52 s, the spare stage 25 s, the checks after it about 4 min 45 s side
+on the machine, CI passed in 27 min 33 s at 1ca5d76 (synthesis to the power grid 4 min 43 s,
+global placement 17 min 41 s, the spare stage 25 s, the checks after it about 4 min 45 s side
 by side; the function part runs beside the flow's chain and ends well before it).
 
 `make signoff` rebuilds everything to GDS (synthesis, scan, floorplan, power grid, global
