@@ -213,8 +213,8 @@ results repeat, and the thread count of a check or report never marks a stage st
 - The sample side's rewire (design review C9) cannot be seen at the ports, and the pair of
   pulses of review C12 is held to one outcome on both sides, not to a reset. No run places a
   report edge within the windows of review C11.
-- Mutant survivors 21, 22 and 29, and 92, 98 and 104 in control, change nothing that a test can
-  see at the ports. Sign-off's `patience` setting did not lengthen the 20 s CPU limits of the
+- Mutant survivors 21, 22 and 29 change nothing that a test can see at the ports (run 009). The
+  control survivors 92, 98 and 104 of run 017 were not analysed in this release. Sign-off's `patience` setting did not lengthen the 20 s CPU limits of the
   mutants proof and analysis.
 - The spares' cost of a fix (about 60 ps inside a quarter, 100 ps at 40 um) and the slack
   figures of the control registers rest on three fixes worked by hand on release 1.1's routed
