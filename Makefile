@@ -181,6 +181,7 @@ include tests/xsim.mk
 include tests/scan.mk
 include tests/unit/Makefile.search
 include tests/unit/Makefile.symbol
+include eco/eco.mk
 
 model-test:
 	python3 -m pytest -q model

@@ -171,8 +171,9 @@ Input packets
 
 A packet with any other type, or with a payload count other than the one in this table, is
 rejected. Its header and all the payload words that its count gives are taken and discarded,
-and the rejected-packet count rises by one (it saturates at 255). A packet is counted when it is
-decoded, so a bad packet that arrives during a wake-up shows in the report of the next one.
+and the rejected-packet count rises by one. A packet is counted when it is decoded, so a bad
+packet that arrives during a wake-up shows in the report of the next one (Rejected-packet count,
+under Report packet).
 
 Search configuration payload
 
@@ -268,7 +269,7 @@ One report is sent for each wake-up: a header and five payload words.
      - tag of the start packet
    * - header
      - 23:16
-     - rejected-packet count since the last core reset
+     - rejected-packet count since the previous report
    * - header
      - 0
      - miss: no valid peak after the retrigger
@@ -331,6 +332,48 @@ Bits not listed are 0. For a miss, word 1 gives the best peak of the wider windo
 and 3 and the SINR, index and BLER fields are 0. For an aborted wake-up, the miss and retriggered
 flags and words 1 to 4 are 0 except the lane count and the filtered BLER, which is the
 unchanged filter state, and the decision flags keep their last values.
+
+Rejected-packet count
+~~~~~~~~~~~~~~~~~~~~~
+
+Each report gives the number of packets rejected since the previous report, or since the last
+core reset for the first report after it. The count saturates at 255. A report takes the count in
+the cycle in which its header is written into the report FIFO, and clears it in the cycle after
+the report is committed there, that is, once its last word is written and the whole report is
+visible to the fab side. No packet is decoded between these two cycles, because packets wait in
+the input FIFO while a wake-up runs and the report ends the wake-up. At the ports, the report of
+wake-up n therefore counts the bad packets that lie between the start packets of wake-ups n - 1
+and n in the input stream, and every rejected packet is counted by exactly one report unless a
+reset drops that report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a packet rejected in the cycle in which a report takes the count
+     - cannot occur, because no packet is decoded from the start packet until the report is
+       committed
+   * - a bad packet that arrives while the report's later words are written
+     - waits in the input FIFO and is counted by the next report
+   * - a report that a fabric reset cuts off while it is written, so that it is written again
+       from its header
+     - the new header gives the same count, because the count is cleared only at the commit
+   * - a committed report that a fabric reset drops before it is sent
+     - its count is lost with it, and the next report counts from that report's commit
+   * - the report of a wake-up aborted by a sample domain reset
+     - takes and clears the count as any other report
+   * - 255 or more bad packets before one report
+     - the report gives 255, and the next report counts from 0 the packets rejected after it
+   * - a core reset between two reports
+     - the count returns to 0, and the next report counts the bad packets decoded after the reset
+       ends, one decoded in the first cycle after it included. A report dropped by the core reset
+       takes its count with it
+   * - a ``core_rst_n`` pulse that is no reset (Short core reset pulse)
+     - the count is kept
+   * - a burst of bad packets that spans two reports
+     - each packet is counted once, those ahead of the start packet by that wake-up's report and
+       those behind it by the next one
 
 Captured, dropped and search cycles depend on the timing of the sample stream. The rules are:
 captured plus dropped equals the number of samples taken at the port during the wake-up; for a

@@ -1,0 +1,91 @@
+# REJECTED-PACKET COUNT ECO
+# rtl/, tb/ and model/ stay as release 1.3 has them, so that make rebuilds its
+# database. The ECO's copies are made from them and the patches here.
+ECO_CONFIG := signoff/$(DESIGN)_rejects_eco.toml
+ECO_RTL := build/eco_rtl
+ECO_TB := build/eco_tb
+ECO_MODEL := build/eco_model
+ECO_DESIGN := build/eco_design.json
+ECO_RUNS_DESIGN := build/eco_design_runs.json
+ECO_STAMP := build/eco_sources/inputs.sha
+ECO_PATCHES := eco/rtl.diff eco/tb.diff eco/model.diff
+
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL)/%,$(wildcard rtl/*.sv))
+ECO_TB_FILES := $(patsubst tb/%,$(ECO_TB)/%,$(wildcard tb/*.sv))
+
+# The bench runs of the ECO configuration's second list: the pulse runs and
+# the runs of the new count. The new ones must fail on release 1.3's RTL.
+ECO_EXTRA_RUNS := $(shell python3 -c 'import tomllib; print(*(arg.removeprefix("+test=") for bench in \
+  tomllib.load(open("$(ECO_CONFIG)", "rb")).get("extra_bench", []) for arg in bench["plusargs"]))')
+ECO_NEW_RUNS := $(filter-out $(BENCH_PULSE_RUNS),$(ECO_EXTRA_RUNS))
+
+.PHONY: eco-sources eco-vectors eco-model-test eco-bench eco-bench-frozen eco-xsim eco-function eco-synth
+
+$(ECO_STAMP): FORCE
+	$(call stamp,,$(wildcard rtl/*.sv tb/*.sv model/*.py) design.json $(ECO_PATCHES) eco/eco.mk $(ECO_CONFIG))
+
+# The second design file lists the extra runs as its bench, so that gatesim
+# runs them on both netlists (variant runs=extra).
+$(ECO_DESIGN) $(ECO_RUNS_DESIGN) &: $(ECO_STAMP)
+	rm -rf $(ECO_RTL) $(ECO_TB) $(ECO_MODEL)
+	mkdir -p $(ECO_RTL) $(ECO_TB) $(ECO_MODEL)/model
+	cp rtl/*.sv $(ECO_RTL)/
+	cp -r tb/* $(ECO_TB)/
+	cp model/*.py $(ECO_MODEL)/model/
+	patch -s -p2 -d $(ECO_RTL) < eco/rtl.diff
+	patch -s -p2 -d $(ECO_TB) < eco/tb.diff
+	patch -s -p2 -d $(ECO_MODEL)/model < eco/model.diff
+	ln -s $(CURDIR)/tests $(ECO_MODEL)/tests
+	python3 -c 'import json; design = json.load(open("design.json")); \
+	  design["files"] = ["$(ECO_RTL)/*.sv"]; design["bench"]["files"] = ["$(ECO_TB)/*.sv"]; \
+	  design["model"] = "$(ECO_MODEL)/model/marimba_model.py"; json.dump(design, open("$(ECO_DESIGN)", "w"), indent=2); \
+	  design["bench"]["plusargs"] = ["+test=" + run for run in "$(ECO_EXTRA_RUNS)".split()]; \
+	  json.dump(design, open("$(ECO_RUNS_DESIGN)", "w"), indent=2)'
+
+eco-sources: $(ECO_DESIGN)
+
+# The patched RTL's synthesis, by the released synthesis script. equiv
+# compares the ECO's netlist with it.
+ECO_SYNTH := build/eco_synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH)/$(DESIGN).v
+
+$(ECO_SYNTH)/inputs.sha: FORCE $(ECO_DESIGN) $(KIT_LIBS)
+	$(call stamp,LANES=$(LANES),$(ECO_RTL_FILES) flow/synth.tcl flow/settings.tcl $(KIT_LIBS))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH)/inputs.sha
+	SYNTH_DIR=$(ECO_SYNTH) LANES=$(LANES) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -l $(ECO_SYNTH)/synth.log -c flow/synth.tcl
+	@cat $(ECO_SYNTH)/cells.txt
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# The new runs' case files are committed in tests/cases, written by the
+# patched generator. The patched model test checks that every case file is
+# current.
+eco-vectors: $(ECO_DESIGN)
+	python3 $(ECO_MODEL)/model/make_vectors.py --output tests/cases $(ECO_NEW_RUNS)
+
+eco-model-test: $(ECO_DESIGN)
+	python3 -m pytest -q -p no:cacheprovider $(ECO_MODEL)/model
+
+eco-bench: $(ECO_DESIGN)
+	$(MAKE) bench BENCH_BUILD=build/eco_bench BENCH_RTL="$(ECO_RTL_FILES)" BENCH_FILES="$(ECO_TB_FILES)" \
+	  BENCH_TESTS="$(BENCH_RUNS) $(ECO_EXTRA_RUNS)"
+
+# The patched testbench on release 1.3's RTL must fail every new run.
+eco-bench-frozen: $(ECO_DESIGN)
+	@mkdir -p build/eco_bench_frozen
+	$(MAKE) bench BENCH_BUILD=build/eco_bench_frozen BENCH_FILES="$(ECO_TB_FILES)" \
+	  BENCH_TESTS="$(ECO_NEW_RUNS)" | tee build/eco_bench_frozen/summary.txt || true
+	@test -n "$(ECO_NEW_RUNS)" || { echo "$(ECO_CONFIG) lists no new runs"; exit 1; }
+	@for test in $(ECO_NEW_RUNS); do \
+	  grep -q '^BENCH FAIL' build/eco_bench_frozen/$$test.log \
+	    || { echo "$$test does not fail on release 1.3's RTL"; exit 1; }; \
+	done; echo "every new run fails on release 1.3's RTL"
+
+eco-xsim: $(ECO_DESIGN)
+	$(MAKE) xsim XSIM_BUILD=build/eco_xsim XSIM_RTL="$(ECO_RTL_FILES)"
+
+# The function checks of the patched copies, before the layout exists.
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/rejects_eco_function
