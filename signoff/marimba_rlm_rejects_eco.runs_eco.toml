@@ -1,0 +1,1 @@
+design = "build/eco_design.json"
