@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and again later for
 resets, crossings and power, and for the spare cells before release 1.3 was built (rows S1 to
-S7, three late fixes worked through the plan on release 1.1's routed database). Each row gives the failing case that was shown, its severity, the
+S7, three late fixes worked through the plan on release 1.1's routed database), and for the
+per-report rejected-packet count before its RTL was written (rows E1 to E11, on the proposed RTL
+change, the interface note and the spares that the change takes from release 1.3's database). Each row gives the failing case that was shown, its severity, the
 fix taken into the plan, and the test or run that covers it.
 
 .. list-table::
@@ -280,3 +282,95 @@ fix taken into the plan, and the test or run that covers it.
      - Text: the inverter that turns QN into Q is named.
      - the clock tree stage stops unless each ENA comes from a flop on ``core_clk`` through
        buffers and inverters only; sign-off's gating checks
+   * - E1
+     - The ``rejected[7:0]`` registers are clocked from ``clknet_leaf_6`` of ``clk_free_cg_cfg``.
+       If a regional gate on that branch were closed in the cycle in which ``report_done`` is
+       high, the clear would be lost (one bad packet, report 1 gives 1, then a wake-up with no bad
+       packet, report 2 gives 1 instead of 0), and equivalence could not see it.
+     - high
+     - None needed. ``clk_free_cg_cfg`` is the free branch of the configuration region: its path
+       in release 1.3's database runs from the trunk through buffers only (``clk_pad_24``,
+       ``clk_free_cg_cfg``, ``clkbuf_0``, ``clkbuf_1_0``, ``clkbuf_leaf_6``), and ``done_reg`` is on
+       ``clkbuf_leaf_4`` of the same branch, so both are clocked in every cycle.
+     - the ECO's bench runs with a wake-up that has no bad packet after one that had, on the
+       patched RTL and on the ECO netlist (gatesim)
+   * - E2
+     - The proposed note said that every rejected packet is counted by exactly one report, but a
+       fabric or core reset empties the input FIFO, so a bad packet waiting there is never
+       decoded and never counted.
+     - medium
+     - Text. The count is of packets decoded. The note says that packets emptied by a reset, and
+       the rest of a packet cut by a core reset, are never counted, and has a row for them.
+     - the ECO's bench runs with resets while bad packets wait
+   * - E3
+     - The new paths from ``done_reg`` through the AND2 (and for bits 2 to 6 the INV) to the
+       count registers were not timed, and the plan's figures give about 100 ps at SS for bits
+       2 to 6, not 90. The remaining loads of ``net9767`` and ``net9710`` get faster.
+     - medium
+     - The ECO database is timed as a whole from its own extraction before it is taken, and
+       ``make eco-paths`` reports setup at SS and hold at FF from ``done_reg`` and ``rst_reg`` at
+       every changed pin. A ``BUFx2`` of group 37 in the ``done_n`` leg is held in reserve for
+       hold.
+     - ``make eco-paths``; sign-off slack in both modes at SS and FF on the ECO database
+   * - E4
+     - The proposed rule would turn the floorplan check into a listing once any spare is in use,
+       so a later change could leave a control quarter's nearest spare of a needed kind 37 um
+       away and no check would fail.
+     - medium
+     - Plan and check. The group rules hold for the groups as the spare stage placed them. With
+       spares in use, every site must lie within 40 um of an unused spare of each kind of the mix
+       (``AO21x1`` and ``OA21x2`` count as ``AND2x2``), and the check lists each control quarter
+       whose nearest spare of a kind lies beyond 20 um, and the spares in use by group.
+     - ``make check-floorplan`` on the ECO database, and its self test
+   * - E5
+     - The proposed note split a report in flight at a fabric reset into a rewritten and a lost
+       case by internal core cycles, which a testbench cannot tell apart at the ports.
+     - medium
+     - Text. A report not fully sent at ``fab_rst_n`` either arrives whole with its count or is
+       lost with it, and in both cases the next report counts the bad packets decoded after the
+       start packet of the wake-up whose report was in flight.
+     - the ECO's bench run that asserts ``fab_rst_n`` across a report and checks the next report
+       exactly
+   * - E6
+     - The core reset row counted a bad packet decoded in the first core cycle after the reset,
+       which the ports cannot place, and the table had no row for a pulse that the core may or may
+       not take as a reset.
+     - low
+     - Text. The row names the first ``fab_clk`` cycle with ``fab_in_ready`` high after the
+       reset, and a new row keeps or clears the count together with the configuration.
+     - the ECO's bench run with a core reset and a bad packet at the first ready cycle
+   * - E7
+     - The bit-by-bit argument holds only if each of the eight gates that take the reset drives
+       its own bit alone and ``done_reg`` is itself cleared by ``rst``.
+     - low
+     - Checked in the ECO script, which stops unless each moved pin's gate reaches only its own
+       count register. ``done_reg`` is cleared by ``rst`` in the RTL.
+     - sign-off ``equiv`` of the ECO netlist against the patched RTL's synthesis; the four-state
+       simulation of the patched RTL
+   * - E8
+     - A header taken in the cycle in which ``report_done`` is high would be lost without trace,
+       because the clear has priority. The note says it cannot occur, and no port run shows it.
+     - low
+     - A testbench assertion that ``header_take`` and ``report_done`` are never high together.
+     - every bench run of the ECO's bench
+   * - E9
+     - Spare budget: group 37 holds one ``AND2x2`` and three ``INVx1``, and the change takes one
+       of each. No register is needed, because ``done`` is already a registered pulse in the
+       cycle after the commit.
+     - low
+     - None.
+     - ``make check-floorplan`` on the ECO database; sign-off DRC, LVS and antennas
+   * - E10
+     - The extra load on ``done_reg``'s output (about 3.6 fF) adds about 20 ps at SS and only adds
+       to its 16.3 ps of hold to a scan input.
+     - low
+     - None.
+     - sign-off slew, capacitance and slack on the ECO database
+   * - E11
+     - The other rows of the note can be run from the ports: bad packets during a wake-up, the
+       report of an aborted wake-up, 255 and more rejects, a burst across a start packet, a short
+       pulse and committed reports dropped by a fabric reset. The same-cycle reject and the
+       rewrite from the header cannot be made on purpose (E5, E8).
+     - low
+     - None.
+     - the ECO's bench runs

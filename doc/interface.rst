@@ -342,9 +342,10 @@ the cycle in which its header is written into the report FIFO, and clears it in 
 the report is committed there, that is, once its last word is written and the whole report is
 visible to the fab side. No packet is decoded between these two cycles, because packets wait in
 the input FIFO while a wake-up runs and the report ends the wake-up. At the ports, the report of
-wake-up n therefore counts the bad packets that lie between the start packets of wake-ups n - 1
-and n in the input stream, and every rejected packet is counted by exactly one report unless a
-reset drops that report.
+wake-up n therefore counts the bad packets decoded between the start packets of wake-ups n - 1
+and n, and every rejected packet is counted by exactly one report unless a reset drops that
+report. Packets that a fabric or core reset empties from the input FIFO are never decoded and
+never counted, and neither is the rest of a packet cut by a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -356,21 +357,28 @@ reset drops that report.
        committed
    * - a bad packet that arrives while the report's later words are written
      - waits in the input FIFO and is counted by the next report
-   * - a report that a fabric reset cuts off while it is written, so that it is written again
-       from its header
-     - the new header gives the same count, because the count is cleared only at the commit
-   * - a committed report that a fabric reset drops before it is sent
-     - its count is lost with it, and the next report counts from that report's commit
+   * - a report that is not fully sent when ``fab_rst_n`` is asserted
+     - the report either arrives after the reset, whole and with its count, or is lost with its
+       count, and either may happen. A report that the reset cuts off while it is written is
+       written again from its header with the same count, because the count is cleared only at
+       the commit, and a committed report that the reset empties from the report FIFO is lost.
+       In both cases the next report counts the bad packets decoded after the start packet of
+       the wake-up whose report was in flight
+   * - bad packets waiting in the input FIFO when a fabric or core reset is asserted
+     - are emptied by the reset and counted by no report
    * - the report of a wake-up aborted by a sample domain reset
      - takes and clears the count as any other report
    * - 255 or more bad packets before one report
      - the report gives 255, and the next report counts from 0 the packets rejected after it
    * - a core reset between two reports
-     - the count returns to 0, and the next report counts the bad packets decoded after the reset
-       ends, one decoded in the first cycle after it included. A report dropped by the core reset
-       takes its count with it
+     - the count returns to 0, and the next report counts the bad packets decoded after the
+       reset, a bad packet offered in the first ``fab_clk`` cycle in which ``fab_in_ready`` is
+       high after the reset included. A report dropped by the core reset takes its count with it
    * - a ``core_rst_n`` pulse that is no reset (Short core reset pulse)
      - the count is kept
+   * - a ``core_rst_n`` pulse, or a pair of pulses, that the core may or may not take as a reset
+       (Short core reset pulse)
+     - the count is kept or cleared together with the configuration and the filter
    * - a burst of bad packets that spans two reports
      - each packet is counted once, those ahead of the start packet by that wake-up's report and
        those behind it by the next one
