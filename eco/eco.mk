@@ -89,3 +89,43 @@ eco-xsim: $(ECO_DESIGN)
 eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/rejects_eco_function
+
+# THE METAL-ONLY ECO
+# eco/rejects.tcl connects two spares on release 1.3's routed database and
+# leaves the nets whose pins changed without wires; eco/route_nets.py routes
+# them in a scratch session with every other wire held; eco/copy_nets.py
+# copies their wires into the edited database; eco/finish.tcl writes the
+# database, netlist, DEF and parasitics. Each step keeps its own database
+# and redoes itself when its inputs' content changes.
+ECO_OUT := $(BUILD_DIR)/eco_rejects
+ECO_LEFS := $(STREAM_LEFS)
+ECO_ENV = $(FLOW_ENV) FLOW_SDC=$(FLOW_SDC) ECO_START=$(BUILD_DIR)/eco ECO_OUT=$(ECO_OUT) ECO_LEFS="$(ECO_LEFS)"
+eco_step = @echo "$(1) > $(ECO_OUT)/$(2).log"; \
+  $(ECO_ENV) $(1) > $(ECO_OUT)/$(2).log 2>&1 || { rm -f $@; tail -n 30 $(ECO_OUT)/$(2).log; exit 1; }
+
+$(ECO_OUT)/edit.odb: $(BUILD_DIR)/eco/marimba_rlm.odb $(KIT_LIBS) \
+    $(call stage_stamp,eco_rejects/edit,eco/rejects.tcl flow/settings.tcl $(FUNC_SDC))
+	$(call eco_step,$(FLOW_OPENROAD) -no_init eco/rejects.tcl,edit)
+	@cat $(ECO_OUT)/patch.rpt
+
+$(ECO_OUT)/scratch.odb: $(ECO_OUT)/edit.odb $(call stage_stamp,eco_rejects/route,eco/route_nets.py)
+	$(call eco_step,openroad -python -exit eco/route_nets.py,route)
+
+$(ECO_OUT)/routed.odb: $(ECO_OUT)/scratch.odb $(call stage_stamp,eco_rejects/copy,eco/copy_nets.py)
+	$(call eco_step,openroad -python -exit eco/copy_nets.py,copy)
+	@cat $(ECO_OUT)/routed_nets.txt
+
+$(ECO_OUT)/marimba_rlm.odb: $(ECO_OUT)/routed.odb $(KIT_LIBS) \
+    $(call stage_stamp,eco_rejects/finish,eco/finish.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC))
+	$(call eco_step,$(FLOW_OPENROAD) -no_init eco/finish.tcl,finish)
+
+$(ECO_OUT)/marimba_rlm.v $(ECO_OUT)/marimba_rlm.def $(ECO_OUT)/marimba_rlm.spef: $(ECO_OUT)/marimba_rlm.odb ;
+
+$(ECO_OUT)/marimba_rlm.gds: $(ECO_OUT)/marimba_rlm.odb flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_OUT)/marimba_rlm.def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(STREAM_LEFS) --gds $(STREAM_GDS) \
+	  --allow-empty 'fake(ram|regfile).*' --out $@ > $(ECO_OUT)/stream.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(ECO_OUT)/stream.log; exit 1; }
+
+.PHONY: eco-rejects
+eco-rejects: $(ECO_OUT)/marimba_rlm.gds $(ECO_SYNTH_NETLIST)

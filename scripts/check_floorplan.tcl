@@ -397,11 +397,15 @@ if {!$scan_flops} {
 # 40 um of a group's center, and a quarter tile with 50 or more cells of the
 # control logic has a group of its own, whose sites lie within 20 um of one.
 # The spare stage gives a quarter its group from 40 such cells, so that
-# legalization cannot move a quarter across the check's threshold. A spare
-# with a pin on a net of the design is in use: its pins are left to the
-# change that used it, and its group is no longer full.
+# legalization cannot move a quarter across the check's threshold. These
+# rules hold for the groups as the spare stage placed them. A spare with a
+# pin on a net of the design is in use: its pins are left to the change that
+# used it, its group is no longer full, and every site must then still lie
+# within 40 um of an unused spare of each kind.
 set before $failures
 set in_use 0
+set used_cells [dict create]
+set unused_kinds [dict create]
 set group_mix {DFFHQNx1 2 INVx1 3 BUFx2 1 NAND2x1 2 NOR2x1 2 AND2x2 1 OR2x2 1 AO21x1 1 OA21x2 1 AO22x1 1 XNOR2x1 2 XOR2x1 1 TIELOx1 5}
 set tie_fanout 8
 set groups [dict create]
@@ -432,11 +436,15 @@ dict for {group cells} $groups {
         }
       }
     }
+    set kind [regsub {_ASAP7_75t_.*$} $master ""]
     if {$used} {
       incr in_use
       set full 0
+      dict lappend used_cells $group "[$inst getName] ($kind)"
+    } elseif {$kind ne "TIELOx1"} {
+      dict lappend unused_kinds $group $kind
     }
-    dict incr found [regsub {_ASAP7_75t_.*$} $master ""]
+    dict incr found $kind
     lassign [$inst getLocation] x y
     incr sum_x $x
     incr sum_y $y
@@ -498,9 +506,7 @@ dict for {group cells} $groups {
   if {[llength $cells] != 23} {
     fail "spare group $group has [llength $cells] cells, the plan gives 23"
   }
-  if {$full} {
-    lappend centers [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}] $group]
-  }
+  lappend centers [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}] $group $full]
 }
 
 # Every spare still stands where the spare stage put it.
@@ -525,8 +531,10 @@ if {$moved} {
 }
 odb::dbDatabase_destroy $spare_db
 
-proc nearest_group {x y} {
-  global centers
+proc nearest_group {x y {centers ""}} {
+  if {$centers eq ""} {
+    set centers $::centers
+  }
   set best ""
   foreach center $centers {
     set distance [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
@@ -595,9 +603,93 @@ if {$worst > 40 * $dbu} {
 if {$worst_dense > 20 * $dbu} {
   fail [format "a site of a control quarter lies %.1f um from the nearest spare group, more than 20 um" [um $worst_dense]]
 }
+
+# SPARES IN USE
+# AO21x1 and OA21x2 serve as AND2x2 with their third input left on its tie.
+# Only a kind that some group has run out of needs its distances measured
+# again: for the others every group still serves.
+set full_groups [lmap center $centers {if {![lindex $center 3]} continue; lindex $center 2}]
+if {$in_use} {
+  dict for {group cells} $used_cells {
+    puts "spares in use in group $group: [join $cells {, }]"
+  }
+  puts "full groups: [llength $full_groups] of [llength $centers] ([join [lsort -integer $full_groups] { }])"
+  set serves {AND2x2 {AND2x2 AO21x1 OA21x2}}
+  foreach kind {DFFHQNx1 INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AO21x1 OA21x2 AO22x1 XNOR2x1 XOR2x1} {
+    set takers [expr {[dict exists $serves $kind] ? [dict get $serves $kind] : [list $kind]}]
+    set serving {}
+    foreach center $centers {
+      set group [lindex $center 2]
+      set left [expr {[dict exists $unused_kinds $group] ? [dict get $unused_kinds $group] : {}}]
+      if {[llength [lmap taker $takers {if {$taker ni $left} continue; set taker}]]} {
+        lappend serving $center
+      }
+    }
+    if {[llength $serving] == [llength $centers]} {
+      continue
+    }
+    if {![llength $serving]} {
+      fail "no unused spare serves as $kind"
+      continue
+    }
+    set kind_worst 0
+    set quarter_worst [dict create]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $dbu} {
+        set distance [nearest_group $x $y $serving]
+        set kind_worst [expr {max($kind_worst, $distance)}]
+        foreach area $dense {
+          lassign $area x_lo y_lo x_hi y_hi
+          if {$x >= $x_lo && $x < $x_hi && $y >= $y_lo && $y < $y_hi} {
+            dict set quarter_worst $area [expr {max($distance, [expr {[dict exists $quarter_worst $area] ? [dict get $quarter_worst $area] : 0}])}]
+          }
+        }
+      }
+    }
+    if {$kind_worst > 40 * $dbu} {
+      fail [format "a row site lies %.1f um from the nearest unused spare serving as %s, more than 40 um" [um $kind_worst] $kind]
+    } else {
+      pass [format "every site within %.1f um of an unused spare serving as %s (%d groups)" [um $kind_worst] $kind [llength $serving]]
+    }
+    dict for {area distance} $quarter_worst {
+      if {$distance > 20 * $dbu} {
+        lassign $area x_lo y_lo
+        puts [format "control quarter at %.1f %.1f um: its farthest site lies %.1f um from an unused spare serving as %s" \
+          [um $x_lo] [um $y_lo] [um $distance] $kind]
+      }
+    }
+  }
+  # A control quarter whose own group is in use has lost its nearest full
+  # group. Its farthest site's distance to a full group is listed.
+  set full_centers [lmap center $centers {if {![lindex $center 3]} continue; set center}]
+  foreach area $dense {
+    lassign $area x_lo y_lo x_hi y_hi
+    foreach center $centers {
+      lassign $center x y group full
+      if {$full || $x < $x_lo || $x >= $x_hi || $y < $y_lo || $y >= $y_hi} {
+        continue
+      }
+      set far 0
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$row_y < $y_lo || $row_y >= $y_hi} {
+          continue
+        }
+        for {set site_x [expr {int($x_lo)}]} {$site_x < $x_hi} {incr site_x $dbu} {
+          set far [expr {max($far, [nearest_group $site_x $row_y $full_centers])}]
+        }
+      }
+      puts [format "control quarter at %.1f %.1f um lost its own full group %s; its farthest site lies %.1f um from a full group" \
+        [um $x_lo] [um $y_lo] $group [um $far]]
+    }
+  }
+}
 if {$failures == $before} {
-  pass [format "%d spare groups of 23 cells, %d full, %d spares in use, every site within %.1f um of a full group, control quarters (%d) within %.1f um" \
-    [dict size $groups] [llength $centers] $in_use [um $worst] [llength $dense] [um $worst_dense]]
+  pass [format "%d spare groups of 23 cells, %d full, %d spares in use, every site within %.1f um of a group, control quarters (%d) within %.1f um" \
+    [dict size $groups] [llength $full_groups] $in_use [um $worst] [llength $dense] [um $worst_dense]]
 }
 
 if {$failures} {
