@@ -60,9 +60,13 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 
 # The new runs' case files are committed in tests/cases, written by the
 # patched generator. The patched model test checks that every case file is
-# current.
+# current. The new count changes the reports of back_to_back, so the patched
+# generator writes that run under the name back_to_back_rejects, which the
+# patched bench reads for it.
+ECO_RENAMED_RUNS := back_to_back
+
 eco-vectors: $(ECO_DESIGN)
-	python3 $(ECO_MODEL)/model/make_vectors.py --output tests/cases $(ECO_NEW_RUNS)
+	python3 $(ECO_MODEL)/model/make_vectors.py --output tests/cases $(ECO_NEW_RUNS) $(ECO_RENAMED_RUNS)
 
 eco-model-test: $(ECO_DESIGN)
 	python3 -m pytest -q -p no:cacheprovider $(ECO_MODEL)/model
