@@ -1,6 +1,6 @@
 diff -ru a/tb/dfe_driver.sv b/tb/dfe_driver.sv
 --- a/tb/dfe_driver.sv	2026-12-24 15:07:03.269441167 +0000
-+++ b/tb/dfe_driver.sv	2026-12-24 15:15:28.529659208 +0000
++++ b/tb/dfe_driver.sv	2026-12-24 15:15:28.524430874 +0000
 @@ -19,9 +19,6 @@
  );
  
@@ -37,7 +37,7 @@ diff -ru a/tb/dfe_driver.sv b/tb/dfe_driver.sv
    // A sample counts only when no reset is asserted, because the block drops it otherwise.
 diff -ru a/tb/fabric_driver.sv b/tb/fabric_driver.sv
 --- a/tb/fabric_driver.sv	2026-12-24 15:07:03.269562905 +0000
-+++ b/tb/fabric_driver.sv	2026-12-24 15:15:28.529724585 +0000
++++ b/tb/fabric_driver.sv	2026-12-24 15:15:28.524497468 +0000
 @@ -17,9 +17,6 @@
  );
  
@@ -79,8 +79,16 @@ diff -ru a/tb/fabric_driver.sv b/tb/fabric_driver.sv
    always @(posedge fab_clk) begin
 diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
 --- a/tb/marimba_rlm_tb.sv	2026-12-24 15:07:03.269622281 +0000
-+++ b/tb/marimba_rlm_tb.sv	2026-12-24 15:15:28.789544540 +0000
-@@ -196,6 +196,7 @@
++++ b/tb/marimba_rlm_tb.sv	2026-12-24 15:15:34.369343322 +0000
+@@ -23,6 +23,7 @@
+   localparam int PULSE_IN_WAKEUP = 8;
+   localparam int PULSE_IN_SYMBOLS = 9;
+   localparam int PULSE_PAIR_IN_PACKET = 10;
++  localparam int WORDS_DURING_WRITE = 11;
+ 
+   // core_rst_n pulse lengths in core_clk cycles
+   localparam int PULSE_MAY_RESET = 10;
+@@ -196,6 +197,7 @@
  
    // CASE FILES
    string       test;
@@ -88,7 +96,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
    logic [32:0] info [INFO_WORDS];
    logic [64:0] expected [REPORTS * 6];
    int          wake_count;
-@@ -223,7 +224,10 @@
+@@ -223,7 +225,10 @@
      int    file;
      int    count;
  
@@ -100,7 +108,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      file = $fopen(path, "r");
      if (file == 0)
        $fatal(1, "BENCH FAIL: cannot read %s", path);
-@@ -232,7 +236,7 @@
+@@ -232,7 +237,7 @@
        info[i] = {1'b1, 32'd0};
      $readmemh(path, info);
  
@@ -109,7 +117,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      file = $fopen(path, "r");
      if (file == 0)
        $fatal(1, "BENCH FAIL: cannot read %s", path);
-@@ -243,7 +247,7 @@
+@@ -243,7 +248,7 @@
  
      for (int i = 0; i < 4; i++)
        if (info[i][32])
@@ -118,7 +126,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      wake_count = int'(info[0][31:0]);
      sample_words = int'(info[2][31:0]);
      report_count = int'(info[3][31:0]);
-@@ -252,11 +256,11 @@
+@@ -252,11 +257,11 @@
               test, wake_count, report_count, sample_words);
      if (int'(info[1][31:0]) != packet_words)
        $fatal(1, "BENCH FAIL: %s_packets.hex holds %0d words, the info file says %0d",
@@ -132,7 +140,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
        first_sample[w] = int'(info[4 + 9 * w][31:0]);
        start_word[w] = int'(info[4 + 9 * w + 2][31:0]);
        wake_kind[w] = int'(info[4 + 9 * w + 3][31:0]);
-@@ -265,16 +269,17 @@
+@@ -265,16 +270,20 @@
        resume_word[w] = int'(info[4 + 9 * w + 7][31:0]);
        spacing[w] = int'(info[4 + 9 * w + 8][31:0]);
        if ((reset_kind[w] == CORE_PULSE || reset_kind[w] == PULSE_REPORT_WAITING) && resume_word[w] != start_word[w])
@@ -150,11 +158,14 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
 +        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pulse whose outcome is not stated", cases, w);
      end
  
++    for (int w = 0; w < wake_count; w++)
++      if (reset_kind[w] == WORDS_DURING_WRITE && !(w > 0 && (wake_kind[w - 1] == FULL || wake_kind[w - 1] == ABORTED)))
++        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d no report ahead to wait behind", cases, w);
 +
      count = 0;
      for (int w = 0; w < wake_count; w++) begin
        if (wake_kind[w] == FULL || wake_kind[w] == ABORTED) begin
-@@ -283,10 +288,10 @@
+@@ -283,10 +292,10 @@
        end
      end
      if (count != report_count)
@@ -167,7 +178,116 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
    endtask
  
    // SEARCH CONFIGURATION OF EACH WAKE-UP
-@@ -854,6 +859,10 @@
+@@ -603,7 +612,7 @@
+     int point;
+ 
+     point = reset_kind[wake] == PULSE_IN_WAKEUP ? PULSE_SAMPLES
+-          : reset_kind[wake] == PULSE_IN_SYMBOLS ? 1 : reset_point[wake];
++          : reset_kind[wake] == PULSE_IN_SYMBOLS || waits_for_room(reset_kind[wake]) ? 1 : reset_point[wake];
+     reset_samples = point;
+     reset_wake = wake;
+     reset_pending = 1'b1;
+@@ -659,6 +668,8 @@
+         first_word_after_pulse(sent, 0);
+         gap_percent = 30;
+       end
++      WORDS_DURING_WRITE:
++        room_for_report(wake);
+       SMP_RESET: begin
+         @(negedge smp_clk);
+         $display("sample reset at %0t, %0d samples into wake-up %0d", $realtime, taken[wake], wake);
+@@ -691,7 +702,10 @@
+   task automatic run_resets();
+     for (int w = 0; w < wake_count; w++) begin
+       if (reset_kind[w] != NO_RESET && !pulse_before_start(reset_kind[w])) begin
+-        limit = w + 1 < wake_count ? start_word[w + 1] : packet_words;
++        if (waits_for_room(reset_kind[w]))
++          limit = start_word[w] + 1;
++        else
++          limit = w + 1 < wake_count ? start_word[w + 1] : packet_words;
+         reset_in_traffic(w);
+       end
+     end
+@@ -806,23 +820,72 @@
+   endtask
+ 
+   // LOST REPORTS
+-  // Such a report waits at the port, never taken, until the fabric reset that drops it.
++  // Such a report waits at the port, never taken, until the fabric reset that drops it. A full
++  // report that the next report waits behind is also held whole until the next wake-up's own
++  // task takes its first words.
+   task automatic hold_lost_reports();
+     int earlier;
+     earlier = 0;
+     for (int w = 0; w < wake_count; w++) begin
+-      if (wake_kind[w] == LOST) begin
++      if (wake_kind[w] == LOST || w + 1 < wake_count && reset_kind[w + 1] == WORDS_DURING_WRITE) begin
+         while (!(reports == earlier && partial == 0))
+           @(posedge fab_clk);
+         ready_percent = 0;
+-        @(negedge fab_rst_n);
+-        ready_percent = 70;
+-      end else if (wake_kind[w] != NO_REPORT) begin
+-        earlier++;
++        if (wake_kind[w] == LOST) begin
++          @(negedge fab_rst_n);
++          ready_percent = 70;
++        end else begin
++          while (reports == earlier)
++            @(posedge fab_clk);
++        end
+       end
++      if (wake_kind[w] == FULL || wake_kind[w] == ABORTED)
++        earlier++;
+     end
+   endtask
+ 
++  // REPORT WAITING FOR ROOM
++  // The report FIFO holds eight words, so while the report ahead waits whole at the port, the
++  // report of this wake-up has no room for its six words. Taking four words of the report ahead
++  // makes that room. The words behind this start are held back until then. For kind 11 they are
++  // offered so that the first moves on the edge of the fourth word, and the rest of the report
++  // ahead is then taken.
++  localparam int ROOM_WORDS = 4;
++
++  function automatic logic waits_for_room(int kind);
++    return kind == WORDS_DURING_WRITE;
++  endfunction
++
++  task automatic room_for_report(int wake);
++    real fourth_ns;
++
++    while (smp_rf_on)
++      @(posedge smp_clk);
++    #(REPORT_DUE_CYCLES * core_period_ns);
++    @(negedge fab_clk);
++    if (!(fab_out_valid && partial == 0))
++      fail($sformatf("the report ahead of wake-up %0d is not waiting whole at the port", wake));
++
++    // Sampled just after each edge, so that the held words meet the edge of the fourth word
++    ready_percent = 100;
++    do begin
++      @(posedge fab_clk);
++      #0.01;
++      if (partial == ROOM_WORDS - 1) begin
++        gap_percent = 0;
++        limit = wake + 1 < wake_count ? start_word[wake + 1] : packet_words;
++      end
++    end while (partial < ROOM_WORDS);
++    fourth_ns = $realtime - 0.01;
++
++    $display("word %0d of the report ahead of wake-up %0d taken at %0t, with %0d words behind its start",
++             ROOM_WORDS, wake, fourth_ns, sent - start_word[wake] - 1);
++    while (partial != 0)
++      @(posedge fab_clk);
++    ready_percent = 70;
++    gap_percent = 30;
++  endtask
++
+   // RUN
+   logic reset_pending = 1'b0;
+   logic reset_over = 1'b0;
+@@ -854,6 +917,10 @@
      $timeformat(-9, 1, " ns", 0);
      if (!$value$plusargs("test=%s", test))
        test = "clean";
@@ -178,3 +298,12 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      #0.01;
      read_case();
      scan_packets();
+@@ -872,7 +939,7 @@
+     watchdog_us = 50;
+     for (int w = 0; w < wake_count; w++) begin
+       watchdog_us += spacing[w] > 1 ? 250 : 60;
+-      if (reset_kind[w] == FAB_RESET_HELD || reset_kind[w] == PULSE_REPORT_WAITING)
++      if (reset_kind[w] == FAB_RESET_HELD || reset_kind[w] == PULSE_REPORT_WAITING || waits_for_room(reset_kind[w]))
+         watchdog_us += 40;
+     end
+     $display("test %s: %0d wake-ups, %0d reports, %0d packet words, core period %0.4f ns",

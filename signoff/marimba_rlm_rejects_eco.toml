@@ -74,4 +74,6 @@ plusargs = [
   "+test=reset_pulse_band",
   "+test=reset_pulse_queue",
   "+test=reset_pulse_lengths",
+  "+test=rejects_saturate",
+  "+test=rejects_resets",
 ]
