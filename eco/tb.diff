@@ -1,6 +1,6 @@
 diff -ru a/tb/dfe_driver.sv b/tb/dfe_driver.sv
 --- a/tb/dfe_driver.sv	2026-12-24 15:07:03.269441167 +0000
-+++ b/tb/dfe_driver.sv	2026-12-24 15:15:28.524430874 +0000
++++ b/tb/dfe_driver.sv	2026-12-24 15:09:06.225575993 +0000
 @@ -19,9 +19,6 @@
  );
  
@@ -37,7 +37,7 @@ diff -ru a/tb/dfe_driver.sv b/tb/dfe_driver.sv
    // A sample counts only when no reset is asserted, because the block drops it otherwise.
 diff -ru a/tb/fabric_driver.sv b/tb/fabric_driver.sv
 --- a/tb/fabric_driver.sv	2026-12-24 15:07:03.269562905 +0000
-+++ b/tb/fabric_driver.sv	2026-12-24 15:15:28.524497468 +0000
++++ b/tb/fabric_driver.sv	2026-12-24 15:09:06.225796672 +0000
 @@ -17,9 +17,6 @@
  );
  
@@ -79,16 +79,25 @@ diff -ru a/tb/fabric_driver.sv b/tb/fabric_driver.sv
    always @(posedge fab_clk) begin
 diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
 --- a/tb/marimba_rlm_tb.sv	2026-12-24 15:07:03.269622281 +0000
-+++ b/tb/marimba_rlm_tb.sv	2026-12-24 15:15:34.369343322 +0000
-@@ -23,6 +23,7 @@
++++ b/tb/marimba_rlm_tb.sv	2026-12-24 15:18:30.281710209 +0000
+@@ -12,6 +12,7 @@
+   localparam int ABORTED = 1;
+   localparam int NO_REPORT = 2;
+   localparam int LOST = 3;
++  localparam int CUT = 4;
+   localparam int NO_RESET = 0;
+   localparam int CORE_RESET = 1;
+   localparam int SMP_RESET = 2;
+@@ -23,6 +24,8 @@
    localparam int PULSE_IN_WAKEUP = 8;
    localparam int PULSE_IN_SYMBOLS = 9;
    localparam int PULSE_PAIR_IN_PACKET = 10;
 +  localparam int WORDS_DURING_WRITE = 11;
++  localparam int FAB_RESET_DURING_WRITE = 12;
  
    // core_rst_n pulse lengths in core_clk cycles
    localparam int PULSE_MAY_RESET = 10;
-@@ -196,6 +197,7 @@
+@@ -196,6 +199,7 @@
  
    // CASE FILES
    string       test;
@@ -96,7 +105,17 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
    logic [32:0] info [INFO_WORDS];
    logic [64:0] expected [REPORTS * 6];
    int          wake_count;
-@@ -223,7 +225,10 @@
+@@ -207,6 +211,9 @@
+   int          reset_point [WAKES];
+   int          resume_word [WAKES];
+   int          reporting_wake [REPORTS];
++  int          begun_wake [WAKES];     // wake-ups whose reports begin at the port, in order
++  int          report_of_wake [WAKES];
++  int          cut_count;
+   int          drift_of [WAKES];
+   int          widening_of [WAKES];
+   int          errors;
+@@ -223,7 +230,10 @@
      int    file;
      int    count;
  
@@ -108,7 +127,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      file = $fopen(path, "r");
      if (file == 0)
        $fatal(1, "BENCH FAIL: cannot read %s", path);
-@@ -232,7 +237,7 @@
+@@ -232,7 +242,7 @@
        info[i] = {1'b1, 32'd0};
      $readmemh(path, info);
  
@@ -117,7 +136,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      file = $fopen(path, "r");
      if (file == 0)
        $fatal(1, "BENCH FAIL: cannot read %s", path);
-@@ -243,7 +248,7 @@
+@@ -243,7 +253,7 @@
  
      for (int i = 0; i < 4; i++)
        if (info[i][32])
@@ -126,7 +145,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      wake_count = int'(info[0][31:0]);
      sample_words = int'(info[2][31:0]);
      report_count = int'(info[3][31:0]);
-@@ -252,11 +257,11 @@
+@@ -252,11 +262,11 @@
               test, wake_count, report_count, sample_words);
      if (int'(info[1][31:0]) != packet_words)
        $fatal(1, "BENCH FAIL: %s_packets.hex holds %0d words, the info file says %0d",
@@ -140,7 +159,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
        first_sample[w] = int'(info[4 + 9 * w][31:0]);
        start_word[w] = int'(info[4 + 9 * w + 2][31:0]);
        wake_kind[w] = int'(info[4 + 9 * w + 3][31:0]);
-@@ -265,16 +270,20 @@
+@@ -265,28 +275,44 @@
        resume_word[w] = int'(info[4 + 9 * w + 7][31:0]);
        spacing[w] = int'(info[4 + 9 * w + 8][31:0]);
        if ((reset_kind[w] == CORE_PULSE || reset_kind[w] == PULSE_REPORT_WAITING) && resume_word[w] != start_word[w])
@@ -156,16 +175,29 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
        if (reset_kind[w] == PULSE_IN_SYMBOLS && !(reset_point[w] < PULSE_MAY_RESET && wake_kind[w] == FULL))
 -        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pulse whose outcome is not stated", test, w);
 +        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pulse whose outcome is not stated", cases, w);
-     end
- 
-+    for (int w = 0; w < wake_count; w++)
++    end
++
++    // Kind 12 cuts the report ahead of it, and kind 11 waits behind a delivered one.
++    for (int w = 0; w < wake_count; w++) begin
++      if ((wake_kind[w] == CUT) != (w + 1 < wake_count && reset_kind[w + 1] == FAB_RESET_DURING_WRITE))
++        $fatal(1, "BENCH FAIL: %s_info.hex does not pair the cut report of wake-up %0d with a fabric reset in the next", cases, w);
 +      if (reset_kind[w] == WORDS_DURING_WRITE && !(w > 0 && (wake_kind[w - 1] == FULL || wake_kind[w - 1] == ABORTED)))
 +        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d no report ahead to wait behind", cases, w);
-+
++      if (reset_kind[w] == FAB_RESET_DURING_WRITE && resume_word[w] != start_word[w] + 1)
++        $fatal(1, "BENCH FAIL: %s_info.hex resumes wake-up %0d off the word behind its start", cases, w);
+     end
+ 
      count = 0;
++    cut_count = 0;
      for (int w = 0; w < wake_count; w++) begin
        if (wake_kind[w] == FULL || wake_kind[w] == ABORTED) begin
-@@ -283,10 +292,10 @@
++        begun_wake[count + cut_count] = w;
+         reporting_wake[count] = w;
++        report_of_wake[w] = count;
+         count++;
++      end else if (wake_kind[w] == CUT) begin
++        begun_wake[count + cut_count] = w;
++        cut_count++;
        end
      end
      if (count != report_count)
@@ -178,7 +210,28 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
    endtask
  
    // SEARCH CONFIGURATION OF EACH WAKE-UP
-@@ -603,7 +612,7 @@
+@@ -428,12 +454,16 @@
+     string           verdict;
+ 
+     errors_before = errors;
+-    index = order[stored];
+-    if (index >= report_count) begin
+-      fail($sformatf("report %0d arrived, only %0d were expected", index, report_count));
++    if (order[stored] >= report_count + cut_count) begin
++      fail($sformatf("report %0d arrived, only %0d were expected", order[stored], report_count + cut_count));
+       return;
+     end
+-    wake = reporting_wake[index];
++    wake = begun_wake[order[stored]];
++    if (wake_kind[wake] == CUT) begin
++      fail($sformatf("the report of wake-up %0d arrived whole, the fabric reset was to cut it", wake));
++      return;
++    end
++    index = report_of_wake[wake];
+     for (int w = 0; w < 6; w++) begin
+       got[w] = report[stored][w];
+       want[w] = expected[6 * index + w][63:0];
+@@ -603,7 +633,7 @@
      int point;
  
      point = reset_kind[wake] == PULSE_IN_WAKEUP ? PULSE_SAMPLES
@@ -187,16 +240,16 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      reset_samples = point;
      reset_wake = wake;
      reset_pending = 1'b1;
-@@ -659,6 +668,8 @@
+@@ -659,6 +689,8 @@
          first_word_after_pulse(sent, 0);
          gap_percent = 30;
        end
-+      WORDS_DURING_WRITE:
++      WORDS_DURING_WRITE, FAB_RESET_DURING_WRITE:
 +        room_for_report(wake);
        SMP_RESET: begin
          @(negedge smp_clk);
          $display("sample reset at %0t, %0d samples into wake-up %0d", $realtime, taken[wake], wake);
-@@ -691,7 +702,10 @@
+@@ -691,7 +723,10 @@
    task automatic run_resets();
      for (int w = 0; w < wake_count; w++) begin
        if (reset_kind[w] != NO_RESET && !pulse_before_start(reset_kind[w])) begin
@@ -208,50 +261,50 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
          reset_in_traffic(w);
        end
      end
-@@ -806,23 +820,72 @@
+@@ -806,20 +841,85 @@
    endtask
  
    // LOST REPORTS
 -  // Such a report waits at the port, never taken, until the fabric reset that drops it.
-+  // Such a report waits at the port, never taken, until the fabric reset that drops it. A full
-+  // report that the next report waits behind is also held whole until the next wake-up's own
-+  // task takes its first words.
++  // Such a report waits at the port, never taken, until the fabric reset that drops it. A cut
++  // report, or a full one that the next report waits behind, is also held whole until the next
++  // wake-up's own task takes its first words.
    task automatic hold_lost_reports();
      int earlier;
      earlier = 0;
      for (int w = 0; w < wake_count; w++) begin
 -      if (wake_kind[w] == LOST) begin
-+      if (wake_kind[w] == LOST || w + 1 < wake_count && reset_kind[w + 1] == WORDS_DURING_WRITE) begin
++      if (wake_kind[w] == LOST || wake_kind[w] == CUT || w + 1 < wake_count && reset_kind[w + 1] == WORDS_DURING_WRITE) begin
          while (!(reports == earlier && partial == 0))
            @(posedge fab_clk);
          ready_percent = 0;
 -        @(negedge fab_rst_n);
 -        ready_percent = 70;
 -      end else if (wake_kind[w] != NO_REPORT) begin
--        earlier++;
-+        if (wake_kind[w] == LOST) begin
++        if (wake_kind[w] == LOST || wake_kind[w] == CUT) begin
 +          @(negedge fab_rst_n);
 +          ready_percent = 70;
 +        end else begin
 +          while (reports == earlier)
 +            @(posedge fab_clk);
 +        end
-       end
++      end
 +      if (wake_kind[w] == FULL || wake_kind[w] == ABORTED)
-+        earlier++;
-     end
-   endtask
- 
+         earlier++;
++    end
++  endtask
++
 +  // REPORT WAITING FOR ROOM
 +  // The report FIFO holds eight words, so while the report ahead waits whole at the port, the
 +  // report of this wake-up has no room for its six words. Taking four words of the report ahead
 +  // makes that room. The words behind this start are held back until then. For kind 11 they are
 +  // offered so that the first moves on the edge of the fourth word, and the rest of the report
-+  // ahead is then taken.
++  // ahead is then taken. For kind 12 a fabric reset follows the fourth word by field 6 in ps,
++  // and the words are offered from the first cycle after that reset.
 +  localparam int ROOM_WORDS = 4;
 +
 +  function automatic logic waits_for_room(int kind);
-+    return kind == WORDS_DURING_WRITE;
++    return kind == WORDS_DURING_WRITE || kind == FAB_RESET_DURING_WRITE;
 +  endfunction
 +
 +  task automatic room_for_report(int wake);
@@ -264,30 +317,42 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
 +    if (!(fab_out_valid && partial == 0))
 +      fail($sformatf("the report ahead of wake-up %0d is not waiting whole at the port", wake));
 +
-+    // Sampled just after each edge, so that the held words meet the edge of the fourth word
++    // Sampled just after each edge, so that the held words meet the edge of the fourth word, or
++    // ready falls before a fifth word can move
 +    ready_percent = 100;
 +    do begin
 +      @(posedge fab_clk);
 +      #0.01;
-+      if (partial == ROOM_WORDS - 1) begin
++      if (partial == ROOM_WORDS - 1 && reset_kind[wake] == WORDS_DURING_WRITE) begin
 +        gap_percent = 0;
 +        limit = wake + 1 < wake_count ? start_word[wake + 1] : packet_words;
-+      end
+       end
 +    end while (partial < ROOM_WORDS);
 +    fourth_ns = $realtime - 0.01;
 +
-+    $display("word %0d of the report ahead of wake-up %0d taken at %0t, with %0d words behind its start",
-+             ROOM_WORDS, wake, fourth_ns, sent - start_word[wake] - 1);
-+    while (partial != 0)
-+      @(posedge fab_clk);
-+    ready_percent = 70;
-+    gap_percent = 30;
-+  endtask
-+
-   // RUN
-   logic reset_pending = 1'b0;
-   logic reset_over = 1'b0;
-@@ -854,6 +917,10 @@
++    if (reset_kind[wake] == WORDS_DURING_WRITE) begin
++      $display("word %0d of the report ahead of wake-up %0d taken at %0t, packet words behind its start taken by then: %0d",
++               ROOM_WORDS, wake, fourth_ns, sent - start_word[wake] - 1);
++      while (partial != 0)
++        @(posedge fab_clk);
++      ready_percent = 70;
++      gap_percent = 30;
++    end else begin
++      ready_percent = 0;
++      #(reset_point[wake] / 1000.0 - 0.01);
++      $display("fabric reset at %0t, %0.1f ns after word %0d of the report ahead of wake-up %0d was taken",
++               $realtime, $realtime - fourth_ns, ROOM_WORDS, wake);
++      resume_at = resume_word[wake];
++      fab_rst_n = 1'b0;
++      limit = wake + 1 < wake_count ? start_word[wake + 1] : packet_words;
++      #(RESET_MIN_NS);
++      @(negedge fab_clk);
++      #0.1;
++      fab_rst_n = 1'b1;
+     end
+   endtask
+ 
+@@ -854,6 +954,10 @@
      $timeformat(-9, 1, " ns", 0);
      if (!$value$plusargs("test=%s", test))
        test = "clean";
@@ -298,7 +363,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      #0.01;
      read_case();
      scan_packets();
-@@ -872,7 +939,7 @@
+@@ -872,7 +976,7 @@
      watchdog_us = 50;
      for (int w = 0; w < wake_count; w++) begin
        watchdog_us += spacing[w] > 1 ? 250 : 60;
@@ -307,3 +372,23 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
          watchdog_us += 40;
      end
      $display("test %s: %0d wake-ups, %0d reports, %0d packet words, core period %0.4f ns",
+@@ -942,7 +1046,7 @@
+       ready_percent = 50;
+     end
+ 
+-    while (reports + lost < report_count)
++    while (reports + lost < report_count + cut_count)
+       @(posedge fab_clk);
+     #3000;
+     finish_run();
+@@ -967,8 +1071,8 @@
+   end
+ 
+   task automatic finish_run();
+-    if (lost != 0)
+-      fail($sformatf("%0d reports were cut by a fabric reset", lost));
++    if (lost != cut_count)
++      fail($sformatf("%0d reports were cut by a fabric reset, %0d were to be", lost, cut_count));
+     if (extra_words != 0)
+       fail($sformatf("%0d words arrived after the last report", extra_words));
+     if (partial != 0)

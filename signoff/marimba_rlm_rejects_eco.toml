@@ -76,4 +76,5 @@ plusargs = [
   "+test=reset_pulse_lengths",
   "+test=rejects_saturate",
   "+test=rejects_resets",
+  "+test=rejects_report_write",
 ]
