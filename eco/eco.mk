@@ -133,3 +133,61 @@ $(ECO_OUT)/marimba_rlm.gds: $(ECO_OUT)/marimba_rlm.odb flow/stream_gds.py
 
 .PHONY: eco-rejects
 eco-rejects: $(ECO_OUT)/marimba_rlm.gds $(ECO_SYNTH_NETLIST)
+
+# SLACK AT THE PATCH
+# Before (release 1.3's database) and after, at every pin that the patch
+# moved and from done_reg and rst_reg into the count.
+.PHONY: eco-paths
+eco-paths: $(ECO_OUT)/marimba_rlm.odb
+	$(FLOW_ENV) PATHS_DB=$(BUILD_DIR)/eco/marimba_rlm PATHS_SIDE=release PATHS_OUT=$(ECO_OUT)/paths_before.rpt \
+	  $(OPENROAD) -no_init eco/paths.tcl > $(ECO_OUT)/paths_before.log 2>&1 || { tail -n 20 $(ECO_OUT)/paths_before.log; exit 1; }
+	$(FLOW_ENV) PATHS_DB=$(ECO_OUT)/marimba_rlm PATHS_SIDE=eco PATHS_OUT=$(ECO_OUT)/paths_after.rpt \
+	  $(OPENROAD) -no_init eco/paths.tcl > $(ECO_OUT)/paths_after.log 2>&1 || { tail -n 20 $(ECO_OUT)/paths_after.log; exit 1; }
+
+# HAND-OFF OF THE ECO DATABASE
+# The release's hand-off rules, pointed at the ECO database and folders of
+# its own.
+ECO_HANDOFF_VARS = HANDOFF_FROM=$(ECO_OUT)/marimba_rlm HANDOFF_DIR=$(ECO_OUT)/handoff CHECK_DIR=$(ECO_OUT)/handoff_check
+.PHONY: eco-handoff eco-handoff-check eco-handoff-views
+
+eco-handoff: $(ECO_OUT)/marimba_rlm.gds
+	$(MAKE) handoff $(ECO_HANDOFF_VARS)
+
+eco-handoff-check: $(ECO_OUT)/marimba_rlm.gds
+	$(MAKE) handoff-check handoff-check-selftest check-lef-pins check-lef-pins-selftest $(ECO_HANDOFF_VARS)
+
+eco-handoff-views: eco-handoff
+	mkdir -p views/rejects_eco
+	cp $(ECO_OUT)/handoff/marimba_rlm.lef $(ECO_OUT)/handoff/marimba_rlm_*.lib views/rejects_eco/
+
+# THE PROJECT'S OWN CHECKS ON THE ECO DATABASE
+# Floorplan, pin map and spares; the clock report with its gated and SLVT
+# shares; scan shift through every chain of the ECO netlist; the four-state
+# simulation of the patched RTL with its pulse phase; the core_open proofs
+# on the ECO netlist; and the extra runs on both netlists.
+.PHONY: eco-checks eco-gatesim-runs
+eco-checks: $(ECO_OUT)/marimba_rlm.odb
+	$(MAKE) check-floorplan check-floorplan-selftest CHECK_DB=$(ECO_OUT)/marimba_rlm.odb
+	@mkdir -p $(ECO_OUT)/check
+	$(FLOW_ENV) CHECK_DB=$(ECO_OUT)/marimba_rlm.odb CHECK_SPEF=$(ECO_OUT)/marimba_rlm.spef \
+	  CHECK_OUT=$(ECO_OUT)/check $(OPENROAD) -no_init scripts/check_final.tcl
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_OUT)/marimba_rlm.v SCAN_BUILD=$(ECO_OUT)/scansim
+	$(MAKE) eco-xsim
+	$(MAKE) core-open core-open-selftest CORE_OPEN_NETLIST=$(ECO_OUT)/marimba_rlm.v \
+	  CORE_OPEN_OUT=$(BUILD_DIR)/signoff/rejects_eco_core_open
+
+eco-gatesim-runs: $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(ECO_OUT)/marimba_rlm.odb
+	signoff run $(ECO_CONFIG) -D runs=extra --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/rejects_eco_runs
+
+# THE ECO'S SIGN-OFF
+# The ECO database, its hand-off views and the patched sources and
+# synthesis, then the command, its symbol-window power and IR pass, and the
+# project's own checks on the ECO database.
+.PHONY: eco-signoff
+eco-signoff: eco-rejects eco-sources
+	$(MAKE) eco-handoff
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/rejects_eco --record
+	signoff run $(ECO_CONFIG) --only power,ir -D window=symbols -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/rejects_eco_symbols
+	$(MAKE) eco-checks eco-paths eco-gatesim-runs

@@ -78,3 +78,51 @@ plusargs = [
   "+test=rejects_resets",
   "+test=rejects_report_write",
 ]
+
+# FROZEN
+# Release 1.3's routed database, which make signoff rebuilds. The ECO only
+# rewires two spares of group 37 and eight gate pins, so ports, pins, outline,
+# placement, every base layer and the clock tree stay. The new wires of the
+# seven nets whose pins change lie on M1 to M3 with their vias, and every
+# other mask is held.
+[frozen]
+start = "build/eco/marimba_rlm.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "a metal-only change on release 1.3's routed database: two spare cells of group 37 and eight gate pins are rewired, and only the seven nets whose pins change are routed again, on M1 to M3"
+
+# HAND-OFF VIEWS
+# make eco-handoff builds them from the ECO database, and make
+# eco-handoff-views copies them to views/rejects_eco.
+[[rebuilt]]
+committed = "views/rejects_eco/marimba_rlm.lef"
+built = "build/eco_rejects/handoff/marimba_rlm.lef"
+
+[[rebuilt]]
+committed = "views/rejects_eco/marimba_rlm_*.lib"
+built = "build/eco_rejects/handoff/marimba_rlm_*.lib"
+
+# TARGETS ON THE FROZEN FIGURES
+# The patch (eco/rejects.tcl) adds, removes, moves and resizes no cell, and
+# changes the pins of seven nets: net9767, net9710 and _000005_, the two new
+# clear nets and two tie nets of group 37. Every other wire is held, so no
+# other net may be routed again.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 7
