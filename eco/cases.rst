@@ -24,7 +24,12 @@ New kinds
    * - 3, report
      - 4
      - the report runs to its end but waits whole at the port until the fabric reset of the next
-       wake-up (reset kind 12) cuts it after four words, so it has no expected words
+       wake-up (reset kind 12) cuts it after four words, so it has no expected words. It was
+       committed before its first word was offered, so it must not arrive again.
+   * - 3, report
+     - 5
+     - the report is in flight at the fabric reset of its own wake-up (reset kind 12), so it
+       either arrives whole or is lost with its count. Its words are in the expect file.
    * - 5, reset
      - 11
      - the report ahead of this wake-up waits whole at the port and this report waits for room.
@@ -35,6 +40,12 @@ New kinds
      - 12
      - as kind 11, but a fabric reset is asserted field 6 ps after the fourth word and held for
        40 ns. The words behind this start (field 7) are offered from the first cycle after it.
+       The report of this wake-up is of kind 5.
+
+A report of kind 5 is checked as a full report when it arrives. When it is missing, the report in
+its place carries the tag of a later one, and the testbench goes on to the next expected report.
+A report of kind 5 that arrives in part or twice, or whose fields differ from the expected ones,
+fails the run, and so does a case file whose last report is of kind 5.
 
 A ``core_rst_n`` pulse of kind 6 may also come at a packet boundary, with the header in field 7
 offered during the pulse, which is how a bad packet meets the first cycle after a core reset.
@@ -64,9 +75,10 @@ Runs
    * - ``rejects_report_write``
      - 6
      - two reports of kind 4, each followed by a wake-up of kind 12 with the fabric reset 3.0 ns
-       and 5.5 ns after the fourth word. Each report after a reset must give the count of the
-       packets since the cut report's start, and the bad packets offered in the first cycle
-       after the reset are counted by the report after it.
+       and 5.5 ns after the fourth word. The reports of those wake-ups (tags f203 and f205) are
+       of kind 5. If one arrives, it must give the count of the packets since the cut report's
+       start. Whether f205 arrives or not, f206 must give 7, the bad packets behind f205's
+       start, which are offered from the first cycle after the second reset.
 
 The bad packets are single headers of unknown types, except every fourth, which is a search
 configuration with two payload words. Consecutive reports give different counts, so a packet

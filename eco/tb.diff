@@ -1,6 +1,6 @@
 diff -ru a/tb/dfe_driver.sv b/tb/dfe_driver.sv
---- a/tb/dfe_driver.sv	2026-12-24 15:07:03.269441167 +0000
-+++ b/tb/dfe_driver.sv	2026-12-24 15:09:06.225575993 +0000
+--- a/tb/dfe_driver.sv	2026-12-24 15:31:15.429919367 +0000
++++ b/tb/dfe_driver.sv	2026-12-24 15:31:15.434870689 +0000
 @@ -19,9 +19,6 @@
  );
  
@@ -36,8 +36,8 @@ diff -ru a/tb/dfe_driver.sv b/tb/dfe_driver.sv
    // SAMPLES TAKEN
    // A sample counts only when no reset is asserted, because the block drops it otherwise.
 diff -ru a/tb/fabric_driver.sv b/tb/fabric_driver.sv
---- a/tb/fabric_driver.sv	2026-12-24 15:07:03.269562905 +0000
-+++ b/tb/fabric_driver.sv	2026-12-24 15:09:06.225796672 +0000
+--- a/tb/fabric_driver.sv	2026-12-24 15:31:15.430032504 +0000
++++ b/tb/fabric_driver.sv	2026-12-24 15:31:15.434944341 +0000
 @@ -17,9 +17,6 @@
  );
  
@@ -78,17 +78,18 @@ diff -ru a/tb/fabric_driver.sv b/tb/fabric_driver.sv
    // HANDSHAKE
    always @(posedge fab_clk) begin
 diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
---- a/tb/marimba_rlm_tb.sv	2026-12-24 15:07:03.269622281 +0000
-+++ b/tb/marimba_rlm_tb.sv	2026-12-24 15:18:30.281710209 +0000
-@@ -12,6 +12,7 @@
+--- a/tb/marimba_rlm_tb.sv	2026-12-24 15:31:15.430101786 +0000
++++ b/tb/marimba_rlm_tb.sv	2026-12-24 15:31:15.435020825 +0000
+@@ -12,6 +12,8 @@
    localparam int ABORTED = 1;
    localparam int NO_REPORT = 2;
    localparam int LOST = 3;
 +  localparam int CUT = 4;
++  localparam int OPTIONAL = 5;
    localparam int NO_RESET = 0;
    localparam int CORE_RESET = 1;
    localparam int SMP_RESET = 2;
-@@ -23,6 +24,8 @@
+@@ -23,6 +25,8 @@
    localparam int PULSE_IN_WAKEUP = 8;
    localparam int PULSE_IN_SYMBOLS = 9;
    localparam int PULSE_PAIR_IN_PACKET = 10;
@@ -97,7 +98,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
  
    // core_rst_n pulse lengths in core_clk cycles
    localparam int PULSE_MAY_RESET = 10;
-@@ -196,6 +199,7 @@
+@@ -196,6 +200,7 @@
  
    // CASE FILES
    string       test;
@@ -105,17 +106,21 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
    logic [32:0] info [INFO_WORDS];
    logic [64:0] expected [REPORTS * 6];
    int          wake_count;
-@@ -207,6 +211,9 @@
+@@ -207,6 +212,13 @@
    int          reset_point [WAKES];
    int          resume_word [WAKES];
    int          reporting_wake [REPORTS];
 +  int          begun_wake [WAKES];     // wake-ups whose reports begin at the port, in order
 +  int          report_of_wake [WAKES];
 +  int          cut_count;
++  int          optional_count;
++  int          missing;                // optional reports that did not arrive
++  int          next_position;          // in begun_wake, after the last report checked
++  int          cuts_passed;
    int          drift_of [WAKES];
    int          widening_of [WAKES];
    int          errors;
-@@ -223,7 +230,10 @@
+@@ -223,7 +235,10 @@
      int    file;
      int    count;
  
@@ -127,7 +132,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      file = $fopen(path, "r");
      if (file == 0)
        $fatal(1, "BENCH FAIL: cannot read %s", path);
-@@ -232,7 +242,7 @@
+@@ -232,7 +247,7 @@
        info[i] = {1'b1, 32'd0};
      $readmemh(path, info);
  
@@ -136,7 +141,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      file = $fopen(path, "r");
      if (file == 0)
        $fatal(1, "BENCH FAIL: cannot read %s", path);
-@@ -243,7 +253,7 @@
+@@ -243,7 +258,7 @@
  
      for (int i = 0; i < 4; i++)
        if (info[i][32])
@@ -145,7 +150,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      wake_count = int'(info[0][31:0]);
      sample_words = int'(info[2][31:0]);
      report_count = int'(info[3][31:0]);
-@@ -252,11 +262,11 @@
+@@ -252,11 +267,11 @@
               test, wake_count, report_count, sample_words);
      if (int'(info[1][31:0]) != packet_words)
        $fatal(1, "BENCH FAIL: %s_packets.hex holds %0d words, the info file says %0d",
@@ -159,7 +164,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
        first_sample[w] = int'(info[4 + 9 * w][31:0]);
        start_word[w] = int'(info[4 + 9 * w + 2][31:0]);
        wake_kind[w] = int'(info[4 + 9 * w + 3][31:0]);
-@@ -265,28 +275,44 @@
+@@ -265,28 +280,53 @@
        resume_word[w] = int'(info[4 + 9 * w + 7][31:0]);
        spacing[w] = int'(info[4 + 9 * w + 8][31:0]);
        if ((reset_kind[w] == CORE_PULSE || reset_kind[w] == PULSE_REPORT_WAITING) && resume_word[w] != start_word[w])
@@ -177,10 +182,14 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
 +        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pulse whose outcome is not stated", cases, w);
 +    end
 +
-+    // Kind 12 cuts the report ahead of it, and kind 11 waits behind a delivered one.
++    // Kind 12 cuts the report ahead of it and meets its own report in flight, and kind 11 waits
++    // behind a delivered one. A report that may be lost needs a sure one behind it, which shows
++    // whether it arrived.
 +    for (int w = 0; w < wake_count; w++) begin
 +      if ((wake_kind[w] == CUT) != (w + 1 < wake_count && reset_kind[w + 1] == FAB_RESET_DURING_WRITE))
 +        $fatal(1, "BENCH FAIL: %s_info.hex does not pair the cut report of wake-up %0d with a fabric reset in the next", cases, w);
++      if ((wake_kind[w] == OPTIONAL) != (reset_kind[w] == FAB_RESET_DURING_WRITE))
++        $fatal(1, "BENCH FAIL: %s_info.hex does not pair the optional report of wake-up %0d with a fabric reset during its write", cases, w);
 +      if (reset_kind[w] == WORDS_DURING_WRITE && !(w > 0 && (wake_kind[w - 1] == FULL || wake_kind[w - 1] == ABORTED)))
 +        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d no report ahead to wait behind", cases, w);
 +      if (reset_kind[w] == FAB_RESET_DURING_WRITE && resume_word[w] != start_word[w] + 1)
@@ -189,17 +198,23 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
  
      count = 0;
 +    cut_count = 0;
++    optional_count = 0;
      for (int w = 0; w < wake_count; w++) begin
-       if (wake_kind[w] == FULL || wake_kind[w] == ABORTED) begin
+-      if (wake_kind[w] == FULL || wake_kind[w] == ABORTED) begin
++      if (wake_kind[w] == FULL || wake_kind[w] == ABORTED || wake_kind[w] == OPTIONAL) begin
 +        begun_wake[count + cut_count] = w;
          reporting_wake[count] = w;
 +        report_of_wake[w] = count;
          count++;
++        if (wake_kind[w] == OPTIONAL)
++          optional_count++;
 +      end else if (wake_kind[w] == CUT) begin
 +        begun_wake[count + cut_count] = w;
 +        cut_count++;
        end
      end
++    if (count > 0 && wake_kind[reporting_wake[count - 1]] == OPTIONAL)
++      $fatal(1, "BENCH FAIL: %s_info.hex ends on a report that may be lost", cases);
      if (count != report_count)
 -      $fatal(1, "BENCH FAIL: %s_info.hex lists %0d reporting wake-ups and %0d reports", test, count, report_count);
 +      $fatal(1, "BENCH FAIL: %s_info.hex lists %0d reporting wake-ups and %0d reports", cases, count, report_count);
@@ -210,28 +225,57 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
    endtask
  
    // SEARCH CONFIGURATION OF EACH WAKE-UP
-@@ -428,12 +454,16 @@
+@@ -405,6 +445,8 @@
+     logic [63:0]     want [6];
+     logic [63:0]     listed [6];
+     int              index;
++    int              position;
++    int              cuts_seen;
+     int              wake;
+     int              word;
+     int              msb;
+@@ -428,12 +470,36 @@
      string           verdict;
  
      errors_before = errors;
 -    index = order[stored];
 -    if (index >= report_count) begin
 -      fail($sformatf("report %0d arrived, only %0d were expected", index, report_count));
-+    if (order[stored] >= report_count + cut_count) begin
-+      fail($sformatf("report %0d arrived, only %0d were expected", order[stored], report_count + cut_count));
++
++    // Walk on from the last report checked. The cut reports seen at the port since then are
++    // passed, and an optional report that did not arrive has this one's tag in its place.
++    cuts_seen = order[stored] - stored - cuts_passed;
++    position = next_position;
++    while (position < report_count + cut_count) begin
++      wake = begun_wake[position];
++      if (wake_kind[wake] == CUT && cuts_seen > 0) begin
++        cuts_seen--;
++        cuts_passed++;
++      end else if (wake_kind[wake] == OPTIONAL && report[stored][0][47:32] != expected[6 * report_of_wake[wake]][47:32]) begin
++        $display("NOTE %0t: report %0d (tag %h) of wake-up %0d did not arrive after the fabric reset", $realtime,
++                 report_of_wake[wake], expected[6 * report_of_wake[wake]][47:32], wake);
++        missing++;
++      end else begin
++        break;
++      end
++      position++;
++    end
++    if (position >= report_count + cut_count) begin
++      fail($sformatf("a report with tag %h arrived after the last one expected", report[stored][0][47:32]));
++      return;
++    end
++    next_position = position + 1;
++    wake = begun_wake[position];
++    if (wake_kind[wake] == CUT) begin
++      fail($sformatf("the report of wake-up %0d arrived whole, the fabric reset was to cut it", wake));
        return;
      end
 -    wake = reporting_wake[index];
-+    wake = begun_wake[order[stored]];
-+    if (wake_kind[wake] == CUT) begin
-+      fail($sformatf("the report of wake-up %0d arrived whole, the fabric reset was to cut it", wake));
-+      return;
-+    end
 +    index = report_of_wake[wake];
      for (int w = 0; w < 6; w++) begin
        got[w] = report[stored][w];
        want[w] = expected[6 * index + w][63:0];
-@@ -603,7 +633,7 @@
+@@ -603,7 +669,7 @@
      int point;
  
      point = reset_kind[wake] == PULSE_IN_WAKEUP ? PULSE_SAMPLES
@@ -240,7 +284,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      reset_samples = point;
      reset_wake = wake;
      reset_pending = 1'b1;
-@@ -659,6 +689,8 @@
+@@ -659,6 +725,8 @@
          first_word_after_pulse(sent, 0);
          gap_percent = 30;
        end
@@ -249,7 +293,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
        SMP_RESET: begin
          @(negedge smp_clk);
          $display("sample reset at %0t, %0d samples into wake-up %0d", $realtime, taken[wake], wake);
-@@ -691,7 +723,10 @@
+@@ -691,7 +759,10 @@
    task automatic run_resets();
      for (int w = 0; w < wake_count; w++) begin
        if (reset_kind[w] != NO_RESET && !pulse_before_start(reset_kind[w])) begin
@@ -261,21 +305,26 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
          reset_in_traffic(w);
        end
      end
-@@ -806,20 +841,85 @@
+@@ -806,20 +877,91 @@
    endtask
  
    // LOST REPORTS
 -  // Such a report waits at the port, never taken, until the fabric reset that drops it.
 +  // Such a report waits at the port, never taken, until the fabric reset that drops it. A cut
 +  // report, or a full one that the next report waits behind, is also held whole until the next
-+  // wake-up's own task takes its first words.
++  // wake-up's own task takes its first words. An optional report ahead may never come, so then
++  // the hold also waits for the end of this wake-up's capture, long after the optional report
++  // was written again or lost and long before this one is due.
    task automatic hold_lost_reports();
      int earlier;
++    int optional;
      earlier = 0;
++    optional = 0;
      for (int w = 0; w < wake_count; w++) begin
 -      if (wake_kind[w] == LOST) begin
+-        while (!(reports == earlier && partial == 0))
 +      if (wake_kind[w] == LOST || wake_kind[w] == CUT || w + 1 < wake_count && reset_kind[w + 1] == WORDS_DURING_WRITE) begin
-         while (!(reports == earlier && partial == 0))
++        while (!(reports >= earlier && partial == 0 && (optional == 0 || wakeups > w && !smp_rf_on)))
            @(posedge fab_clk);
          ready_percent = 0;
 -        @(negedge fab_rst_n);
@@ -291,6 +340,8 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
 +      end
 +      if (wake_kind[w] == FULL || wake_kind[w] == ABORTED)
          earlier++;
++      if (wake_kind[w] == OPTIONAL)
++        optional++;
 +    end
 +  endtask
 +
@@ -352,7 +403,17 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      end
    endtask
  
-@@ -854,6 +954,10 @@
+@@ -834,6 +976,9 @@
+   initial begin
+     errors = 0;
+     checked = 0;
++    missing = 0;
++    next_position = 0;
++    cuts_passed = 0;
+     lanes_seen = 0;
+     lag_cycles_tenths = 0;
+     first_search_cycles = 0;
+@@ -854,6 +999,10 @@
      $timeformat(-9, 1, " ns", 0);
      if (!$value$plusargs("test=%s", test))
        test = "clean";
@@ -363,7 +424,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      #0.01;
      read_case();
      scan_packets();
-@@ -872,7 +976,7 @@
+@@ -872,7 +1021,7 @@
      watchdog_us = 50;
      for (int w = 0; w < wake_count; w++) begin
        watchdog_us += spacing[w] > 1 ? 250 : 60;
@@ -372,16 +433,16 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
          watchdog_us += 40;
      end
      $display("test %s: %0d wake-ups, %0d reports, %0d packet words, core period %0.4f ns",
-@@ -942,7 +1046,7 @@
+@@ -942,7 +1091,7 @@
        ready_percent = 50;
      end
  
 -    while (reports + lost < report_count)
-+    while (reports + lost < report_count + cut_count)
++    while (reports + lost + missing < report_count + cut_count)
        @(posedge fab_clk);
      #3000;
      finish_run();
-@@ -967,8 +1071,8 @@
+@@ -967,8 +1116,10 @@
    end
  
    task automatic finish_run();
@@ -389,6 +450,8 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
 -      fail($sformatf("%0d reports were cut by a fabric reset", lost));
 +    if (lost != cut_count)
 +      fail($sformatf("%0d reports were cut by a fabric reset, %0d were to be", lost, cut_count));
++    if (optional_count > 0)
++      $display("reports in flight at a fabric reset: %0d arrived whole, %0d lost", optional_count - missing, missing);
      if (extra_words != 0)
        fail($sformatf("%0d words arrived after the last report", extra_words));
      if (partial != 0)
