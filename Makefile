@@ -198,7 +198,7 @@ unit: unit-search unit-symbol
 # synthesis, scan and power grid, and leaves its light steps for the time of
 # global placement. The checks of the placed database are independent and
 # run side by side.
-.PHONY: ci-function ci-flow ci-early
+.PHONY: ci-function ci-flow ci-early ci-eco
 
 ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
@@ -208,6 +208,16 @@ ci-function:
 	$(MAKE) -j1 $(PULSE_DESIGN)
 	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench -j 8 --out build/signoff/ci-pulse
 	$(MAKE) -j1 model-test unit xsim xsim-selftest
+	$(MAKE) -j1 ci-eco
+
+# The ECO configuration's function checks on the patched copies: its twelve
+# runs, then the pulse runs and the new count's runs as the bench of the
+# variant runs=extra, and the patched model.
+ci-eco:
+	$(MAKE) -j1 eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci-eco
+	signoff run $(ECO_CONFIG) -D runs=extra --only design,bench -j 8 --out build/signoff/ci-eco-runs
+	$(MAKE) -j1 eco-model-test
 
 ci-flow:
 	$(MAKE) -j1 global-place spares build/global_place/$(DESIGN).v

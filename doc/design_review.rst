@@ -351,7 +351,9 @@ fix taken into the plan, and the test or run that covers it.
      - A header taken in the cycle in which ``report_done`` is high would be lost without trace,
        because the clear has priority. The note says it cannot occur, and no port run shows it.
      - low
-     - A testbench assertion that ``header_take`` and ``report_done`` are never high together.
+     - An assertion in the patched ``packet_decoder`` that ``header_take`` and ``report_done``
+       are never high together, beside the RTL's other checks. A copy whose window controller is
+       idle in the cycle of ``report_done`` stops ``rejects_saturate`` on it.
      - every bench run of the ECO's bench
    * - E9
      - Spare budget: group 37 holds one ``AND2x2`` and three ``INVx1``, and the change takes one

@@ -36,7 +36,7 @@ diff -ru a/rtl/packet_decoder.sv b/rtl/packet_decoder.sv
  
    // INPUT FIFO
    input  logic        in_valid,
-@@ -142,8 +143,10 @@
+@@ -142,11 +143,20 @@
    end
  
    // REJECTED PACKETS
@@ -48,3 +48,13 @@ diff -ru a/rtl/packet_decoder.sv b/rtl/packet_decoder.sv
        rejected <= '0;
      else if (header_take && !header_legal && rejected != 8'hff)
        rejected <= rejected + 8'd1;
+   end
+ 
++  // CHECKS
++  // A header taken in the cycle of report_done would be counted by no report.
++  always_ff @(posedge clk) begin
++    if (!rst)
++      assert (!(header_take && report_done));
++  end
++
+ endmodule

@@ -1,6 +1,6 @@
 diff -ru a/tb/dfe_driver.sv b/tb/dfe_driver.sv
---- a/tb/dfe_driver.sv	2026-12-24 15:31:15.429919367 +0000
-+++ b/tb/dfe_driver.sv	2026-12-24 15:31:15.434870689 +0000
+--- a/tb/dfe_driver.sv
++++ b/tb/dfe_driver.sv
 @@ -19,9 +19,6 @@
  );
  
@@ -36,8 +36,8 @@ diff -ru a/tb/dfe_driver.sv b/tb/dfe_driver.sv
    // SAMPLES TAKEN
    // A sample counts only when no reset is asserted, because the block drops it otherwise.
 diff -ru a/tb/fabric_driver.sv b/tb/fabric_driver.sv
---- a/tb/fabric_driver.sv	2026-12-24 15:31:15.430032504 +0000
-+++ b/tb/fabric_driver.sv	2026-12-24 15:31:15.434944341 +0000
+--- a/tb/fabric_driver.sv
++++ b/tb/fabric_driver.sv
 @@ -17,9 +17,6 @@
  );
  
@@ -78,8 +78,8 @@ diff -ru a/tb/fabric_driver.sv b/tb/fabric_driver.sv
    // HANDSHAKE
    always @(posedge fab_clk) begin
 diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
---- a/tb/marimba_rlm_tb.sv	2026-12-24 15:31:15.430101786 +0000
-+++ b/tb/marimba_rlm_tb.sv	2026-12-24 15:33:22.156778629 +0000
+--- a/tb/marimba_rlm_tb.sv
++++ b/tb/marimba_rlm_tb.sv
 @@ -12,6 +12,8 @@
    localparam int ABORTED = 1;
    localparam int NO_REPORT = 2;
@@ -275,26 +275,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      for (int w = 0; w < 6; w++) begin
        got[w] = report[stored][w];
        want[w] = expected[6 * index + w][63:0];
-@@ -549,6 +615,18 @@
-     end
-   end
- 
-+  // HEADER AGAINST REPORT COMMIT
-+  // The commit clears the rejected count, so a header taken in the same cycle would be counted
-+  // by no report. Both signals are sampled at the falling edge, where they have settled for the
-+  // rising edge that acts on them. The encoder's done drives the decoder's report_done, which
-+  // release 1.3's decoder lacks, so the check reads done to build against either RTL.
-+  logic decoder_checked = 1'b0;
-+
-+  always @(negedge core_clk) begin
-+    if (decoder_checked && dut.u_packet_decoder.header_take && dut.u_report_encoder.done)
-+      fail("the packet decoder took a header in the cycle in which report_done is high");
-+  end
-+
-   // POWER WINDOW
-   // The search is not seen at the ports. It may start once samples 0 to l + 279 are taken, and
-   // the block takes about 120 ns more to start it, so the window opens 250 ns after that sample
-@@ -603,7 +681,7 @@
+@@ -603,7 +669,7 @@
      int point;
  
      point = reset_kind[wake] == PULSE_IN_WAKEUP ? PULSE_SAMPLES
@@ -303,7 +284,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      reset_samples = point;
      reset_wake = wake;
      reset_pending = 1'b1;
-@@ -659,6 +737,8 @@
+@@ -659,6 +725,8 @@
          first_word_after_pulse(sent, 0);
          gap_percent = 30;
        end
@@ -312,7 +293,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
        SMP_RESET: begin
          @(negedge smp_clk);
          $display("sample reset at %0t, %0d samples into wake-up %0d", $realtime, taken[wake], wake);
-@@ -691,7 +771,10 @@
+@@ -691,7 +759,10 @@
    task automatic run_resets();
      for (int w = 0; w < wake_count; w++) begin
        if (reset_kind[w] != NO_RESET && !pulse_before_start(reset_kind[w])) begin
@@ -324,7 +305,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
          reset_in_traffic(w);
        end
      end
-@@ -806,20 +889,91 @@
+@@ -806,20 +877,91 @@
    endtask
  
    // LOST REPORTS
@@ -422,7 +403,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      end
    endtask
  
-@@ -834,6 +988,9 @@
+@@ -834,6 +976,9 @@
    initial begin
      errors = 0;
      checked = 0;
@@ -432,7 +413,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      lanes_seen = 0;
      lag_cycles_tenths = 0;
      first_search_cycles = 0;
-@@ -854,6 +1011,10 @@
+@@ -854,6 +999,10 @@
      $timeformat(-9, 1, " ns", 0);
      if (!$value$plusargs("test=%s", test))
        test = "clean";
@@ -443,7 +424,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
      #0.01;
      read_case();
      scan_packets();
-@@ -872,13 +1033,14 @@
+@@ -872,7 +1021,7 @@
      watchdog_us = 50;
      for (int w = 0; w < wake_count; w++) begin
        watchdog_us += spacing[w] > 1 ? 250 : 60;
@@ -452,14 +433,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
          watchdog_us += 40;
      end
      $display("test %s: %0d wake-ups, %0d reports, %0d packet words, core period %0.4f ns",
-              test, wake_count, report_count, packet_words, core_period_ns);
- 
-     power_up();
-+    decoder_checked = 1'b1;
-     #20;
- 
-     if (test == "workload")
-@@ -942,7 +1104,7 @@
+@@ -942,7 +1091,7 @@
        ready_percent = 50;
      end
  
@@ -468,7 +442,7 @@ diff -ru a/tb/marimba_rlm_tb.sv b/tb/marimba_rlm_tb.sv
        @(posedge fab_clk);
      #3000;
      finish_run();
-@@ -967,8 +1129,10 @@
+@@ -967,8 +1116,10 @@
    end
  
    task automatic finish_run();
