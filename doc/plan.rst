@@ -593,9 +593,14 @@ never takes them. No spare is in a scan chain, since the chains are stitched bef
 
 The floorplan check holds the spares to this section: the groups and their mix, the distance
 rule, every input on a spare tie within the fanout of 8, every output open, placement fixed,
-none in a chain and none on a clock net. A spare with a pin on a net of the design is in use: the check
-leaves its pins to the change that used it, and its group no longer counts as full for the
-distance rule.
+none in a chain and none on a clock net. The distance rules hold for the groups as the spare
+stage placed them. A spare with a pin on a net of the design is in use: the check leaves its
+pins to the change that used it, and its group is no longer full. Once spares are in use,
+every site must still lie within 40 um of an unused spare of each kind of the mix, with
+``AO21x1`` and ``OA21x2`` counting as ``AND2x2`` (their third input stays on its tie). The check
+lists the spares in use by group, the full groups left, each control quarter whose own group is
+no longer full with the distance from its farthest site to a full group, and each control
+quarter whose nearest spare of some kind lies beyond 20 um.
 
 Power
 -----
