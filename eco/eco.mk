@@ -95,15 +95,17 @@ eco-function: $(ECO_DESIGN)
 	  --out build/signoff/rejects_eco_function
 
 # THE METAL-ONLY ECO
-# eco/rejects.tcl connects two spares on release 1.3's routed database and
-# leaves the nets whose pins changed without wires; eco/route_nets.py routes
-# them in a scratch session with every other wire held; eco/copy_nets.py
-# copies their wires into the edited database; eco/finish.tcl writes the
-# database, netlist, DEF and parasitics. Each step keeps its own database
-# and redoes itself when its inputs' content changes.
+# eco/rejects.tcl connects two spares on release 1.3's routed database;
+# eco/trim_nets.py cuts the vias and M1 shapes on the pins that nets lost;
+# eco/route_nets.py routes the new nets, and a leg from each gained pin to
+# its net's nearest pin, in a scratch session with every other wire held;
+# eco/copy_nets.py copies those wires into the trimmed database; and
+# eco/finish.tcl writes the database, netlist, DEF and parasitics. Each step
+# keeps its own database and redoes itself when its inputs' content changes.
 ECO_OUT := $(BUILD_DIR)/eco_rejects
 ECO_LEFS := $(STREAM_LEFS)
-ECO_ENV = $(FLOW_ENV) FLOW_SDC=$(FLOW_SDC) ECO_START=$(BUILD_DIR)/eco ECO_OUT=$(ECO_OUT) ECO_LEFS="$(ECO_LEFS)"
+ECO_ENV = $(FLOW_ENV) FLOW_SDC=$(FLOW_SDC) ECO_START=$(BUILD_DIR)/eco ECO_START_DEF=$(BUILD_DIR)/eco/marimba_rlm.def \
+  ECO_OUT=$(ECO_OUT) ECO_LEFS="$(ECO_LEFS)"
 eco_step = @echo "$(1) > $(ECO_OUT)/$(2).log"; \
   $(ECO_ENV) $(1) > $(ECO_OUT)/$(2).log 2>&1 || { rm -f $@; tail -n 30 $(ECO_OUT)/$(2).log; exit 1; }
 
@@ -112,10 +114,14 @@ $(ECO_OUT)/edit.odb: $(BUILD_DIR)/eco/marimba_rlm.odb $(KIT_LIBS) \
 	$(call eco_step,$(FLOW_OPENROAD) -no_init eco/rejects.tcl,edit)
 	@cat $(ECO_OUT)/patch.rpt
 
-$(ECO_OUT)/scratch.odb: $(ECO_OUT)/edit.odb $(call stage_stamp,eco_rejects/route,eco/route_nets.py)
+$(ECO_OUT)/trimmed.odb: $(ECO_OUT)/edit.odb $(call stage_stamp,eco_rejects/trim,eco/trim_nets.py eco/wires.py)
+	$(call eco_step,openroad -python -exit eco/trim_nets.py,trim)
+	@cat $(ECO_OUT)/trimmed.txt
+
+$(ECO_OUT)/scratch.odb: $(ECO_OUT)/trimmed.odb $(call stage_stamp,eco_rejects/route,eco/route_nets.py)
 	$(call eco_step,openroad -python -exit eco/route_nets.py,route)
 
-$(ECO_OUT)/routed.odb: $(ECO_OUT)/scratch.odb $(call stage_stamp,eco_rejects/copy,eco/copy_nets.py)
+$(ECO_OUT)/routed.odb: $(ECO_OUT)/scratch.odb $(call stage_stamp,eco_rejects/copy,eco/copy_nets.py eco/wires.py)
 	$(call eco_step,openroad -python -exit eco/copy_nets.py,copy)
 	@cat $(ECO_OUT)/routed_nets.txt
 

@@ -6,9 +6,7 @@
 # spare group that holds both unused, makes clear_n = rst_n & done_n and
 # clear = ~clear_n, and moves those pins onto them. equiv proves the result
 # equal to the patched RTL's synthesis. No cell is added, removed, moved or
-# resized. This session edits the netlist and leaves the nets whose pins
-# changed without wires; eco/hold_nets.py and eco/route_nets.tcl route them
-# with every other wire held.
+# resized. This session edits the netlist only.
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 read_libraries {slow fast} $repair_vts
@@ -289,17 +287,31 @@ foreach iterm $high_pins {
 }
 
 # CHANGED NETS
-# Nets whose pins changed lose their wires here and are routed again.
+# The new nets have no wires yet. The others keep theirs here:
+# eco/trim_nets.py cuts the vias and M1 shapes on the pins that they lost,
+# and eco/route_nets.py routes a leg to each pin that they gained.
 set file [open $out/changed_nets.txt w]
+set pins_file [open $out/changed_pins.txt w]
 dict for {name pins} $touched {
   set net [$block findNet $name]
   set now [net_pins $net]
   puts $file "$name [llength $pins] [llength $now]"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach pin $pins {
+    if {$pin ni $now} {
+      set slash [string last / $pin]
+      set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+      set box [$iterm getBBox]
+      puts $pins_file "lost $name $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+  foreach pin $now {
+    if {$pin ni $pins && [llength $pins]} {
+      puts $pins_file "gained $name $pin"
+    }
   }
 }
 close $file
+close $pins_file
 set file [open $out/patch.rpt w]
 puts $file "spare group $group"
 foreach inst [list $and2 $inv] {
@@ -318,4 +330,3 @@ close $file
 puts [exec cat $out/patch.rpt]
 
 write_db $out/edit.odb
-write_def $out/edit.def

@@ -1,12 +1,3 @@
-"""Routes the nets whose pins the ECO changed, with every other wire held, and
-writes them into the edited database.
-
-The router moves neighbours and clock trunks even when their wires are FIXED,
-so the routing runs in a scratch session read from the edited DEF, in which
-every other net is special and keeps its shapes as special wires. The new
-wires are then copied into the edited database, which holds the release's
-wires for every other net.
-"""
 import os
 import sys
 
@@ -15,18 +6,30 @@ import openroad
 
 env = os.environ
 out = env["ECO_OUT"]
-changed = set()
+changed = []
 with open(os.path.join(out, "changed_nets.txt")) as file:
     for line in file:
-        changed.add(line.split()[0])
+        name, before, after = line.split()
+        changed.append((name, int(before)))
+new_nets = {name for name, before in changed if before == 0}
+gained = []
+with open(os.path.join(out, "changed_pins.txt")) as file:
+    for line in file:
+        fields = line.split()
+        if fields[0] == "gained":
+            gained.append((fields[1], fields[2]))
 
 # SCRATCH SESSION
+# The router moves neighbours and clock trunks even when their wires are
+# FIXED, so it runs in a session of its own, read from the trimmed DEF, in
+# which every net that keeps its wires is special and holds them as special
+# wires.
 tech = openroad.Tech()
 design = openroad.Design(tech)
 openroad.set_thread_count(int(env["THREADS"]))
 for lef in env["ECO_LEFS"].split():
     design.evalTclString(f"read_lef {lef}")
-design.evalTclString(f"read_def {out}/edit.def")
+design.evalTclString(f"read_def {out}/trimmed.def")
 scratch = openroad.get_db()
 block = scratch.getChip().getBlock()
 
@@ -41,18 +44,43 @@ def shapes(wire):
             yield shape
 
 
+def center(iterm):
+    box = iterm.getBBox()
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+# LEGS
+# A net that gained a pin keeps its wires, so the pin is joined to the net's
+# nearest other pin by a leg, a net of its own here, which copy_nets.py adds
+# to the net's wires.
+legs = []
+for name, pin in gained:
+    net = block.findNet(name)
+    inst_name, _, term = pin.rpartition("/")
+    iterm = block.findInst(inst_name).findITerm(term)
+    new_pins = {other for net_name, other in gained if net_name == name}
+    x, y = center(iterm)
+    anchors = [other for other in net.getITerms()
+               if f"{other.getInst().getName()}/{other.getMTerm().getName()}" not in new_pins]
+    anchor = min(anchors, key=lambda other: abs(center(other)[0] - x) + abs(center(other)[1] - y))
+    leg = odb.dbNet.create(block, f"{name}_leg_{len(legs)}")
+    anchor_name = f"{anchor.getInst().getName()}/{anchor.getMTerm().getName()}"
+    iterm.disconnect()
+    iterm.connect(leg)
+    anchor.disconnect()
+    anchor.connect(leg)
+    legs.append((leg.getName(), name, pin, anchor_name))
+    print(f"route_nets: {pin} joins {name} at {anchor_name}")
+
 # HELD NETS
+routed = new_nets | {leg for leg, *_ in legs}
 held = 0
 boxes = 0
 for net in block.getNets():
     name = net.getName()
-    if net.isSpecial():
+    if net.isSpecial() or name in routed:
         continue
     wire = net.getWire()
-    if name in changed:
-        if wire is not None:
-            sys.exit(f"route_nets: {name} still has wires in the edited DEF")
-        continue
     if wire is not None:
         swire = odb.dbSWire.create(net, "ROUTED")
         for item in shapes(wire):
@@ -67,11 +95,10 @@ for net in block.getNets():
         odb.dbWire.destroy(wire)
     net.setSpecial()
     held += 1
-print(f"route_nets: {held} nets held with {boxes} shapes, {len(changed)} to route")
+print(f"route_nets: {held} nets held with {boxes} shapes, {len(routed)} to route")
 
 # ROUTING
-# The changed nets are short and local, so they are kept to M1 to M3, which
-# leaves every mask above M3 as the release has it.
+# The routed nets are short and local, so they are kept to M1 to M3.
 top = env.get("ECO_TOP_LAYER", "M3")
 for command in [
     f"set_routing_layers -signal M2-{top}",
@@ -83,7 +110,12 @@ for command in [
 violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
 if violations:
     sys.exit(f"route_nets: {violations} routing violations, see {out}/route_drc.rpt")
+for name in sorted(routed):
+    if block.findNet(name).getWire() is None:
+        sys.exit(f"route_nets: {name} was not routed")
 
-# The scratch database and its DEF, whose patch rectangles the copy reads.
+with open(os.path.join(out, "legs.txt"), "w") as file:
+    for leg in legs:
+        file.write(" ".join(leg) + "\n")
 odb.write_db(scratch, os.path.join(out, "scratch.odb"))
 design.evalTclString(f"write_def {out}/scratch.def")

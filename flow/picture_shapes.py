@@ -210,11 +210,28 @@ for number, inst in enumerate(cells):
 draw_macros(units, "macro", "macro_text", 3.0, "center")
 
 # Each spare group is drawn as a 6 um square frame around its cells' center,
-# because its 23 cells are too small to show at this scale.
+# because its 23 cells are too small to show at this scale. A group with a
+# spare in use is filled.
+def in_use(inst):
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.getSigType() in ("POWER", "GROUND") or net is None:
+            continue
+        if re.match(r"spare_\d+_tie_\d+_net$", net.getName()):
+            continue
+        if len(net.getITerms()) + len(net.getBTerms()) > 1:
+            return True
+    return False
+
+
+used_groups = {group for group, insts in spares.items() if any(in_use(inst) for inst in insts)}
+if used_groups:
+    units.layer("spare_used", "#d00000", "#000000", "spare group in use")
 for group, insts in spares.items():
     x = sum((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 for inst in insts) / len(insts)
     y = sum((inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 for inst in insts) / len(insts)
-    units.box("spare", x - 3 * dbu, y - 3 * dbu, x + 3 * dbu, y + 3 * dbu)
+    layer = "spare_used" if group in used_groups else "spare"
+    units.box(layer, x - 3 * dbu, y - 3 * dbu, x + 3 * dbu, y + 3 * dbu)
 
 # Ports: a bar outside the die along each cluster of pins on an edge, and a
 # mark on the clock pin.
