@@ -8,14 +8,17 @@ place, clock, power, reset and test it. What the ports mean is in the interface 
 interface), and the reasons behind the floorplan and the clock tree are in the plan (Marimba-RLM
 design plan).
 
-These notes describe release 1.3, a new base build. Its RTL carries the fix for short ``core_rst_n``
-pulses, which release 1.2 (run 015, commit a6a8356) added as a functional ECO on release 1.1's
-routed database. A stage after global placement adds the spare cells. The outline, pin map, macro
-places, power grid and clock plan are those of release 1.1, so the signal pins of the LEF abstract
-keep their shapes and places. The placement, clock tree and routing are new. For the modem top,
-release 1.3 therefore differs from release 1.2 in its timing views and in every figure that rests on
-placement and routing, among them the clock arrivals, port timing, scan chain lengths, power and IR
-drop.
+These notes describe release 1.4, a metal-only ECO on release 1.3's routed database. It changes
+the meaning of the report header's rejected-packet count (section Rejected-packet count below).
+Its cells, their places, the outline, the pins, the clock tree and every layer from V3 up are
+release 1.3's, and only the masks M1, V1, M2, V2 and M3 change. Release 1.3 is a new base build.
+Its RTL carries the fix for short ``core_rst_n`` pulses, which release 1.2 (run 015, commit
+a6a8356) added as a functional ECO on release 1.1's routed database. A stage after global
+placement adds the spare cells. The outline, pin map, macro places, power grid and clock plan are
+those of release 1.1, so the signal pins of the LEF abstract keep their shapes and places. For the
+modem top, release 1.3 differs from release 1.2 in its timing views and in every figure that rests
+on placement and routing, among them the clock arrivals, port timing, scan chain lengths, power
+and IR drop.
 
 Each table names the run that it was taken from. Release 1.3 is run 017, a rebuild by
 ``make signoff`` from a clean checkout of commit b1cbb76, and its hand-off views are committed at
@@ -418,6 +421,28 @@ The following are not settled:
 * Clocks during reset. The RTL needs them, as above, but the interface note does not say so, and
   a power-up with a clock stopped has not been simulated.
 
+Rejected-packet count
+---------------------
+
+From release 1.4 the rejected-packet count in bits 23:16 of a report's header gives the packets
+rejected since the previous report, or since the last core reset for the first report after it.
+It still saturates at 255. Releases up to 1.3 count from the last core reset, so their count
+saturates for good after 255 bad packets and the modem's software must subtract the previous
+report's value. With release 1.4 the software takes each report's count as it stands. A report
+takes the count when its header is written and clears it once the report is committed, and no
+packet is decoded in between, so the report of wake-up n counts the bad packets decoded between
+the start packets of wake-ups n - 1 and n. Packets that a fabric or core reset empties from the
+input FIFO are never counted. A report lost to ``fab_rst_n`` or to a core reset takes its count
+with it, and the next report counts from that report's wake-up as usual. The interface note
+(Marimba-RLM interface, section Report packet) gives the outcome of every case where a reject
+meets a report or a reset.
+
+The change is made in the metal layers alone (run 018). It takes an ``AND2x2`` and an ``INVx1``
+of spare group 37 and rewires eight gate pins of the count's reset. The masks that change are M1,
+V1, M2, V2 and M3: the new wires lie on M2 and M3 with their vias, and eleven V1 vias are
+removed where old nets left the rewired pins. Every other mask is release 1.3's, and the LEF
+abstract is unchanged. The Liberty views are written again from the ECO's database.
+
 Scan
 ----
 
@@ -596,7 +621,11 @@ A metal-only change uses them as follows:
   ``NAND2`` with ``rst_n`` for the synchronous reset, and its clock from the nearest leaf buffer
   of its loads' region, and its hold is checked at FF.
 * ``make check-floorplan`` counts a spare with a pin on a design net as in use, and its group no
-  longer counts as full for the distance rules.
+  longer counts as full. It holds every site within 40 um of an unused spare of each kind, and
+  lists the spares in use by group, the full groups left and each control quarter that lost its
+  own full group.
+* Release 1.4 uses ``spare_37_and2_0`` and ``spare_37_inv_2`` (run 018). Group 37 keeps its other
+  21 cells.
 
 The plan (Marimba-RLM design plan, section Spare cells) gives the reasons for the mix and the
 grid.

@@ -10,8 +10,8 @@ gates, ten scan chains and 42 groups of spare cells.
 
 <img src="runs/layout.png" width="640" alt="final layout, cells coloured by unit, spare groups framed">
 
-The picture is release 1.3's routed database (run 017). Each black frame marks a group of spare
-cells.
+The picture is release 1.4's routed database (run 018). Each black frame marks a group of spare
+cells, and the filled frame is group 37, whose spares release 1.4 uses.
 
 ## Releases
 
@@ -24,10 +24,46 @@ with an empty `build/`. The table is the record of the releases; tags are only a
 | 1.1 | 913fbdc | `signoff/marimba_rlm.toml` | 013, again in 016 | `make signoff`, then `make handoff-check` |
 | 1.2 | a6a8356 | `signoff/marimba_rlm_reset_eco.toml` | 015, again in 016 | `make signoff`, then `make eco-signoff` and `make eco-handoff-check` |
 | 1.3 | 640b706 | `signoff/marimba_rlm.toml` | 017 | `make signoff`, then `make handoff-check` |
+| 1.4 | RELEASE_COMMIT | `signoff/marimba_rlm_rejects_eco.toml` | 018 | `make signoff`, then `make eco-signoff` and `make eco-handoff-check` |
 
 Run 017 built release 1.3's database at b1cbb76. Commit 640b706 adds the hand-off views that the
 run wrote, the `[[rebuilt]]` entries that compare them and the run's `runs/signoff.csv`, and the
 release run passed there. No input of any stage differs between the two commits.
+
+## What changed in release 1.4
+
+Release 1.4 is a metal-only ECO on release 1.3's routed database. Each report header's
+rejected-packet count (bits 23:16) now gives the packets rejected since the previous report, the
+first report after a core reset counting from that reset, and still saturates at 255
+(Marimba-RLM interface, section Report packet). Releases up to 1.3 counted from the last core
+reset.
+
+- The RTL change is one term in `packet_decoder`'s clear (`rst || report_done`) and the wire that
+  brings the encoder's `report_done` to it, with an assertion that no header is taken in that
+  cycle (`eco/rtl.diff`). `rtl/`, `tb/`, `model/` and every stage script and setting stay as
+  release 1.3 has them, so `make signoff` still rebuilds release 1.3's database. The RTL, bench
+  and model changes are patches in `eco/` that make applies to copies in `build/eco_rtl`,
+  `build/eco_tb` and `build/eco_model`. The review of the change before its RTL was written is
+  rows E1 to E11 of the design review.
+- `make eco-rejects` runs the ECO on release 1.3's routed database. It takes an `AND2x2` and an
+  `INVx1` from spare group 37, found by query as the nearest group with both unused, and moves
+  the eight gate pins where the synchronous reset enters the count onto them. No cell is added,
+  removed, moved or resized. Only the seven nets whose pins change are routed again, every other
+  wire is held, and those nets keep their old wires apart from eleven V1 vias on the pins that
+  they left. The masks that change are M1, V1, M2, V2 and M3, and every other mask is release
+  1.3's. Pins, outline and the LEF abstract are unchanged, and the Liberty views are written again
+  (`views/rejects_eco`).
+- Three new runs (`rejects_saturate`, `rejects_resets`, `rejects_report_write`) fail on release
+  1.3's RTL and pass on the patched copy. They stand with the five pulse runs as the ECO
+  configuration's `[[extra_bench]]`, and `make eco-gatesim-runs` runs all eight on both
+  netlists. `back_to_back` reads new case files, because its second report now counts 0.
+- `make check-floorplan` keeps its group rules for the groups as placed and, with spares in use,
+  holds every site within 40 um of an unused spare of each kind and lists the spares in use and
+  the control quarter that lost its own full group (plan, section Spare cells).
+- CI also runs the ECO configuration's `lock`, `design` and `bench` checks and its extra runs on
+  the patched copy (`make ci-eco`).
+- The control mutant survivors 92, 98 and 104 of run 017 are analysed (`tests/mutants/`). None
+  can be seen at the ports with the testbench's models, and 98 and 104 are proved so.
 
 ## What changed in release 1.3
 
@@ -151,12 +187,13 @@ loads of 0.5 to 20 fF (integration notes, section Hand-off views).
 | `rtl/` | SystemVerilog, one module per file; the top is `marimba_rlm` |
 | `model/` | the Python reference model, its tests and the vector generator |
 | `tb/` | the self-checking testbench and the project's own macro and clock-gate models |
-| `tests/` | generated vectors and release 1.1's pin shapes in `tests/cases/`, unit tests of the two engines in `tests/unit/`, the scan shift simulation in `tests/scan/` and the four-state simulation in `tests/xsim/` |
+| `tests/` | generated vectors and release 1.1's pin shapes in `tests/cases/`, unit tests of the two engines in `tests/unit/`, the scan shift simulation in `tests/scan/`, the four-state simulation in `tests/xsim/` and the analysis of mutants 92, 98 and 104 in `tests/mutants/` |
+| `eco/` | release 1.4's ECO: the RTL, bench and model patches, the scripts that rewire the spares and route the changed nets, and its make targets |
 | `constraints/` | SDC for the functional and shift modes, and the flow's own additions |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, the hand-off, pictures and clock report, and the stage rules |
 | `scripts/` | the floorplan and spare check, the final clock and cell-mix check, the proofs on `core_open`, the LEF pin check, the spare cost report, the slack table by mode, the OCV table, the timing-abstract check and the bump feed points |
-| `signoff/` | the sign-off configuration with its shared part and its two bench variants, the specification's limits and the pending list |
-| `views/` | the committed LEF and Liberty abstracts, generated by `make handoff-views` |
+| `signoff/` | the sign-off configurations of release 1.3's base and release 1.4's ECO with their shared part and bench variants, the specification's limits and the pending list |
+| `views/` | the committed LEF and Liberty abstracts, generated by `make handoff-views`, and release 1.4's in `views/rejects_eco` (`make eco-handoff-views`) |
 | `runs/` | the run table, run records, `signoff.csv`, the clock report and the two layout pictures |
 
 ## Building and testing
@@ -169,7 +206,9 @@ The test command is `bash .ci/run`. It installs what is missing and runs `make c
 two parts side by side. The function part runs `signoff run --only
 lock,design,bench,coverage,mutants` (the five pulse runs count in coverage and mutants), the
 design and bench checks of the pulse variant, the model tests, the unit tests of the search and
-symbol engines, and the four-state simulation with its self test. The flow part runs synthesis,
+symbol engines, the four-state simulation with its self test, and then the ECO configuration's
+`lock`, `design` and `bench` checks on the patched copy, its eight extra runs and the patched
+model's tests (`make ci-eco`). The flow part runs synthesis,
 scan insertion, the floorplan, the power grid, global placement and the spare stage, then side by
 side the endpoint, constraint, macro and supply checks of the globally placed database, and on
 the spare stage's database the floorplan and spare check with its self test, `signoff run
@@ -191,7 +230,20 @@ handoff-check` then compares the timing views with the flat block. Other targets
 `make global-place`, `make spares`, `make place`, `make route`, `make eco`, `make gds`, `make
 handoff`, `make lanes-N` (synthesis with N lanes), `make bench` (the twelve runs and the five
 pulse runs), `make unit`, `make model-test`. A stage reruns when the content of its inputs
-changes. The flow runs at 8 threads whatever `THREADS` is given on the command line, so that its
+changes.
+
+`make eco-signoff` builds release 1.4 on the database that `make signoff` built: the ECO
+(`make eco-rejects`, whose steps are `eco/rejects.tcl`, `eco/trim_nets.py`, `eco/route_nets.py`,
+`eco/copy_nets.py` and `eco/finish.tcl`, each keeping its own database), the patched RTL's
+synthesis, the ECO's hand-off views, the sign-off of `signoff/marimba_rlm_rejects_eco.toml` with
+`--record`, its symbol-window power and IR pass, and the project's own checks on the ECO
+database (`make eco-checks`: floorplan, pin map and spares, clock report, scan shift, the
+four-state simulation of the patched RTL, the proofs on `core_open`), the slack at the patch
+(`make eco-paths`) and the eight extra runs on both netlists (`make eco-gatesim-runs`). `make
+eco-handoff-check` compares the ECO's timing views with its flat block and checks the LEF pins
+against release 1.1's. `make eco-bench` runs all twenty runs on the patched copy, `make
+eco-bench-frozen` shows that the three new runs fail on release 1.3's RTL, and `make
+eco-function` runs the ECO configuration's function checks. The flow runs at 8 threads whatever `THREADS` is given on the command line, so that its
 results repeat, and the thread count of a check or report never marks a stage stale.
 
 ## Known weak points
@@ -213,13 +265,25 @@ results repeat, and the thread count of a check or report never marks a stage st
 - The sample side's rewire (design review C9) cannot be seen at the ports, and the pair of
   pulses of review C12 is held to one outcome on both sides, not to a reset. No run places a
   report edge within the windows of review C11.
-- Mutant survivors 21, 22 and 29 change nothing that a test can see at the ports (run 009). The
-  control survivors 92, 98 and 104 of run 017 were not analysed in this release. Sign-off's `patience` setting did not lengthen the 20 s CPU limits of the
-  mutants proof and analysis.
-- The spares' cost of a fix (about 60 ps inside a quarter, 100 ps at 40 um) and the slack
-  figures of the control registers rest on three fixes worked by hand on release 1.1's routed
-  database with estimated wires (design review S1 to S4). No spare has been used in a real
-  change yet.
+- Mutant survivors 21, 22 and 29 change nothing that a test can see at the ports (run 009), and
+  neither do the control survivors 92, 98 and 104 (run 018, `tests/mutants/`): 98 and 104 are
+  proved on their modules, and 92 rests on an argument from the RTL and a sweep of 300 core
+  reset times with the ports compared in lockstep. Mutant 98 stays invisible only because the
+  project's model of `fakeregfile_64x64` holds its read data between reads, which the kit does
+  not state. With read data that does not hold, the release passes all 17 runs and mutant 98
+  fails them. The bench model was left as it is. Sign-off's `patience` setting did not lengthen
+  the 20 s CPU limits of the mutants proof and analysis.
+- A report that is being written when `fab_rst_n` is asserted can be committed one core edge
+  before the synchronized reset empties the report FIFO, and is then lost with its count
+  (`rejects_report_write`, run 018). The interface note allows either outcome, as release 1.3's
+  note already lost reports not yet sent, but a modem that resets its fabric side loses the
+  rejects that such a report held.
+- The ECO's legs are routed by the detailed router on M2 and M3 only, around held wires, and the
+  leg from `done_reg` to the spare `AND2x2` jogs often (116 paths for about 17 um). Its timing is
+  in run 018.
+- The spares' cost of a fix (about 60 ps inside a quarter, 100 ps at 40 um) rests on three fixes
+  worked by hand on release 1.1's routed database (design review S1 to S4) and on release 1.4's
+  one real change (run 018).
 - The floorplan check gives a control quarter its own group from 50 control cells, the spare
   stage from 40, so that legalization cannot move a quarter across the threshold. A quarter with
   40 to 49 is not held to the 20 um rule.
