@@ -171,9 +171,9 @@ eco-handoff-views: eco-handoff
 # shares; scan shift through every chain of the ECO netlist; the four-state
 # simulation of the patched RTL with its pulse phase; the core_open proofs
 # on the ECO netlist; and the extra runs on both netlists.
-.PHONY: eco-checks eco-gatesim-runs
+.PHONY: eco-checks eco-gatesim-runs eco-spares-selftest
 eco-checks: $(ECO_OUT)/marimba_rlm.odb
-	$(MAKE) check-floorplan check-floorplan-selftest CHECK_DB=$(ECO_OUT)/marimba_rlm.odb
+	$(MAKE) check-floorplan check-floorplan-selftest eco-spares-selftest CHECK_DB=$(ECO_OUT)/marimba_rlm.odb
 	@mkdir -p $(ECO_OUT)/check
 	$(FLOW_ENV) CHECK_DB=$(ECO_OUT)/marimba_rlm.odb CHECK_SPEF=$(ECO_OUT)/marimba_rlm.spef \
 	  CHECK_OUT=$(ECO_OUT)/check $(OPENROAD) -no_init scripts/check_final.tcl
@@ -181,6 +181,19 @@ eco-checks: $(ECO_OUT)/marimba_rlm.odb
 	$(MAKE) eco-xsim
 	$(MAKE) core-open core-open-selftest CORE_OPEN_NETLIST=$(ECO_OUT)/marimba_rlm.v \
 	  CORE_OPEN_OUT=$(BUILD_DIR)/signoff/rejects_eco_core_open
+
+# With spares in use the check holds every site within 40 um of an unused
+# spare of each kind. A copy with nearly every XOR2x1 in use must fail it.
+eco-spares-selftest: $(ECO_OUT)/marimba_rlm.odb
+	@mkdir -p $(ECO_OUT)/selftest
+	@CHECK_DB=$< SPOILED_DB=$(ECO_OUT)/selftest/spares_in_use.odb $(OPENROAD) -no_init eco/use_spares.tcl \
+	  > $(ECO_OUT)/selftest/use_spares.log 2>&1 || { tail -n 20 $(ECO_OUT)/selftest/use_spares.log; exit 1; }
+	@if $(FLOW_ENV) CHECK_DB=$(ECO_OUT)/selftest/spares_in_use.odb $(OPENROAD) -no_init scripts/check_floorplan.tcl \
+	  > $(ECO_OUT)/selftest/check_floorplan.log 2>&1; then \
+	  echo "check-floorplan passed a database with nearly every XOR2x1 spare in use"; exit 1; fi
+	@grep -q '^FAIL: a row site lies .* from the nearest unused spare serving as XOR2x1' $(ECO_OUT)/selftest/check_floorplan.log \
+	  || { tail -n 20 $(ECO_OUT)/selftest/check_floorplan.log; echo "eco-spares-selftest: no failure on the XOR2 spares"; exit 1; }
+	@echo "eco-spares-selftest: the spare kind rule fails on the spoiled copy, as it must"
 
 eco-gatesim-runs: $(ECO_DESIGN) $(ECO_SYNTH_NETLIST) $(ECO_OUT)/marimba_rlm.odb
 	signoff run $(ECO_CONFIG) -D runs=extra --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
