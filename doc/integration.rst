@@ -441,7 +441,8 @@ The change is made in the metal layers alone (run 018). It takes an ``AND2x2`` a
 of spare group 37 and rewires eight gate pins of the count's reset. The masks that change are M1,
 V1, M2, V2 and M3: the new wires lie on M2 and M3 with their vias, and eleven V1 vias are
 removed where old nets left the rewired pins. Every other mask is release 1.3's, and the LEF
-abstract is unchanged. The Liberty views are written again from the ECO's database.
+abstract is unchanged. The LEF and Liberty views written again from the ECO's database equal
+release 1.3's, because no port's timing moves.
 
 Scan
 ----

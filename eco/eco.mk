@@ -154,7 +154,7 @@ eco-paths: $(ECO_OUT)/marimba_rlm.odb
 # The release's hand-off rules, pointed at the ECO database and folders of
 # its own.
 ECO_HANDOFF_VARS = HANDOFF_FROM=$(ECO_OUT)/marimba_rlm HANDOFF_DIR=$(ECO_OUT)/handoff CHECK_DIR=$(ECO_OUT)/handoff_check
-.PHONY: eco-handoff eco-handoff-check eco-handoff-views
+.PHONY: eco-handoff eco-handoff-check
 
 eco-handoff: $(ECO_OUT)/marimba_rlm.gds
 	$(MAKE) handoff $(ECO_HANDOFF_VARS)
@@ -162,9 +162,6 @@ eco-handoff: $(ECO_OUT)/marimba_rlm.gds
 eco-handoff-check: $(ECO_OUT)/marimba_rlm.gds
 	$(MAKE) handoff-check handoff-check-selftest check-lef-pins check-lef-pins-selftest $(ECO_HANDOFF_VARS)
 
-eco-handoff-views: eco-handoff
-	mkdir -p views/rejects_eco
-	cp $(ECO_OUT)/handoff/marimba_rlm.lef $(ECO_OUT)/handoff/marimba_rlm_*.lib views/rejects_eco/
 
 # THE PROJECT'S OWN CHECKS ON THE ECO DATABASE
 # Floorplan, pin map and spares; the clock report with its gated and SLVT

@@ -92,14 +92,14 @@ layers = ["V0", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8"
 reason = "a metal-only change on release 1.3's routed database: two spare cells of group 37 and eight gate pins are rewired, and only the seven nets whose pins change are routed again, on M1 to M3"
 
 # HAND-OFF VIEWS
-# make eco-handoff builds them from the ECO database, and make
-# eco-handoff-views copies them to views/rejects_eco.
+# make eco-handoff builds them from the ECO database. The change moves no
+# port's timing, so they are compared with release 1.3's committed views.
 [[rebuilt]]
-committed = "views/rejects_eco/marimba_rlm.lef"
+committed = "views/marimba_rlm.lef"
 built = "build/eco_rejects/handoff/marimba_rlm.lef"
 
 [[rebuilt]]
-committed = "views/rejects_eco/marimba_rlm_*.lib"
+committed = "views/marimba_rlm_*.lib"
 built = "build/eco_rejects/handoff/marimba_rlm_*.lib"
 
 # TARGETS ON THE FROZEN FIGURES
