@@ -99,8 +99,9 @@ eco-function: $(ECO_DESIGN)
 # eco/trim_nets.py cuts the vias and M1 shapes on the pins that nets lost;
 # eco/route_nets.py routes the new nets, and a leg from each gained pin to
 # its net's nearest pin, in a scratch session with every other wire held;
-# eco/copy_nets.py copies those wires into the trimmed database; and
-# eco/finish.tcl writes the database, netlist, DEF and parasitics. Each step
+# eco/copy_nets.py copies those wires into the trimmed database, which
+# eco/check_nets.tcl checks; and eco/finish.tcl writes the database, netlist,
+# DEF and parasitics. Each step
 # keeps its own database and redoes itself when its inputs' content changes.
 ECO_OUT := $(BUILD_DIR)/eco_rejects
 ECO_LEFS := $(STREAM_LEFS)
@@ -118,12 +119,25 @@ $(ECO_OUT)/trimmed.odb: $(ECO_OUT)/edit.odb $(call stage_stamp,eco_rejects/trim,
 	$(call eco_step,openroad -python -exit eco/trim_nets.py,trim)
 	@cat $(ECO_OUT)/trimmed.txt
 
-$(ECO_OUT)/scratch.odb: $(ECO_OUT)/trimmed.odb $(call stage_stamp,eco_rejects/route,eco/route_nets.py)
-	$(call eco_step,openroad -python -exit eco/route_nets.py,route)
-
-$(ECO_OUT)/routed.odb: $(ECO_OUT)/scratch.odb $(call stage_stamp,eco_rejects/copy,eco/copy_nets.py eco/wires.py)
-	$(call eco_step,openroad -python -exit eco/copy_nets.py,copy)
-	@cat $(ECO_OUT)/routed_nets.txt
+# The router does not check every rule against the held special wires, so
+# the copied database is checked around the changed nets, and a violation
+# on them becomes a keep-out for another attempt, three in all.
+$(ECO_OUT)/routed.odb: $(ECO_OUT)/trimmed.odb \
+    $(call stage_stamp,eco_rejects/route,eco/route_nets.py eco/copy_nets.py eco/wires.py eco/check_nets.tcl)
+	@rm -f $(ECO_OUT)/keepout.txt; \
+	for attempt in 1 2 3; do \
+	  echo "route, copy and check, attempt $$attempt"; \
+	  $(ECO_ENV) openroad -python -exit eco/route_nets.py > $(ECO_OUT)/route.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(ECO_OUT)/route.log; exit 1; }; \
+	  $(ECO_ENV) openroad -python -exit eco/copy_nets.py > $(ECO_OUT)/copy.log 2>&1 \
+	    || { rm -f $@; tail -n 30 $(ECO_OUT)/copy.log; exit 1; }; \
+	  cat $(ECO_OUT)/routed_nets.txt; \
+	  $(ECO_ENV) $(FLOW_OPENROAD) -no_init eco/check_nets.tcl > $(ECO_OUT)/check_attempt$$attempt.log 2>&1; status=$$?; \
+	  grep '^check_nets:' $(ECO_OUT)/check_attempt$$attempt.log; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 2 ]; then rm -f $@; tail -n 20 $(ECO_OUT)/check_attempt$$attempt.log; exit 1; fi; \
+	done; \
+	rm -f $@; echo "the changed nets still break rules after three attempts"; exit 1
 
 $(ECO_OUT)/marimba_rlm.odb: $(ECO_OUT)/routed.odb $(KIT_LIBS) \
     $(call stage_stamp,eco_rejects/finish,eco/finish.tcl flow/clock_report.tcl flow/settings.tcl $(FUNC_SDC) $(FLOW_SDC))

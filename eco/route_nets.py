@@ -97,6 +97,17 @@ for net in block.getNets():
     held += 1
 print(f"route_nets: {held} nets held with {boxes} shapes, {len(routed)} to route")
 
+# KEEP-OUTS
+# Boxes where eco/check_nets.tcl found a rule broken against a held wire in
+# an earlier attempt, which the router does not see against special wires.
+keepout = os.path.join(out, "keepout.txt")
+if os.path.exists(keepout):
+    with open(keepout) as file:
+        for line in file:
+            layer, *box = line.split()
+            odb.dbObstruction.create(block, scratch.getTech().findLayer(layer), *(int(value) for value in box))
+            print(f"route_nets: keep-out on {layer} at {' '.join(box)}")
+
 # ROUTING
 # The routed nets are short and local, so they are kept to M1 to M3.
 top = env.get("ECO_TOP_LAYER", "M3")
