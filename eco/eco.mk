@@ -132,7 +132,7 @@ $(ECO_OUT)/routed.odb: $(ECO_OUT)/trimmed.odb \
 	  $(ECO_ENV) openroad -python -exit eco/copy_nets.py > $(ECO_OUT)/copy.log 2>&1 \
 	    || { rm -f $@; tail -n 30 $(ECO_OUT)/copy.log; exit 1; }; \
 	  cat $(ECO_OUT)/routed_nets.txt; \
-	  $(ECO_ENV) $(FLOW_OPENROAD) -no_init eco/check_nets.tcl > $(ECO_OUT)/check_attempt$$attempt.log 2>&1; status=$$?; \
+	  status=0; $(ECO_ENV) $(FLOW_OPENROAD) -no_init eco/check_nets.tcl > $(ECO_OUT)/check_attempt$$attempt.log 2>&1 || status=$$?; \
 	  grep '^check_nets:' $(ECO_OUT)/check_attempt$$attempt.log; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
 	  if [ $$status -ne 2 ]; then rm -f $@; tail -n 20 $(ECO_OUT)/check_attempt$$attempt.log; exit 1; fi; \

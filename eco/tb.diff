@@ -11,10 +11,12 @@ diff -ru a/tb/dfe_driver.sv b/tb/dfe_driver.sv
    int          position;
    int          phase;
    logic        request_seen;
-@@ -42,16 +39,19 @@
+@@ -40,18 +37,21 @@
+     armed = 1'b0;
+     foreach (taken[i])
        taken[i] = 0;
-     foreach (samples[i])
-       samples[i] = {1'b1, 64'd0};
+-    foreach (samples[i])
+-      samples[i] = {1'b1, 64'd0};
 +  end
 +
 +  task automatic read_file(input string cases);
@@ -29,6 +31,8 @@ diff -ru a/tb/dfe_driver.sv b/tb/dfe_driver.sv
      if (file == 0)
        $fatal(1, "BENCH FAIL: cannot read %s", path);
      $fclose(file);
++    foreach (samples[i])
++      samples[i] = {1'b1, 64'd0};
      $readmemh(path, samples);
 -  end
 +  endtask
@@ -48,13 +52,13 @@ diff -ru a/tb/fabric_driver.sv b/tb/fabric_driver.sv
  
    // PACKET FILE
    initial begin
-@@ -27,12 +24,16 @@
+@@ -27,22 +24,26 @@
      fab_in_valid = 1'b0;
      sent = 0;
      starts_sent = 0;
+-    foreach (packets[i])
+-      packets[i] = {1'b1, 64'd0};
 +    words = 0;
-     foreach (packets[i])
-       packets[i] = {1'b1, 64'd0};
 +  end
  
 -    if (!$value$plusargs("test=%s", test))
@@ -68,7 +72,11 @@ diff -ru a/tb/fabric_driver.sv b/tb/fabric_driver.sv
      file = $fopen(path, "r");
      if (file == 0)
        $fatal(1, "BENCH FAIL: cannot read %s", path);
-@@ -42,7 +43,7 @@
+     $fclose(file);
++    foreach (packets[i])
++      packets[i] = {1'b1, 64'd0};
+     $readmemh(path, packets);
+ 
      words = 0;
      while (words < DEPTH && !packets[words][64])
        words = words + 1;
