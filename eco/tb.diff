@@ -39,6 +39,15 @@ diff -ru a/tb/dfe_driver.sv b/tb/dfe_driver.sv
  
    // SAMPLES TAKEN
    // A sample counts only when no reset is asserted, because the block drops it otherwise.
+@@ -85,7 +85,7 @@
+     if (smp_rf_on && position < DEPTH && !samples[position][64]) begin
+       smp_data <= samples[position][63:0];
+     end else begin
+-      if (smp_rf_on)
++      if (armed && smp_rf_on)
+         overruns = overruns + 1;
+       smp_data <= {$urandom, $urandom};
+     end
 diff -ru a/tb/fabric_driver.sv b/tb/fabric_driver.sv
 --- a/tb/fabric_driver.sv
 +++ b/tb/fabric_driver.sv
