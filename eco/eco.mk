@@ -199,7 +199,7 @@ eco-spares-selftest: $(ECO_OUT)/marimba_rlm.odb
 	@mkdir -p $(ECO_OUT)/selftest
 	@CHECK_DB=$< SPOILED_DB=$(ECO_OUT)/selftest/spares_in_use.odb $(OPENROAD) -no_init eco/use_spares.tcl \
 	  > $(ECO_OUT)/selftest/use_spares.log 2>&1 || { tail -n 20 $(ECO_OUT)/selftest/use_spares.log; exit 1; }
-	@if $(FLOW_ENV) CHECK_DB=$(ECO_OUT)/selftest/spares_in_use.odb $(OPENROAD) -no_init scripts/check_floorplan.tcl \
+	@if $(FLOW_ENV) CHECK_DB=$(ECO_OUT)/selftest/spares_in_use.odb CHECK_LEGALIZED=1 $(OPENROAD) -no_init scripts/check_floorplan.tcl \
 	  > $(ECO_OUT)/selftest/check_floorplan.log 2>&1; then \
 	  echo "check-floorplan passed a database with nearly every XOR2x1 spare in use"; exit 1; fi
 	@grep -q '^FAIL: a row site lies .* from the nearest unused spare serving as XOR2x1' $(ECO_OUT)/selftest/check_floorplan.log \
