@@ -20,6 +20,11 @@ modem top, release 1.3 differs from release 1.2 in its timing views and in every
 on placement and routing, among them the clock arrivals, port timing, scan chain lengths, power
 and IR drop.
 
+Release 1.4 is run 018 (release commit 43e5ef6). Its ECO moves no pin, clock arrival, supply or
+port timing, and its timing views equal release 1.3's, so the tables below hold for it as they
+stand. Run 018 also rebuilt release 1.3, whose DEF and netlist came out equal to run 017's byte for
+byte.
+
 Each table names the run that it was taken from. Release 1.3 is run 017, a rebuild by
 ``make signoff`` from a clean checkout of commit b1cbb76, and its hand-off views are committed at
 640b706. Its whole sign-off (``build/signoff/full``) gives SIGNOFF PASS with 28 checks passed. The

@@ -166,3 +166,12 @@ Runs
      - 0
      - 0
      - 11,812 (99.8 of spares)
+   * - 018 release 1.4, metal-only ECO for the per-report rejected count
+     - c63a6dc rebuild, 3a64911 and 66331d2 ECO and checks, 43e5ef6 release run
+     - clean rebuild PASS, ECO sign-off PASS, hand-off check PASS, release PASS
+     - +16.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 11,812 (99.8 of spares, 2 in use)

@@ -24,7 +24,11 @@ with an empty `build/`. The table is the record of the releases; tags are only a
 | 1.1 | 913fbdc | `signoff/marimba_rlm.toml` | 013, again in 016 | `make signoff`, then `make handoff-check` |
 | 1.2 | a6a8356 | `signoff/marimba_rlm_reset_eco.toml` | 015, again in 016 | `make signoff`, then `make eco-signoff` and `make eco-handoff-check` |
 | 1.3 | 640b706 | `signoff/marimba_rlm.toml` | 017 | `make signoff`, then `make handoff-check` |
-| 1.4 | RELEASE_COMMIT | `signoff/marimba_rlm_rejects_eco.toml` | 018 | `make signoff`, then `make eco-signoff` and `make eco-handoff-check` |
+| 1.4 | 43e5ef6 | `signoff/marimba_rlm_rejects_eco.toml` | 018 | `make signoff`, then `make eco-signoff` and `make eco-handoff-check` |
+
+Run 018 rebuilt release 1.3 at c63a6dc and ran the ECO at 3a64911 and 66331d2 in the same clone;
+commit 43e5ef6 adds only the run's `runs/signoff.csv`, and the release run passed there. No input
+of any stage or ECO step differs between those commits.
 
 Run 017 built release 1.3's database at b1cbb76. Commit 640b706 adds the hand-off views that the
 run wrote, the `[[rebuilt]]` entries that compare them and the run's `runs/signoff.csv`, and the
@@ -90,31 +94,35 @@ places, power grid, clock plan and targets as release 1.1.
 
 ## Targets and results
 
-Every figure is release 1.3's, from run 017 at commit b1cbb76 (`make signoff` from a clean clone),
-unless another run is named. Release 1.2's figure stands beside it, from run 015.
+Every figure is release 1.4's, from run 018 (`make eco-signoff` on the database that `make signoff`
+rebuilt from a clean clone, section Release run of the record), unless another run is named.
+Release 1.3's figure stands beside it, from run 017; run 018's rebuild of release 1.3 gave the same
+DEF and netlist byte for byte, and the same figures.
 
-| target | specification | release 1.3, run 017 | release 1.2, run 015 |
+| target | specification | release 1.4, run 018 | release 1.3, run 017 |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 25 ps uncertainty | 888.9 ps | setup WNS +16.7 ps (func), +359.2 ps (shift at 10 ns), sign-off | +7.1 ps, +358.4 ps |
-| hold at SS and FF, both modes | no violation | WNS +8.7 ps (FF, func and shift), +33.2 ps at SS, sign-off | +6.9 ps, +35.7 ps |
-| core_clk insertion at SS | 350 ps or less | 333.3 ps to the latest leaf (`make check-final`); sign-off's clock latency 277.2 ps | 319.1 ps; 273.3 ps |
-| core_clk skew at SS | 80 ps or less | 71.0 ps over every flop and SRAM clock pin (`make check-final`); sign-off's 65.3 ps | 42.0 ps; 38.5 ps |
-| core flops behind a regional gate | 85% or more | 95.4% (8,395 of 8,800) | 95.4% (8,395 of 8,800) |
-| SLVT cells | 25% or less | 0.8% (739 of 88,696 cells, spares apart) | 0.9% (778 of 88,498) |
+| core_clk at SS, 5% OCV, 25 ps uncertainty | 888.9 ps | setup WNS +16.7 ps (func), +359.2 ps (shift at 10 ns), sign-off | the same |
+| hold at SS and FF, both modes | no violation | WNS +8.7 ps (FF, func and shift), +33.2 ps at SS, sign-off | the same |
+| the ECO's own paths (`make eco-paths`) | no violation | from `done_reg` to the count: setup +570.7 ps at SS, hold +55.9 ps at FF; from `rst_reg`: +532.7 ps, +78.4 ps | from `rst_reg`: +517.6 ps, +55.6 ps |
+| core_clk insertion at SS | 350 ps or less | 333.3 ps to the latest leaf (`make check-final`); sign-off's clock latency 277.2 ps | the same |
+| core_clk skew at SS | 80 ps or less | 71.0 ps over every flop and SRAM clock pin (`make check-final`); sign-off's 65.3 ps | the same |
+| core flops behind a regional gate | 85% or more | 95.4% (8,395 of 8,800) | the same |
+| SLVT cells | 25% or less | 0.8% (739 of 88,696 cells, spares apart) | the same |
 | outline (frozen at the RTL freeze) | die 34,880 to 34,950 um2, core aspect 1.49 to 1.51 | 227.664 x 153.36 um, 34,915 um2; core 223.344 x 149.04 um, aspect 1.499 | the same |
-| pins | a fixed map, each bus in index order | 225 signal pins where the map puts them (`make check-floorplan`); LEF pin shapes equal release 1.1's (`make check-lef-pins`) | the same map |
+| pins | a fixed map, each bus in index order | 225 signal pins where the map puts them (`make check-floorplan`); LEF pin shapes equal release 1.1's (`make check-lef-pins`) | the same |
+| frozen (ECO) | no cell added, removed, moved or resized | 0, 0, 0, 0; 7 nets rerouted (goal 7 or fewer); ports, pins, pin order, outline, placement, base layers, clock tree and every mask but M1, V1, M2, V2 and M3 unchanged | (base build) |
 | signal layers | M1 to M7 | M2 to M7 used, sign-off routing passes | the same |
-| static IR drop, each rail | 3% or less | 1.67% (11.7 mV) in the search window, 2.57% (18.0 mV) in the symbol window, sign-off (against 0.7 V) | 1.70%, 2.57% |
-| power at 888.9 ps | (no limit) | 51.7 mW in the search window, 40.0 mW in the symbol window | 51.8 mW, 40.0 mW |
+| static IR drop, each rail | 3% or less | 1.67% (11.7 mV) in the search window, 2.57% (18.0 mV) in the symbol window, sign-off (against 0.7 V) | 1.67%, 2.57% |
+| power at 888.9 ps | (no limit) | 51.7 mW in the search window, 40.0 mW in the symbol window | 51.7 mW, 40.0 mW |
 | DRC beyond a stock block's / router violations | none | 0 / 0 | 0 / 0 |
 | lanes L | 12 to 16 | 12 (bench run workload) | 12 |
 | lag cycles x L | 1,536 or less | 128 x 12 = 1,536 | the same |
-| coverage | 90% of lines and branches | 97.4% of lines, 96.4% of branches | 97.4%, 96.4% (patched copy) |
-| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) by the twelve runs, 90.0% (27 of 30) with the pulse runs; 85% (17 of 20) in control | the same (patched copy) |
-| cells | about 82,000 at 12 lanes (the plan's 50,000 corrected at the first synthesis) | 81,955 at synthesis; 88,696 placed, spares apart | 81,955 (patched synthesis); 88,498 |
-| cell area and utilization | (no limit) | 11,812.1 um2 with 99.8 um2 of spares; 56.6% of the core with the macros | 11,682.7 um2; 56.3% |
-| spare cells | the plan's groups, mix and distances | 42 groups, 966 cells; every site within 38.5 um of a group, control quarters within 18.5 um (`make check-floorplan`) | none |
-| CI | about 20 minutes | 27 min 33 s from a clean clone with an empty HOME, alone on the machine, at 1ca5d76: over the aim (see Known weak points) | 27 min 27 s at efe96ab |
+| coverage | 90% of lines and branches | 97.5% of lines, 96.5% of branches (patched copy) | 97.4%, 96.4% |
+| mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) with the extra runs, 86.7% by the twelve; 85% (17 of 20) in control (patched copy) | the same |
+| cells | about 82,000 at 12 lanes (the plan's 50,000 corrected at the first synthesis) | 82,094 at the patched synthesis (ABC maps the whole design again); 88,696 placed, spares apart, the same cells as release 1.3 | 81,955; 88,696 |
+| cell area and utilization | (no limit) | 11,812.1 um2 with 99.8 um2 of spares; 56.6% of the core with the macros | the same |
+| spare cells | the plan's groups, mix and distances | 42 groups, 966 cells, 2 in use (group 37), 41 full; every site within 38.5 um of a group, control quarters within 18.5 um, group 37's quarter within 18.6 um of a full group (`make check-floorplan`) | 42 groups, none in use |
+| CI | about 20 minutes | 37 min 56 s at 21fd3fc from a clean clone with an empty HOME, beside the release run and at lower priority, not alone (see Known weak points) | 27 min 33 s alone at 1ca5d76 |
 
 The plan first estimated 50,000 cells. The first synthesis at 12 lanes gave about 82,000 (runs/001),
 because the lanes, post processor, tap rotator and FFT butterfly each came out larger than their
@@ -124,35 +132,34 @@ IR drop is given as sign-off reports it, against the TT supply of 0.7 V. Against
 specification's 0.63 V at SS the symbol window's 18.0 mV is 2.86%, within the 18.9 mV
 that 3% allows.
 
-Run 017's record compares every figure with release 1.2's and gives the cause of each difference.
-Setup and hold end above release 1.2's. The skew grew from 42.0 to 71.0 ps, within the target:
-one ring register was left by the tree builder on a second-level buffer, 29 ps ahead of every
-other ring leaf, and ring bank 0's clock pin ends 19 ps later than before.
+Run 018's record gives the patch, the spares and their distances, the nets and masks that
+changed, and the slack on the changed paths before and after. The ECO moves no figure of the whole
+block: worst setup and hold, clock latency and skew, power and IR drop are release 1.3's, and the
+wire length grows by 62 um and the vias by 123.
 
 ## What is closed and what is open
 
-- Release 1.3's sign-off (run 017, `make signoff` from a clean clone at b1cbb76): SIGNOFF PASS
-  with 28 checks passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-  structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners,
-  parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals. Frozen, antenna,
-  rebuilt, levels, faults and record had nothing to judge (no `[frozen]` table, no antenna rules
-  in the kit, no committed views yet, no hardened block, no project fault, and `--record` wrote
-  `runs/signoff.csv`). The symbol window's power and IR pass passes too (40.0 mW, 2.57%).
-- The project's own checks in the same run pass: floorplan, pin map and spares with both self
-  tests, clock and cell-mix check, scan shift through all ten chains (chain 8 now 541 flops),
-  four-state simulation with the pulse phase, both proofs on `core_open` with their self test,
-  the pulse runs on both netlists, and the LEF pin check with its self test.
-- `make handoff-check` passes at 10 ps on every port (largest difference 3.6 ps), and its self test
-  fails the spoiled view. `signoff run signoff/marimba_rlm.toml --release` at 640b706, with the
-  views committed and run 017's build: SIGNOFF PASS with 30 checks passed, `rebuilt` and
-  `record` among them.
-- `equiv` proves every output, register, clock, reset and macro input of the final netlist equal
-  to the synthesis, with `scan_en` at 0. `rtl` leaves 43 of 31,247 compare points to 20,000
-  random cycles.
+- Release 1.4's sign-off (run 018, `signoff/marimba_rlm_rejects_eco.toml` on the ECO database
+  built on `make signoff`'s rebuild of release 1.3): SIGNOFF PASS with 30 checks passed: lock,
+  rebuilt, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+  frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack,
+  clocks, electrical, sdc, constrained, exceptions, goals. Antenna, levels and faults had nothing
+  to judge (no antenna rules in the kit, no hardened block, no project fault), and `--record`
+  wrote `runs/signoff.csv`. The symbol window's power and IR pass passes (40.0 mW, 2.57%).
+- Release 1.3's rebuild in the same run: SIGNOFF PASS with 28 checks passed, and its own checks.
+- The project's own checks on the ECO database: floorplan, pin map and spares with
+  both self tests and the self test of the rule for spares in use, the clock and cell-mix check,
+  scan shift through all ten chains, the four-state simulation of the patched RTL with its pulse
+  phase, both proofs on `core_open` with their self test, and the five pulse runs and three new
+  runs on both netlists (`make eco-gatesim-runs`), all passing in run 018.
+- `make eco-handoff-check` passes at 10 ps on every port (largest difference 3.6 ps), its self
+  test fails the spoiled view, and the LEF pins equal release 1.1's. `signoff run
+  signoff/marimba_rlm_rejects_eco.toml --release` at 43e5ef6: SIGNOFF PASS with 31 checks passed, `rebuilt`, `frozen`
+  and `record` (23 figures within 2% of `runs/signoff.csv`) among them.
+- `equiv` proves the ECO netlist equal to the patched RTL's synthesis, with `scan_en` at 0.
 - The crossing from `core_rst_n` into `core_open_reg` is listed with the scheme `other`, which
   sign-off takes on its reason alone and prints as not verified (see Known weak points).
-- CI passes but takes 27 min 33 s alone on the machine (1ca5d76), over the 20 minutes aimed at.
-  Its cause and the fix it needs are under Known weak points.
+- CI passes (37 min 56 s at 21fd3fc, measured beside the release run, not alone).
 - `signoff/pending` is empty.
 
 ## Hand-off views
@@ -175,7 +182,7 @@ section Hand-off views).
 
 `make handoff-check` instantiates each Liberty view in an empty top under the block's port
 constraints, with the block's instance not derated again, and compares every port's setup and
-hold slack with the flat block's at SS and FF, with a tolerance of 10 ps. The views in `views/` pass it on run 017's database (largest difference 3.6 ps, `scan_in[3]` hold in `func_ss`). Its self test
+hold slack with the flat block's at SS and FF, with a tolerance of 10 ps. The views in `views/` pass it on run 017's database and on release 1.4's ECO database in run 018 (largest difference 3.6 ps both times, `scan_in[3]` hold in `func_ss`). Its self test
 moves the clock-to-output arcs of `fab_out_valid` by 15 ps in a copy of the SS view, and the check
 fails on that port, as it must. The views' tables span input slews of 5 to 240 ps and output
 loads of 0.5 to 20 fF (integration notes, section Hand-off views).
@@ -217,7 +224,10 @@ the spare stage's database the floorplan and spare check with its self test, `si
 clock tree and routing are left to `make signoff`. From a clean clone with an empty HOME, alone
 on the machine, CI passed in 27 min 33 s at 1ca5d76 (synthesis to the power grid 4 min 43 s,
 global placement 17 min 41 s, the spare stage 25 s, the checks after it about 4 min 45 s side
-by side; the function part runs beside the flow's chain and ends well before it).
+by side; the function part runs beside the flow's chain and ends well before it). At 21fd3fc, with `make ci-eco` added, CI passed in 37 min 56 s, but
+beside the release run of run 018 and at lower priority, not alone. The function part, `ci-eco`
+included, ended at 18 min 13 s and the flow part at 37 min 52 s, so `ci-eco` does not lengthen
+CI.
 
 `make signoff` rebuilds everything to GDS (synthesis, scan, floorplan, power grid, global
 placement, spares, placement, clock tree, route, ECO, stream), builds the hand-off views, runs the
@@ -288,14 +298,21 @@ results repeat, and the thread count of a check or report never marks a stage st
 - The floorplan check gives a control quarter its own group from 50 control cells, the spare
   stage from 40, so that legalization cannot move a quarter across the threshold. A quarter with
   40 to 49 is not held to the 20 um rule.
-- CI takes 27 min 33 s alone on the machine (1ca5d76), against 14 min 16 s at ba4fef1 on the
-  machine before this one and the 20 minutes aimed at. The flow part is the critical path, and
+- CI was last timed alone at 27 min 33 s (1ca5d76); run 018's 37 min 56 s at 21fd3fc was taken
+  beside the release run and is no figure for CI alone. Both are over the 20 minutes aimed at,
+  and CI took 14 min 16 s at ba4fef1 on the machine before this one. The flow part is the critical path, and
   global placement is 17 min 41 s of it: its first timing-driven pass rebuffers all 79,849
   driver pins on one thread (562 s of a 933 s placement in a timed run at efe96ab). Nothing that
   CI reads changed between ba4fef1 and efe96ab, and synthesis and scan insertion, also on one
   thread, take about 2.5 times run 011's minute, so the growth is this machine's single-thread
   speed. Running the checks after placement side by side saved 227 s. Making placement faster
   changes the database, so it is left to the next base build with a full run.
+- Three changes wait for the next base build, because each changes the database or a stage
+  script that the ECO's release must keep: a faster global placement for CI; a clock tree stage
+  that moves any register off a non-leaf buffer (the ring register on `clkbuf_1_0__f_clk_ring`
+  behind the 71.0 ps skew); and the control-logic pattern in one place in `flow/settings.tcl`,
+  where it is now written three times (`flow/spares.tcl`, `scripts/check_floorplan.tcl`,
+  `scripts/remove_spare_group.tcl`).
 - The Liberty views tell their late and early clock-to-output arcs apart by `sdf_cond` labels,
   because OpenSTA keeps only one of two timing groups that differ in their tables alone. Only
   OpenROAD, `sta` and sign-off's `rebuilt` and `corners` checks have read them. Their clock pins
