@@ -290,7 +290,7 @@ results repeat, and the thread count of a check or report never marks a stage st
   note already lost reports not yet sent, but a modem that resets its fabric side loses the
   rejects that such a report held.
 - The ECO's legs are routed by the detailed router on M2 and M3 only, around held wires, and the
-  leg from `done_reg` to the spare `AND2x2` jogs often (116 paths for about 17 um). Its timing is
+  leg from `done_reg` to the spare `AND2x2` jogs often (115 paths of the wire encoding for about 17 um). Its timing is
   in run 018.
 - The spares' cost of a fix (about 60 ps inside a quarter, 100 ps at 40 um) rests on three fixes
   worked by hand on release 1.1's routed database (design review S1 to S4) and on release 1.4's
