@@ -101,8 +101,8 @@ eco-function: $(ECO_DESIGN)
 # its net's nearest pin, in a scratch session with every other wire held;
 # eco/copy_nets.py copies those wires into the trimmed database, which
 # eco/check_nets.tcl checks; and eco/finish.tcl writes the database, netlist,
-# DEF and parasitics. Each step
-# keeps its own database and redoes itself when its inputs' content changes.
+# DEF and parasitics. Each step keeps its own database and redoes itself when
+# its inputs' content changes.
 ECO_OUT := $(BUILD_DIR)/eco_rejects
 ECO_LEFS := $(STREAM_LEFS)
 ECO_ENV = $(FLOW_ENV) FLOW_SDC=$(FLOW_SDC) ECO_START=$(BUILD_DIR)/eco ECO_START_DEF=$(BUILD_DIR)/eco/marimba_rlm.def \
@@ -175,7 +175,6 @@ eco-handoff: $(ECO_OUT)/marimba_rlm.gds
 
 eco-handoff-check: $(ECO_OUT)/marimba_rlm.gds
 	$(MAKE) handoff-check handoff-check-selftest check-lef-pins check-lef-pins-selftest $(ECO_HANDOFF_VARS)
-
 
 # THE PROJECT'S OWN CHECKS ON THE ECO DATABASE
 # Floorplan, pin map and spares; the clock report with its gated and SLVT
