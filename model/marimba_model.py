@@ -554,12 +554,18 @@ class Block:
                 reports.append(self.wakeup(next(streams), start))
         return reports
 
+    def take_rejected(self):
+        """The count that a report gives, cleared once the report is committed."""
+        count = self.rejected
+        self.rejected = 0
+        return count
+
     def wakeup(self, samples, start):
-        report = wakeup(samples, self.config, start, self.filter, self.rejected, self.lanes)
+        report = wakeup(samples, self.config, start, self.filter, self.take_rejected(), self.lanes)
         self.flags = (report.valid, report.in_sync, report.out_of_sync)
         return report
 
     def abort(self, start):
         if start.restart:
             self.filter.restart()
-        return aborted_report(start, self.filter, self.rejected, self.flags, self.lanes)
+        return aborted_report(start, self.filter, self.take_rejected(), self.flags, self.lanes)

@@ -226,6 +226,79 @@ def test_short_core_pulse_keeps_state():
     assert (block.config.drift, block.rejected, block.filter.count) == (0, 0, 0)
 
 
+# REJECTED-PACKET COUNT
+def _take(block, words):
+    for packet in model.split_packets(words):
+        assert block.packet(*packet) is None
+
+
+def test_each_report_takes_and_clears_the_count():
+    block = model.Block()
+    start = model.Start(400, 1)
+    _take(block, make_vectors.bad_packets(3))
+    assert block.abort(start).rejected == 3
+    assert block.abort(start).rejected == 0
+    _take(block, make_vectors.bad_packets(2))
+    assert block.abort(start).rejected == 2
+
+
+def test_count_saturates_then_starts_from_zero():
+    block = model.Block()
+    start = model.Start(400, 1)
+    _take(block, make_vectors.bad_packets(300))
+    assert block.abort(start).rejected == 255
+    _take(block, make_vectors.bad_packets(1))
+    assert block.abort(start).rejected == 1
+
+
+def test_core_reset_clears_the_count_and_a_short_pulse_keeps_it():
+    block = model.Block()
+    start = model.Start(400, 1)
+    _take(block, make_vectors.bad_packets(2))
+    block.core_pulse(model.PULSE_IGNORED_BELOW - 1)
+    _take(block, make_vectors.bad_packets(1))
+    assert block.abort(start).rejected == 3
+    _take(block, make_vectors.bad_packets(4))
+    block.core_pulse(model.RESET_LEAST_CYCLES)
+    _take(block, make_vectors.bad_packets(1))
+    assert block.abort(start).rejected == 1
+
+
+def test_full_report_takes_the_count():
+    rng = np.random.default_rng(8)
+    cell = (60, 1, 2)
+    block = model.Block()
+    _take(block, model.search_config_packet(1000, 8, 16)
+          + model.link_config_packet(0, 0xFFFF, 1, 1, *cell)
+          + model.taps_packet(make_vectors.pss_taps(cell[1])) + make_vectors.bad_packets(5))
+    samples = make_vectors.stream(rng, cell, 300, sinr_db=8.0)
+    assert block.wakeup(samples, model.Start(300, 1)).rejected == 5
+    assert block.rejected == 0
+
+
+@pytest.mark.parametrize("build, expected", [
+    (make_vectors.rejects_saturate, [255, 6, 255, 2]),
+    (make_vectors.rejects_report_write, [2, 4, 6, 7]),
+])
+def test_counts_follow_the_start_packets(build, expected):
+    run = build()
+    counts = []
+    bad = 0
+    for kind, count, word, payload in model.split_packets(run.packets):
+        if (kind, count) == (model.START, 0):
+            counts.append(min(bad, 255))
+            bad = 0
+        elif model.PAYLOAD_COUNT.get(kind) != count:
+            bad += 1
+
+    # Cut and lost reports have no expected words. Their counts go with them, so each report
+    # counts from the start ahead of its own.
+    reporting = [record[3] in (make_vectors.FULL, make_vectors.ABORTED, make_vectors.OPTIONAL)
+                 for record in run.wakeups]
+    counts = [count for count, reports in zip(counts, reporting) if reports]
+    assert counts == [report.rejected for report in run.reports] == expected
+
+
 def test_report_word_layout():
     report = model.Report(tag=0xBEEF, rejected=3, retriggered=1, valid=1, out_of_sync=1,
                           lag=970, hyp=2, lanes=16, metric=0x7FFFFFFF, signal=5, noise=6,

@@ -193,6 +193,7 @@ module marimba_rlm #(
   logic        tap_wr_ready;
   logic        tap_write_request;
   logic [7:0]  rejected;
+  logic        report_done;
 
   packet_rx u_packet_rx (
     .fab_clk     (fab_clk),
@@ -228,6 +229,7 @@ module marimba_rlm #(
     .clk            (core_clk),
     .rst            (rst),
     .fab_reset      (fab_reset_core),
+    .report_done    (report_done),
     .in_valid       (packet_valid),
     .in_data        (packet_data),
     .in_pop         (packet_pop),
@@ -382,7 +384,6 @@ module marimba_rlm #(
 
   // WINDOW CONTROLLER
   logic        report_start;
-  logic        report_done;
   logic        report_active;
   logic [15:0] tag;
   logic        miss;

@@ -3,6 +3,7 @@ module packet_decoder (
   input  logic        clk,
   input  logic        rst,
   input  logic        fab_reset,          // synchronized fabric domain reset
+  input  logic        report_done,        // a report is committed
 
   // INPUT FIFO
   input  logic        in_valid,
@@ -142,11 +143,20 @@ module packet_decoder (
   end
 
   // REJECTED PACKETS
+  // Each report takes the count in its header and clears it once committed. No header is taken
+  // in between, because the controller is busy until the report is done.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst || report_done)
       rejected <= '0;
     else if (header_take && !header_legal && rejected != 8'hff)
       rejected <= rejected + 8'd1;
+  end
+
+  // CHECKS
+  // A header taken in the cycle of report_done would be counted by no report.
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (!(header_take && report_done));
   end
 
 endmodule

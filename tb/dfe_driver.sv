@@ -19,9 +19,6 @@ module dfe_driver #(
 );
 
   logic [64:0] samples [DEPTH]; // bit 64 marks a line past the end of the file
-  string       test;
-  string       path;
-  int          file;
   int          position;
   int          phase;
   logic        request_seen;
@@ -40,18 +37,21 @@ module dfe_driver #(
     armed = 1'b0;
     foreach (taken[i])
       taken[i] = 0;
-    foreach (samples[i])
-      samples[i] = {1'b1, 64'd0};
+  end
 
-    if (!$value$plusargs("test=%s", test))
-      test = "clean";
-    path = {"tests/cases/", test, "_samples.hex"};
+  task automatic read_file(input string cases);
+    string path;
+    int    file;
+
+    path = {"tests/cases/", cases, "_samples.hex"};
     file = $fopen(path, "r");
     if (file == 0)
       $fatal(1, "BENCH FAIL: cannot read %s", path);
     $fclose(file);
+    foreach (samples[i])
+      samples[i] = {1'b1, 64'd0};
     $readmemh(path, samples);
-  end
+  endtask
 
   // SAMPLES TAKEN
   // A sample counts only when no reset is asserted, because the block drops it otherwise.
@@ -85,7 +85,7 @@ module dfe_driver #(
     if (smp_rf_on && position < DEPTH && !samples[position][64]) begin
       smp_data <= samples[position][63:0];
     end else begin
-      if (smp_rf_on)
+      if (armed && smp_rf_on)
         overruns = overruns + 1;
       smp_data <= {$urandom, $urandom};
     end

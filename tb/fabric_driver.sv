@@ -17,9 +17,6 @@ module fabric_driver #(
 );
 
   logic [64:0] packets [DEPTH]; // bit 64 marks a line past the end of the file
-  string       test;
-  string       path;
-  int          file;
 
   // PACKET FILE
   initial begin
@@ -27,22 +24,26 @@ module fabric_driver #(
     fab_in_valid = 1'b0;
     sent = 0;
     starts_sent = 0;
-    foreach (packets[i])
-      packets[i] = {1'b1, 64'd0};
+    words = 0;
+  end
 
-    if (!$value$plusargs("test=%s", test))
-      test = "clean";
-    path = {"tests/cases/", test, "_packets.hex"};
+  task automatic read_file(input string cases);
+    string path;
+    int    file;
+
+    path = {"tests/cases/", cases, "_packets.hex"};
     file = $fopen(path, "r");
     if (file == 0)
       $fatal(1, "BENCH FAIL: cannot read %s", path);
     $fclose(file);
+    foreach (packets[i])
+      packets[i] = {1'b1, 64'd0};
     $readmemh(path, packets);
 
     words = 0;
     while (words < DEPTH && !packets[words][64])
       words = words + 1;
-  end
+  endtask
 
   // HANDSHAKE
   always @(posedge fab_clk) begin
