@@ -40,6 +40,7 @@ module capture (
   logic [63:0]  pair_first;
   logic         buffer_full;
   logic [127:0] buffer_data;
+  logic [1:0]   settle;          // cycles since the request echo fell
 
   bit_sync rf_on_sync (
     .clk(clk),
@@ -74,8 +75,14 @@ module capture (
       dropped <= '0;
     end else begin
       case (state)
+        // A wake-up that is aborted before its start arrives stops at once, without a request
         IDLE: begin
-          if (start) begin
+          if (start && (smp_reset || limit == '0)) begin
+            state <= STOPPED;
+            settle <= '0;
+            captured <= '0;
+            dropped <= '0;
+          end else if (start) begin
             state <= WAIT_FIRST;
             request <= 1'b1;
             pair_half <= 1'b0;
@@ -86,9 +93,11 @@ module capture (
         end
 
         WAIT_FIRST: begin
-          if (smp_reset) begin
+          if (stop) begin
             state <= STOPPED;
             request <= 1'b0;
+            settle <= '0;
+            dropped <= {11'd0, take};
           end else if (take) begin
             state <= RUN;
             pair_first <= sample_data[63:0];
@@ -100,6 +109,7 @@ module capture (
           if (stop) begin
             state <= STOPPED;
             request <= 1'b0;
+            settle <= '0;
             dropped <= {10'd0, buffer_full, pair_half};
             pair_half <= 1'b0;
             buffer_full <= 1'b0;
@@ -120,10 +130,17 @@ module capture (
           end
         end
 
+        // The last sample and the fall of the echo cross in separate synchronizers, which can
+        // resolve up to two cycles apart, so the FIFO is judged empty only three cycles after
+        // the fall.
         STOPPED: begin
           if (sample_pop && dropped != 12'hfff)
             dropped <= dropped + 12'd1;
-          if (!sample_valid && !rf_on_seen)
+          if (rf_on_seen)
+            settle <= '0;
+          else if (settle != 2'd3)
+            settle <= settle + 2'd1;
+          if (!sample_valid && !rf_on_seen && settle == 2'd3)
             state <= IDLE;
         end
 

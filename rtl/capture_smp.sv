@@ -2,7 +2,7 @@
 module capture_smp (
   input  logic        smp_clk,
   input  logic        smp_reset,
-  input  logic        core_reset,     // copy of the core reset, asserted at once
+  input  logic        core_reset,     // synchronized copy of the core reset pin
   input  logic        rf_on_clear,    // asynchronous copy of either reset
   input  logic        request,        // from the core, asynchronous
   input  logic [63:0] smp_data,
@@ -25,11 +25,11 @@ module capture_smp (
     .q  (request_seen)
   );
 
-  // The sample rule at the port names both reset pins, so the push is blocked by the
-  // asynchronous resets. Only one Gray bit depends on it, so a late assertion still leaves a
-  // consistent pointer.
+  // A sample reset blocks the push the moment it is asserted, as the port rule asks. The write
+  // pointers are cleared two edges later, so an assertion at an edge that leaves them apart is
+  // repaired before the next push. A core reset acts only through smp_rf_on.
   assign closed = smp_reset | core_reset;
-  assign push = smp_valid & smp_rf_on & !closed & (fifo_level != 4'd8);
+  assign push = smp_valid & smp_rf_on & !smp_reset & (fifo_level != 4'd8);
 
   // Bit 64 marks sample 0 of a wake-up
   assign push_data = {first_pending, smp_data};

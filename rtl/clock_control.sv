@@ -35,13 +35,14 @@ module clock_control (
   // SAMPLE DOMAIN
   output logic smp_reset,
   output logic smp_pointer_reset,
-  output logic core_reset_smp,
+  output logic core_reset_smp,      // closes the sample port
   output logic rf_on_clear,         // asynchronous, clears smp_rf_on
 
   // FABRIC DOMAIN
   output logic fab_reset,
   output logic fab_pointer_reset,
   output logic core_reset_fab,
+  output logic core_close_fab,      // closes the input port
   output logic fab_in_clear,        // asynchronous, clears fab_in_ready
   output logic fab_out_clear        // asynchronous, clears fab_out_valid
 );
@@ -153,6 +154,7 @@ module clock_control (
 
   // OTHER DOMAINS SEEN IN THE CORE
   logic [3:0] smp_reset_delay;
+  logic [1:0] smp_reset_stage;
 
   bit_sync smp_reset_core_sync (
     .clk(core_clk),
@@ -167,15 +169,34 @@ module clock_control (
   );
 
   // The sample FIFO read pointer is cleared a few cycles late, so samples pushed just before
-  // the reset are still read and counted as dropped.
+  // the reset are still read and counted as dropped. It is held until the end of the write
+  // side's pointer reset has been seen, because a read side that left its reset earlier would
+  // compare its cleared pointer with the old write pointer and read stale words.
+  logic pointer_reset_seen;
+  logic pointer_reset_taken;
+
+  bit_sync smp_pointer_reset_core_sync (
+    .clk(core_clk),
+    .d  (smp_reset_stage[1]),
+    .q  (pointer_reset_seen)
+  );
+
   always_ff @(posedge core_clk) begin
     smp_reset_delay <= {smp_reset_delay[2:0], smp_reset_core};
-    sample_read_reset <= smp_reset_core & smp_reset_delay[3];
+    if (smp_reset_core && smp_reset_delay[3]) begin
+      sample_read_reset <= 1'b1;
+      if (pointer_reset_seen)
+        pointer_reset_taken <= 1'b1;
+    end else if (pointer_reset_seen) begin
+      pointer_reset_taken <= 1'b1;
+    end else if (pointer_reset_taken) begin
+      sample_read_reset <= 1'b0;
+      pointer_reset_taken <= 1'b0;
+    end
   end
 
   // SAMPLE DOMAIN
   logic       smp_reset_async;
-  logic [1:0] smp_reset_stage;
 
   reset_sync smp_reset_sync (
     .clk    (smp_clk),
@@ -192,8 +213,9 @@ module clock_control (
   assign smp_pointer_reset = smp_reset_stage[1];
   assign smp_reset = smp_reset_async | smp_reset_stage[1];
 
-  // The RF-on request falls the moment either reset is asserted, without waiting for an smp_clk
-  // edge, so a short core reset never ends with the request high.
+  // A core reset closes the sample port through a synchronizer, so smp_rf_on and the push that
+  // it gates change only at smp_clk edges and the FIFO pointers step together. The reset
+  // synchronizer holds a pulse of core_open of any length until two edges after its end.
   logic core_reset_smp_async;
 
   reset_sync core_reset_smp_reset_sync (
@@ -202,11 +224,13 @@ module clock_control (
     .reset  (core_reset_smp_async)
   );
 
-  assign rf_on_clear = smp_reset_async | core_reset_smp_async;
+  bit_sync core_reset_smp_sync (
+    .clk(smp_clk),
+    .d  (core_reset_smp_async),
+    .q  (core_reset_smp)
+  );
 
-  // Pushes are blocked from the fall of the pin until the port reopens, so the sample side
-  // cannot miss a reset that the core takes, however short the pulse.
-  assign core_reset_smp = core_reset_smp_async;
+  assign rf_on_clear = smp_reset_async;
 
   // FABRIC DOMAIN
   logic       fab_reset_async;
@@ -233,8 +257,9 @@ module clock_control (
     .q  (core_reset_fab)
   );
 
-  // The link port registers are cleared the moment a reset is asserted, so no word moves at
-  // an edge where the logic behind the port is in reset or about to enter it.
+  // A fabric reset clears the link port registers the moment it is asserted. A core reset closes
+  // the input port through a synchronizer instead, so fab_in_ready and the push change at the
+  // same fab_clk edge, because the packet FIFO's pointers are not cleared behind it.
   logic core_reset_fab_async;
   logic fab_port_reset;
 
@@ -250,7 +275,13 @@ module clock_control (
     .reset  (core_reset_fab_async)
   );
 
-  assign fab_in_clear = fab_port_reset | core_reset_fab_async;
+  bit_sync core_close_fab_sync (
+    .clk(fab_clk),
+    .d  (core_reset_fab_async),
+    .q  (core_close_fab)
+  );
+
+  assign fab_in_clear = fab_port_reset;
   assign fab_out_clear = fab_port_reset;
 
 endmodule

@@ -53,6 +53,7 @@ module marimba_rlm #(
   logic fab_reset;
   logic fab_pointer_reset;
   logic core_reset_fab;
+  logic core_close_fab;
   logic fab_in_clear;
   logic fab_out_clear;
   logic corr_request;
@@ -96,6 +97,7 @@ module marimba_rlm #(
     .fab_reset        (fab_reset),
     .fab_pointer_reset(fab_pointer_reset),
     .core_reset_fab   (core_reset_fab),
+    .core_close_fab   (core_close_fab),
     .fab_in_clear     (fab_in_clear),
     .fab_out_clear    (fab_out_clear)
   );
@@ -199,6 +201,7 @@ module marimba_rlm #(
     .fab_clk     (fab_clk),
     .fab_reset   (fab_reset),
     .core_reset  (core_reset_fab),
+    .core_close  (core_close_fab),
     .ready_clear (fab_in_clear),
     .fab_in_count(fab_in_data[55:48]),
     .fab_in_valid(fab_in_valid),

@@ -3,6 +3,7 @@ module packet_rx (
   input  logic        fab_clk,
   input  logic        fab_reset,
   input  logic        core_reset,      // synchronized copy of the core reset
+  input  logic        core_close,      // synchronized copy of the core reset pin
   input  logic        ready_clear,     // asynchronous
   input  logic [7:0]  fab_in_count,    // payload count of a header word
   input  logic        fab_in_valid,
@@ -38,7 +39,7 @@ module packet_rx (
     if (ready_clear)
       fab_in_ready <= 1'b0;
     else
-      fab_in_ready <= !fab_reset & !core_reset & (level_next < 4'd8);
+      fab_in_ready <= !fab_reset & !core_reset & !core_close & (level_next < 4'd8);
   end
 
   // PACKET TRACKER

@@ -101,7 +101,6 @@ module window_controller (
   localparam logic [8:0]  WIDEST = 9'd383;
 
   state_t       state;
-  logic         restart;
   logic [10:0]  position;         // E
   logic [10:0]  centre;           // E limited to the last lag
   logic [9:0]   width_sum;
@@ -115,8 +114,6 @@ module window_controller (
   logic         abort_window;
 
   logic [16:0]  target;
-  logic [16:0]  filter_base;
-  logic [3:0]   count_base;
   logic [3:0]   count;
   logic signed [17:0] difference;
   logic signed [17:0] step;
@@ -150,15 +147,11 @@ module window_controller (
       symbol_start <= 1'b0;
       report_start <= 1'b0;
 
-      if (abort_window && smp_reset)
-        aborted <= 1'b1;
-
       case (state)
         IDLE: begin
           if (start) begin
             state <= WAKE_ARM;
             position <= start_position;
-            restart <= start_restart;
             tag <= start_tag;
             miss <= 1'b0;
             aborted <= 1'b0;
@@ -274,15 +267,19 @@ module window_controller (
             state <= DRAIN;
         end
 
-        // The report waits until every sample taken has been counted
+        // The report waits until every sample taken has been counted and link quality has
+        // finished, because its result stays valid into the next wake-up
         DRAIN: begin
           estimating <= 1'b0;
-          if (!capture_busy) begin
+          if (!capture_busy && !lq_busy) begin
             abort_window <= 1'b0;
-            if (aborted || (smp_reset && abort_window))
+            if (aborted || (smp_reset && abort_window)) begin
               state <= REPORT;
-            else
+              miss <= 1'b0;
+              retriggered <= 1'b0;
+            end else begin
               state <= FILTER_BASE;
+            end
           end
         end
 
@@ -314,6 +311,12 @@ module window_controller (
 
         default: state <= IDLE;
       endcase
+
+      // An abort also stops the capture, which may not have seen the reset
+      if (abort_window && smp_reset) begin
+        aborted <= 1'b1;
+        capture_limit <= '0;
+      end
     end
   end
 
@@ -330,19 +333,24 @@ module window_controller (
       out_of_sync <= 1'b0;
     end else begin
       case (state)
+        IDLE: begin
+          if (start && start_restart) begin
+            filtered <= '0;
+            count <= '0;
+          end
+        end
+
         FILTER_BASE: begin
           target <= miss ? 17'h10000 : {1'b0, bler, 6'd0};
-          filter_base <= restart ? 17'd0 : filtered;
-          count_base <= restart ? 4'd0 : count;
         end
 
         FILTER_STEP: begin
-          difference <= $signed({1'b0, target}) - $signed({1'b0, filter_base});
+          difference <= $signed({1'b0, target}) - $signed({1'b0, filtered});
         end
 
         FILTER_UPDATE: begin
-          filtered <= 17'($signed({1'b0, filter_base}) + step);
-          count <= (count_base == 4'd15) ? 4'd15 : count_base + 4'd1;
+          filtered <= 17'($signed({1'b0, filtered}) + step);
+          count <= (count == 4'd15) ? 4'd15 : count + 4'd1;
         end
 
         DECISION: begin
