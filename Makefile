@@ -111,24 +111,28 @@ check-final-selftest: $(BUILD_DIR)/eco/marimba_rlm.odb
 	  echo "check_final passed a 100 ps insertion target"; exit 1; \
 	else grep FAIL $(BUILD_DIR)/signoff/check_final_selftest.log; fi
 
-# PULSE RUNS ON THE NETLISTS
-# gatesim runs only the design file's bench, so the variant runs=pulse of the
-# configuration reads a copy of design.json whose bench list is the pulse
-# runs of [[extra_bench]]. --only leaves the other checks out, so the verdict
-# is SIGNOFF PARTIAL; a failed check gives SIGNOFF FAIL and stops make.
+# EXTRA RUNS ON THE NETLISTS
+# gatesim runs only the design file's bench, so the variants runs=pulse and
+# runs=aborts of the configuration read copies of design.json whose bench
+# lists are the first and the second [[extra_bench]] table. --only leaves the
+# other checks out, so the verdict is SIGNOFF PARTIAL; a failed check gives
+# SIGNOFF FAIL and stops make.
 PULSE_DESIGN := build/design_pulse.json
+ABORTS_DESIGN := build/design_aborts.json
 
-$(PULSE_DESIGN): design.json signoff/$(DESIGN).toml
+build/design_%.json: design.json signoff/$(DESIGN).toml
 	@mkdir -p $(@D)
 	python3 -c 'import json, tomllib; design = json.load(open("design.json")); \
 	  extra = tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["extra_bench"]; \
-	  design["bench"]["plusargs"] = [arg for bench in extra for arg in bench["plusargs"]]; \
+	  design["bench"]["plusargs"] = extra[{"pulse": 0, "aborts": 1}["$*"]]["plusargs"]; \
 	  json.dump(design, open("$@", "w"), indent=2)'
 
 .PHONY: gatesim-pulse
-gatesim-pulse: $(PULSE_DESIGN) $(SYNTH_NETLIST) $(BUILD_DIR)/eco/marimba_rlm.odb
+gatesim-pulse: $(PULSE_DESIGN) $(ABORTS_DESIGN) $(SYNTH_NETLIST) $(BUILD_DIR)/eco/marimba_rlm.odb
 	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/pulse
+	signoff run signoff/$(DESIGN).toml -D runs=aborts --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/aborts
 
 # CORE_OPEN PROOFS
 # Two proofs on core_open_reg's D input of the final netlist: 1 whenever
@@ -181,7 +185,6 @@ include tests/xsim.mk
 include tests/scan.mk
 include tests/unit/Makefile.search
 include tests/unit/Makefile.symbol
-include eco/eco.mk
 
 model-test:
 	python3 -m pytest -q model
@@ -198,26 +201,17 @@ unit: unit-search unit-symbol
 # synthesis, scan and power grid, and leaves its light steps for the time of
 # global placement. The checks of the placed database are independent and
 # run side by side.
-.PHONY: ci-function ci-flow ci-early ci-eco
+.PHONY: ci-function ci-flow ci-early
 
 ci:
 	$(MAKE) -j2 --output-sync=recurse ci-function ci-flow
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) -j1 $(PULSE_DESIGN)
+	$(MAKE) -j1 $(PULSE_DESIGN) $(ABORTS_DESIGN)
 	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench -j 8 --out build/signoff/ci-pulse
+	signoff run signoff/$(DESIGN).toml -D runs=aborts --only design,bench -j 8 --out build/signoff/ci-aborts
 	$(MAKE) -j1 model-test unit xsim xsim-selftest
-	$(MAKE) -j1 ci-eco
-
-# The ECO configuration's function checks on the patched copies: its twelve
-# runs, then the pulse runs and the new count's runs as the bench of the
-# variant runs=extra, and the patched model.
-ci-eco:
-	$(MAKE) -j1 eco-sources
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/ci-eco
-	signoff run $(ECO_CONFIG) -D runs=extra --only design,bench -j 8 --out build/signoff/ci-eco-runs
-	$(MAKE) -j1 eco-model-test
 
 ci-flow:
 	$(MAKE) -j1 global-place spares build/global_place/$(DESIGN).v

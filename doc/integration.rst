@@ -360,7 +360,7 @@ clocks must run while a reset is held.
      - then
      - kept
    * - ``core_rst_n``
-     - ``fab_in_ready`` and ``smp_rf_on`` fall, samples are dropped
+     - ``fab_in_ready`` and ``smp_rf_on`` fall after the third rising edge of their own clocks
      - after 15 ``core_clk`` cycles the core logic is reset: a running wake-up ends without a
        report, configuration, BLER table, filter and rejected-packet count return to their reset
        values, the input FIFO is emptied (a cut packet is dropped whole) and reports not yet
@@ -387,8 +387,11 @@ The core logic alone decides whether a ``core_rst_n`` pulse is a reset: it enter
 has seen the pin low for 15 ``core_clk`` cycles and then stays in reset for at least 8 cycles. The fab and sample sides
 follow that decision, so every pulse is either a core reset on all sides or no reset at all, and
 a pulse of any length may come at any time, in mid-packet, during a wake-up or while a report
-waits. ``fab_in_ready`` and ``smp_rf_on`` still fall at once and reopen once the core has decided
-on the pulse.
+waits. ``fab_in_ready`` and ``smp_rf_on`` fall after the third rising edge of their own clocks
+after the fall of the pin (the fourth when the fall meets the first edge), and words and samples
+taken up to then are taken normally. They reopen once the core has decided on the pulse. The
+ports close through synchronizers, so that the handshake and the FIFO pointers behind it change at
+one clock edge.
 
 .. list-table:: ``core_rst_n`` pulses (Marimba-RLM interface, section Short core reset pulse)
    :header-rows: 1
@@ -396,13 +399,13 @@ on the pulse.
    * - low for
      - outcome
    * - less than 10 ``core_clk`` cycles (8.9 ns)
-     - no reset. ``fab_in_ready`` rises again within 6 ``fab_clk`` cycles after the pulse ends;
+     - no reset. ``fab_in_ready`` rises again within 8 ``fab_clk`` cycles after the pulse ends;
        a packet partly taken continues with its next word, waiting reports are sent and a
        running wake-up goes on
    * - 10 to 13 ``core_clk`` cycles
      - either outcome, the same on every side
    * - 14 ``core_clk`` cycles (12.5 ns) or more
-     - a core reset, as in the table above. ``fab_in_ready`` rises again within 9 ``fab_clk``
+     - a core reset, as in the table above. ``fab_in_ready`` rises again within 11 ``fab_clk``
        cycles after the pulse ends
 
 The limits allow for the up to three cycles by which the synchronizers lengthen a pulse, and hold
@@ -411,7 +414,9 @@ pulse within that time can join the first into one reset (Marimba-RLM interface,
 core reset pulse).
 
 This behaviour is in the RTL from release 1.3. Release 1.2 has it as a functional ECO on
-release 1.1's routed database, and releases up to 1.1 keep the older rule. There a pulse shorter
+release 1.1's routed database, and releases up to 1.1 keep the older rule. Releases up to 1.4
+clear ``fab_in_ready`` and ``smp_rf_on`` at once on ``core_rst_n`` and reopen them two cycles
+sooner than the table gives. There a pulse shorter
 than 10 ``core_clk`` cycles is allowed only while the block is idle (no wake-up running, no
 packet partly taken and every report taken), a pulse from 10 cycles to 40 ns is never allowed,
 and a pulse of 40 ns or more is a core reset. A short pulse in mid-packet jams the input link

@@ -370,8 +370,10 @@ scan flop with an asynchronous reset. The reset synchronizers are not scanned.
      - two-flop synchronizer
    * - core reset decision (``rst``), core to fab
      - level held at least 8 ``core_clk`` cycles, through a two-flop synchronizer
-   * - port release (``core_open``), core to fab and smp
-     - asynchronous set of each side's core reset synchronizer, released through it
+   * - port close and release (``core_open``), core to fab and smp
+     - asynchronous set of each side's core reset synchronizer, then a two-flop synchronizer
+   * - sample FIFO write pointer reset, smp to core
+     - level held at least two ``smp_clk`` periods, through a two-flop synchronizer
 
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one period of the faster
 clock and has ``set_false_path -hold``.
@@ -386,12 +388,24 @@ packet cut by the reset is dropped whole.
 The core alone decides whether a ``core_rst_n`` pulse is a reset. It enters reset after 15
 cycles of the pin low and then holds ``rst`` for at least 8 cycles, long enough to empty the
 input FIFO and to be seen by the fab side's synchronizer. The fab side drops a cut packet and
-flushes waiting reports only on its synchronized copy of ``rst``. Both port clears follow the
-core flop ``core_open``, which ``core_rst_n`` clears at once and which rises only after the core
-has let the pulse pass or left its reset, so a pulse shorter than the delay closes the ports and
+flushes waiting reports only on its synchronized copy of ``rst``. Both ports close on the core
+flop ``core_open``, which ``core_rst_n`` clears at once and which rises only after the core has
+let the pulse pass or left its reset, so a pulse shorter than the delay closes the ports and
 resets nothing. ``scan_en`` holds ``core_open`` high in shift, because ``rst`` carries chain data
-there. The sample side has no plain synchronizer of the pin any more, since its reset
-synchronizer already blocks pushes from the fall of the pin until the ports reopen.
+there.
+
+Each side holds the fall of ``core_open`` in a reset synchronizer, which keeps even the shortest
+pulse until two edges after its end, and passes that through a two-flop synchronizer. Only the
+second synchronizer's output closes the port, so ``fab_in_ready``, ``smp_rf_on`` and the pushes
+that they gate change at edges of their own clocks, and a FIFO's binary pointer, Gray pointer and
+memory always take the same push. A core reset does not clear the packet and sample FIFOs'
+pointers, so an asynchronous close could leave them apart for good. The cost is two cycles of
+each port's clock when it closes and again when it reopens.
+
+The sample FIFO's read side enters reset four cycles after the core sees ``smp_rst_n``, so the
+samples pushed just before the reset are still read and counted as dropped. It leaves that reset
+only once it has seen the end of the write side's pointer reset, whatever the reset's length and
+phase, so it never compares its cleared pointer with an old write pointer.
 
 Floorplan
 ---------

@@ -1,2 +1,2 @@
-# Written by make from design.json with the pulse runs as its bench list.
+# Written by make from design.json with the first extra bench table as its bench list.
 design = "build/design_pulse.json"

@@ -1,6 +1,7 @@
-# The variant runs=pulse takes its design file from the second include, whose
-# bench list is the five core_rst_n pulse runs, so that gatesim runs them on
-# both netlists (make gatesim-pulse). The default variant reads design.json.
+# The variants runs=pulse and runs=aborts take their design files from the
+# second include, whose bench lists are the first and the second extra bench
+# table, so that gatesim runs them on both netlists (make gatesim-pulse). The
+# default variant reads design.json.
 include = ["signoff/marimba_rlm.common.toml", "signoff/marimba_rlm.runs_$runs.toml"]
 
 [vars]
@@ -27,11 +28,12 @@ from = ["core_rst_n", "smp_rst_n", "fab_rst_n"]
 reason = "each reset is asserted asynchronously and released through a synchronizer in every domain that uses it"
 
 # core_open is a register of the core domain on the set pins of the sample
-# and fabric sides' core reset synchronizers.
+# and fabric sides' core reset synchronizers. Their outputs reach only a
+# further two-flop synchronizer on each side, whose output closes the port.
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_control.core_open_reg"]
-reason = "core_open asserts the sample and fabric sides' core reset at once and is released through each side's two-stage reset synchronizer"
+reason = "core_open sets the sample and fabric sides' core reset synchronizers at once and is released through their two stages; their outputs feed only a two-flop synchronizer of the same clock, which closes the port at a clock edge and resets no flop"
 
 # rst is held for at least eight core_clk cycles once entered (7.1 ns), which
 # is more than two fab_clk periods of 2.5 ns.
@@ -40,6 +42,13 @@ scheme = "synchroniser"
 from = ["u_clock_control.rst_reg"]
 reason = "a level held for at least eight core cycles, sampled by the fabric side's two-stage synchronizer"
 
+# The write side's pointer reset lasts at least two smp_clk periods (32.6 ns),
+# which is more than two core_clk periods.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.smp_reset_stage[1]_reg"]
+reason = "the sample FIFO's write pointer reset, a level held for at least two smp_clk periods, sampled by the core's two-stage synchronizer that ends the read side's reset"
+
 [[crossing]]
 scheme = "synchroniser"
 from = [
@@ -47,7 +56,7 @@ from = [
   "u_packet_fifo.publish_gray[*]_reg", "u_packet_fifo.read_gray[*]_reg",
   "u_report_fifo.publish_gray[*]_reg", "u_report_fifo.read_gray[*]_reg",
 ]
-reason = "Gray pointers of the three async FIFOs, one step at a time"
+reason = "Gray pointers of the three async FIFOs; each steps once at a clock edge where its push or pop, decided by flops of its own clock, is high, and is cleared to 0 only while the far side is held in reset"
 
 [[crossing]]
 scheme = "synchroniser"
