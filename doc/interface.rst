@@ -136,7 +136,8 @@ never lowers ``fab_out_valid`` or changes ``fab_out_data`` before the word moves
 ``fab_in_ready`` may fall and rise at any time.
 
 A packet is one header word followed by the number of payload words that the header gives.
-The header keeps the type in bits 63:56 and the payload count in bits 55:48.
+The header keeps the type in bits 63:56 and the payload count in bits 55:48. Bits of an input
+packet that are given no meaning below are ignored.
 
 Input packets
 -------------
@@ -171,9 +172,9 @@ Input packets
 
 A packet with any other type, or with a payload count other than the one in this table, is
 rejected. Its header and all the payload words that its count gives are taken and discarded,
-and the rejected-packet count rises by one. A packet is counted when it is decoded, so a bad
-packet that arrives during a wake-up shows in the report of the next one (Rejected-packet count,
-under Report packet).
+and the rejected-packet count rises by one. A bad packet is counted when its header is decoded,
+so one that a reset cuts afterwards is still counted, and one that arrives during a wake-up shows
+in the report of the next one (Rejected-packet count, under Report packet).
 
 Search configuration payload
 
@@ -223,8 +224,8 @@ Link configuration payload
      - i_SSB for the PBCH DMRS (TS 38.211, section 7.4.1.4.1)
      - 0
 
-Other bits are ignored. The cell identity is N_ID = 3 N_ID1 + N_ID2. N_ID1 above 335 or N_ID2 of
-3 give whatever sequences the formulas below give.
+The cell identity is N_ID = 3 N_ID1 + N_ID2. N_ID1 above 335 or N_ID2 of 3 give whatever
+sequences the formulas below give.
 
 The BLER table payload word w holds entries 4w to 4w+3, entry 4w+i in bits 16i+9 to 16i. An entry
 v is a BLER of v/1024. All entries are 0 after a core reset.
@@ -243,9 +244,9 @@ tap words are written as they are decoded, so a table or taps packet cut by a re
 words before the cut written (a core reset then clears the table anyway).
 
 Configuration is applied in packet order. A packet of any type that arrives while a wake-up runs
-stays in the input FIFO, and the FIFO fills and lowers ``fab_in_ready``, until the wake-up has
-sent its report. A start packet during a wake-up therefore begins the next wake-up after the
-current one ends, with the configuration that packets ahead of it left.
+stays in the input FIFO, and the FIFO fills and lowers ``fab_in_ready``, until the wake-up's
+report is in the report FIFO. A start packet during a wake-up therefore begins the next wake-up
+after the current one ends, with the configuration that packets ahead of it left.
 
 Report packet
 -------------
@@ -389,7 +390,8 @@ valid peak P, captured is at least the smaller of 2,048 and P + 1,078 rounded up
 number; for a miss, captured is at least the smaller of 2,048 and l + 280 rounded up to an even
 number, with l the last lag of the wider window. Search cycles are exactly 768 times the number
 of lag groups of the last window (each group is L/2 lags), because a search starts only when its
-samples are in the ring.
+samples are in the ring. Search cycles are 0 when no window was searched, and a search that a
+sample reset interrupts runs to its end.
 
 Wake-up
 -------
