@@ -418,14 +418,6 @@ and a pulse of 40 ns or more is a core reset. A short pulse in mid-packet jams t
 there, because the fab side drops the rest of the cut packet while the core, which is not reset,
 still waits for it.
 
-The following are not settled:
-
-* The order of release. The interface note does not state it. The testbench and the four-state
-  simulation both release ``core_rst_n``, then ``smp_rst_n``, then ``fab_rst_n``, each at its own
-  clock, and no other order has been simulated.
-* Clocks during reset. The RTL needs them, as above, but the interface note does not say so, and
-  a power-up with a clock stopped has not been simulated.
-
 Rejected-packet count
 ---------------------
 

@@ -113,6 +113,10 @@ Ports
 Every output is driven by a register. ``scan_en`` is held low in functional operation.
 ``scan_out`` reads 0 in the RTL, where the chains are not yet stitched.
 
+``smp_clk`` and ``fab_clk`` may stop while the block is idle, with ``smp_rf_on`` low and every
+report taken. A wake-up then waits until ``smp_clk`` runs. All three clocks must run while a reset
+is held.
+
 Sample port
 ~~~~~~~~~~~
 
@@ -558,7 +562,7 @@ Resets
 
 Each reset is asynchronous and active low. ``smp_rst_n`` and ``fab_rst_n`` must be held for at
 least 40 ns, and a ``core_rst_n`` pulse of any length is taken as given under Short core reset
-pulse below. At power-up all three are asserted together.
+pulse below. At power-up all three are asserted together, and they may be released in any order.
 
 .. list-table::
    :header-rows: 1
@@ -584,6 +588,9 @@ pulse below. At power-up all three are asserted together.
      - ``fab_in_ready`` and ``fab_out_valid`` fall as soon as the reset is asserted. Both FIFOs of the packet link are emptied, a
        packet partly decoded is discarded, and reports not yet sent are lost. A running wake-up
        goes on and sends its report after the reset. Configuration and the filter are unchanged.
+
+Where the resets of two domains overlap, each report that is sent is whole and correct, and the
+cycle limits given for one reset alone do not apply.
 
 After any reset ends, the first word offered on ``fab_in_data`` is taken as a header, unless a
 core reset cut a packet, in which case the rest of that packet is dropped first. A start packet
