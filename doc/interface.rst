@@ -122,8 +122,8 @@ Sample port
 
 ``smp_data`` packs antenna 0 I in bits 15:0, antenna 0 Q in 31:16, antenna 1 I in 47:32 and
 antenna 1 Q in 63:48, each a 16-bit two's complement value. A sample is taken on a rising
-``smp_clk`` edge at which ``smp_valid`` and ``smp_rf_on`` are both high and neither ``smp_rst_n``
-nor the block's copy of ``core_rst_n`` is asserted. Any other sample is dropped without a trace.
+``smp_clk`` edge at which ``smp_valid`` and ``smp_rf_on`` are high and ``smp_rst_n`` is not
+asserted. Any other sample is dropped without a trace.
 The capture path takes a sample in any ``smp_clk`` cycle (61.44 Msps), although the DFE sends
 7.68 Msps in normal operation.
 
@@ -570,8 +570,11 @@ pulse below. At power-up all three are asserted together, and they may be releas
    * - reset alone
      - outcome
    * - ``core_rst_n``
-     - ``fab_in_ready`` falls as soon as the reset is asserted and stays low until the core is
-       out of reset and the input FIFO is empty. A packet cut by the reset is discarded whole:
+     - ``fab_in_ready`` falls after the third rising ``fab_clk`` edge after the assertion, or the
+       fourth when the assertion meets the first edge, and words move normally at those edges.
+       It stays low until the core is out of reset and the input FIFO is empty. ``smp_rf_on``
+       falls after the third (or fourth) rising ``smp_clk`` edge after the assertion, and
+       samples are taken normally while it is high. A packet cut by the reset is discarded whole:
        its remaining words are taken after the reset and dropped, and the next header is decoded
        normally. A running wake-up ends with no report, except that one ending within 15
        ``core_clk`` cycles after the assertion may or may not be reported. Configuration
@@ -579,8 +582,7 @@ pulse below. At power-up all three are asserted together, and they may be releas
        values; the tap store keeps its contents. A report that the fab side has begun to send,
        or begins within 9 ``fab_clk`` cycles after the assertion, is finished intact. Later
        reports not begun are dropped, and no new report is written until the fab side has
-       emptied the report FIFO. Samples are dropped during the reset. ``smp_rf_on`` falls as
-       soon as the reset is asserted, without waiting for an ``smp_clk`` edge.
+       emptied the report FIFO.
    * - ``smp_rst_n``
      - ``smp_rf_on`` falls as soon as the reset is asserted and samples are dropped. A running wake-up ends with an aborted report,
        which the filter does not count. Configuration and the filter are unchanged.
@@ -607,8 +609,9 @@ packet and flush waiting reports only when the core is reset, so every pulse is 
 reset on all sides or no reset at all. A pulse of any length may come at any time, in mid-packet,
 during a wake-up or while a report waits.
 
-``fab_in_ready`` and ``smp_rf_on`` fall as soon as a pulse begins, whatever its outcome, and stay
-low until the core has decided on that pulse. Samples are dropped over the same time.
+``fab_in_ready`` and ``smp_rf_on`` fall after every pulse begins, whatever its outcome, at the
+edges given for ``core_rst_n`` under Resets, and stay low until the core has decided on that
+pulse.
 
 .. list-table::
    :header-rows: 1
@@ -616,15 +619,15 @@ low until the core has decided on that pulse. Samples are dropped over the same 
    * - ``core_rst_n`` low for
      - outcome
    * - less than 10 ``core_clk`` cycles (8.9 ns)
-     - no reset. ``fab_in_ready`` rises again within 6 ``fab_clk`` cycles after the pulse ends. A
+     - no reset. ``fab_in_ready`` rises again within 8 ``fab_clk`` cycles after the pulse ends. A
        packet partly taken continues with its next word, and reports waiting or in transfer are
        sent. A running wake-up goes on. If its capture is running, ``smp_rf_on`` rises again
-       within 4 ``smp_clk`` cycles and the capture continues with the samples taken.
+       within 6 ``smp_clk`` cycles and the capture continues with the samples taken.
    * - 10 to 13 ``core_clk`` cycles
      - either outcome, the same on every side
    * - 14 ``core_clk`` cycles (12.5 ns) or more
      - a core reset, as given for ``core_rst_n`` under Resets. ``fab_in_ready`` rises again
-       within 9 ``fab_clk`` cycles after the pulse ends.
+       within 11 ``fab_clk`` cycles after the pulse ends.
 
 The synchronizers lengthen a pulse by up to three cycles, and the limits above allow for it. The
 limits hold for a pulse with ``core_rst_n`` high for at least 17 ``core_clk`` cycles (15 ns)
@@ -637,8 +640,11 @@ The L1 controller cannot tell which outcome a pulse of 10 to 13 cycles, or such 
 After one it should send the configuration and the BLER table again and set filter restart in
 the next start packet.
 
-This is the behaviour of the RTL from release 1.3. Release 1.2 has the same behaviour, made as
-a functional ECO on release 1.1's routed database. Releases up to 1.1 behave by the earlier
-rule, in which the fab side drops the cut packet and the waiting reports at every pulse while the
-core ignores one shorter than 10 cycles. There a ``core_rst_n`` pulse shorter than 40 ns is
-allowed only while the block is idle, with no packet partly taken and every report taken.
+Every release up to 1.4 clears ``fab_in_ready`` and ``smp_rf_on`` at once when ``core_rst_n`` is
+asserted, and the next layout closes them through synchronizers as given under Resets. Releases
+1.3 and 1.4, and release 1.2 as a functional ECO on release 1.1's routed database, decide pulses
+as above and reopen the ports two cycles earlier, within 6 and 9 ``fab_clk`` cycles and
+4 ``smp_clk`` cycles. Releases up to 1.1 behave by an earlier rule, in which the fab side drops
+the cut packet and the waiting reports at every pulse while the core ignores one shorter than 10
+cycles. There a ``core_rst_n`` pulse shorter than 40 ns is allowed only while the block is idle,
+with no packet partly taken and every report taken.
