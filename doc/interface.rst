@@ -584,12 +584,17 @@ pulse below. At power-up all three are asserted together, and they may be releas
        reports not begun are dropped, and no new report is written until the fab side has
        emptied the report FIFO.
    * - ``smp_rst_n``
-     - ``smp_rf_on`` falls as soon as the reset is asserted and samples are dropped. A running wake-up ends with an aborted report,
-       which the filter does not count. Configuration and the filter are unchanged.
+     - ``smp_rf_on`` falls as soon as the reset is asserted and samples are dropped. A running
+       wake-up ends with an aborted report, which the filter does not count. Once ``smp_rf_on``
+       has fallen at the end of its capture, a wake-up may end aborted or report normally. A
+       start packet taken while ``smp_rst_n`` is asserted either ends at once with an aborted
+       report, without raising ``smp_rf_on``, or runs normally with its own first sample as
+       sample 0. Configuration and the filter are unchanged.
    * - ``fab_rst_n``
-     - ``fab_in_ready`` and ``fab_out_valid`` fall as soon as the reset is asserted. Both FIFOs of the packet link are emptied, a
-       packet partly decoded is discarded, and reports not yet sent are lost. A running wake-up
-       goes on and sends its report after the reset. Configuration and the filter are unchanged.
+     - ``fab_in_ready`` and ``fab_out_valid`` fall as soon as the reset is asserted. Both FIFOs
+       of the packet link are emptied, a packet partly decoded is discarded, and reports not yet
+       sent are lost. A running wake-up goes on and sends its report after the reset.
+       Configuration and the filter are unchanged.
 
 Where the resets of two domains overlap, each report that is sent is whole and correct, and the
 cycle limits given for one reset alone do not apply.
