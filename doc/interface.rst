@@ -447,8 +447,13 @@ the first (W = 0, or both clamped) it is searched again all the same.
    as dropped and discarded.
 5. Each of the four symbols k = 0 to 3, with its 256 samples starting at P + 274 k, is derotated by
    the winning hypothesis, transformed and reduced to the signal and noise sums.
-6. SINR, table index and BLER are computed, the filter is updated, and the report is sent once the
-   sample side has lowered ``smp_rf_on`` and every sample taken has been counted.
+6. SINR, table index and BLER are computed, the filter is updated, and the report is written once
+   the sample side has lowered ``smp_rf_on``, every sample taken has been counted and link quality
+   has finished. The report header is written at most 203,000 ``core_clk`` cycles (180.4 us) after
+   ``smp_rf_on`` falls at the end of the capture, when the report FIFO has room. So long a wait
+   comes only from searches that are still running when the capture stops, as with two windows of
+   767 lags at 61.44 Msps. When the last search has ended before the fall, the header is written
+   within 20,500 cycles.
 
 The ring is written at most once per address in a wake-up, and no sample of an earlier wake-up
 is ever used.
