@@ -440,8 +440,8 @@ Sequence
 3. If its peak is not valid, or lies on the window's first or last lag, the wider window is
    searched once it is in the ring, and the report says retriggered. The peak of the wider window
    is final whether or not it lies on an edge. If it is not valid, the wake-up is a miss. A
-window clipped at lag 0 or 970 still has that lag as its edge, and when the wider window equals
-the first (W = 0, or both clamped) it is searched again all the same.
+   window clipped at lag 0 or 970 still has that lag as its edge, and when the wider window
+   equals the first (W = 0, or both clamped) it is searched again all the same.
 4. Capture stops once samples 0 to P + 1,077 of the final peak P are in the ring, or after
    sample 2,047, or at a miss. ``smp_rf_on`` then falls. Samples taken after the stop are counted
    as dropped and discarded.
