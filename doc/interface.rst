@@ -113,13 +113,17 @@ Ports
 Every output is driven by a register. ``scan_en`` is held low in functional operation.
 ``scan_out`` reads 0 in the RTL, where the chains are not yet stitched.
 
+``smp_clk`` and ``fab_clk`` may stop while the block is idle, with ``smp_rf_on`` low and every
+report taken. A wake-up then waits until ``smp_clk`` runs. All three clocks must run while a reset
+is held.
+
 Sample port
 ~~~~~~~~~~~
 
 ``smp_data`` packs antenna 0 I in bits 15:0, antenna 0 Q in 31:16, antenna 1 I in 47:32 and
 antenna 1 Q in 63:48, each a 16-bit two's complement value. A sample is taken on a rising
-``smp_clk`` edge at which ``smp_valid`` and ``smp_rf_on`` are both high and neither ``smp_rst_n``
-nor the block's copy of ``core_rst_n`` is asserted. Any other sample is dropped without a trace.
+``smp_clk`` edge at which ``smp_valid`` and ``smp_rf_on`` are high and ``smp_rst_n`` is not
+asserted. Any other sample is dropped without a trace.
 The capture path takes a sample in any ``smp_clk`` cycle (61.44 Msps), although the DFE sends
 7.68 Msps in normal operation.
 
@@ -136,7 +140,8 @@ never lowers ``fab_out_valid`` or changes ``fab_out_data`` before the word moves
 ``fab_in_ready`` may fall and rise at any time.
 
 A packet is one header word followed by the number of payload words that the header gives.
-The header keeps the type in bits 63:56 and the payload count in bits 55:48.
+The header keeps the type in bits 63:56 and the payload count in bits 55:48. Bits of an input
+packet that are given no meaning below are ignored.
 
 Input packets
 -------------
@@ -171,9 +176,9 @@ Input packets
 
 A packet with any other type, or with a payload count other than the one in this table, is
 rejected. Its header and all the payload words that its count gives are taken and discarded,
-and the rejected-packet count rises by one. A packet is counted when it is decoded, so a bad
-packet that arrives during a wake-up shows in the report of the next one (Rejected-packet count,
-under Report packet).
+and the rejected-packet count rises by one. A bad packet is counted when its header is decoded,
+so one that a reset cuts afterwards is still counted, and one that arrives during a wake-up shows
+in the report of the next one (Rejected-packet count, under Report packet).
 
 Search configuration payload
 
@@ -223,8 +228,8 @@ Link configuration payload
      - i_SSB for the PBCH DMRS (TS 38.211, section 7.4.1.4.1)
      - 0
 
-Other bits are ignored. The cell identity is N_ID = 3 N_ID1 + N_ID2. N_ID1 above 335 or N_ID2 of
-3 give whatever sequences the formulas below give.
+The cell identity is N_ID = 3 N_ID1 + N_ID2. N_ID1 above 335 or N_ID2 of 3 give whatever
+sequences the formulas below give.
 
 The BLER table payload word w holds entries 4w to 4w+3, entry 4w+i in bits 16i+9 to 16i. An entry
 v is a BLER of v/1024. All entries are 0 after a core reset.
@@ -243,9 +248,9 @@ tap words are written as they are decoded, so a table or taps packet cut by a re
 words before the cut written (a core reset then clears the table anyway).
 
 Configuration is applied in packet order. A packet of any type that arrives while a wake-up runs
-stays in the input FIFO, and the FIFO fills and lowers ``fab_in_ready``, until the wake-up has
-sent its report. A start packet during a wake-up therefore begins the next wake-up after the
-current one ends, with the configuration that packets ahead of it left.
+stays in the input FIFO, and the FIFO fills and lowers ``fab_in_ready``, until the wake-up's
+report is in the report FIFO. A start packet during a wake-up therefore begins the next wake-up
+after the current one ends, with the configuration that packets ahead of it left.
 
 Report packet
 -------------
@@ -389,7 +394,8 @@ valid peak P, captured is at least the smaller of 2,048 and P + 1,078 rounded up
 number; for a miss, captured is at least the smaller of 2,048 and l + 280 rounded up to an even
 number, with l the last lag of the wider window. Search cycles are exactly 768 times the number
 of lag groups of the last window (each group is L/2 lags), because a search starts only when its
-samples are in the ring.
+samples are in the ring. Search cycles are 0 when no window was searched, and a search that a
+sample reset interrupts runs to its end.
 
 Wake-up
 -------
@@ -434,15 +440,20 @@ Sequence
 3. If its peak is not valid, or lies on the window's first or last lag, the wider window is
    searched once it is in the ring, and the report says retriggered. The peak of the wider window
    is final whether or not it lies on an edge. If it is not valid, the wake-up is a miss. A
-window clipped at lag 0 or 970 still has that lag as its edge, and when the wider window equals
-the first (W = 0, or both clamped) it is searched again all the same.
+   window clipped at lag 0 or 970 still has that lag as its edge, and when the wider window
+   equals the first (W = 0, or both clamped) it is searched again all the same.
 4. Capture stops once samples 0 to P + 1,077 of the final peak P are in the ring, or after
    sample 2,047, or at a miss. ``smp_rf_on`` then falls. Samples taken after the stop are counted
    as dropped and discarded.
 5. Each of the four symbols k = 0 to 3, with its 256 samples starting at P + 274 k, is derotated by
    the winning hypothesis, transformed and reduced to the signal and noise sums.
-6. SINR, table index and BLER are computed, the filter is updated, and the report is sent once the
-   sample side has lowered ``smp_rf_on`` and every sample taken has been counted.
+6. SINR, table index and BLER are computed, the filter is updated, and the report is written once
+   the sample side has lowered ``smp_rf_on``, every sample taken has been counted and link quality
+   has finished. The report header is written at most 203,000 ``core_clk`` cycles (180.4 us) after
+   ``smp_rf_on`` falls at the end of the capture, when the report FIFO has room. So long a wait
+   comes only from searches that are still running when the capture stops, as with two windows of
+   767 lags at 61.44 Msps. When the last search has ended before the fall, the header is written
+   within 20,500 cycles.
 
 The ring is written at most once per address in a wake-up, and no sample of an earlier wake-up
 is ever used.
@@ -556,7 +567,7 @@ Resets
 
 Each reset is asynchronous and active low. ``smp_rst_n`` and ``fab_rst_n`` must be held for at
 least 40 ns, and a ``core_rst_n`` pulse of any length is taken as given under Short core reset
-pulse below. At power-up all three are asserted together.
+pulse below. At power-up all three are asserted together, and they may be released in any order.
 
 .. list-table::
    :header-rows: 1
@@ -564,8 +575,11 @@ pulse below. At power-up all three are asserted together.
    * - reset alone
      - outcome
    * - ``core_rst_n``
-     - ``fab_in_ready`` falls as soon as the reset is asserted and stays low until the core is
-       out of reset and the input FIFO is empty. A packet cut by the reset is discarded whole:
+     - ``fab_in_ready`` falls after the third rising ``fab_clk`` edge after the assertion, or the
+       fourth when the assertion meets the first edge, and words move normally at those edges.
+       It stays low until the core is out of reset and the input FIFO is empty. ``smp_rf_on``
+       falls after the third (or fourth) rising ``smp_clk`` edge after the assertion, and
+       samples are taken normally while it is high. A packet cut by the reset is discarded whole:
        its remaining words are taken after the reset and dropped, and the next header is decoded
        normally. A running wake-up ends with no report, except that one ending within 15
        ``core_clk`` cycles after the assertion may or may not be reported. Configuration
@@ -573,15 +587,22 @@ pulse below. At power-up all three are asserted together.
        values; the tap store keeps its contents. A report that the fab side has begun to send,
        or begins within 9 ``fab_clk`` cycles after the assertion, is finished intact. Later
        reports not begun are dropped, and no new report is written until the fab side has
-       emptied the report FIFO. Samples are dropped during the reset. ``smp_rf_on`` falls as
-       soon as the reset is asserted, without waiting for an ``smp_clk`` edge.
+       emptied the report FIFO.
    * - ``smp_rst_n``
-     - ``smp_rf_on`` falls as soon as the reset is asserted and samples are dropped. A running wake-up ends with an aborted report,
-       which the filter does not count. Configuration and the filter are unchanged.
+     - ``smp_rf_on`` falls as soon as the reset is asserted and samples are dropped. A running
+       wake-up ends with an aborted report, which the filter does not count. Once ``smp_rf_on``
+       has fallen at the end of its capture, a wake-up may end aborted or report normally. A
+       start packet taken while ``smp_rst_n`` is asserted either ends at once with an aborted
+       report, without raising ``smp_rf_on``, or runs normally with its own first sample as
+       sample 0. Configuration and the filter are unchanged.
    * - ``fab_rst_n``
-     - ``fab_in_ready`` and ``fab_out_valid`` fall as soon as the reset is asserted. Both FIFOs of the packet link are emptied, a
-       packet partly decoded is discarded, and reports not yet sent are lost. A running wake-up
-       goes on and sends its report after the reset. Configuration and the filter are unchanged.
+     - ``fab_in_ready`` and ``fab_out_valid`` fall as soon as the reset is asserted. Both FIFOs
+       of the packet link are emptied, a packet partly decoded is discarded, and reports not yet
+       sent are lost. A running wake-up goes on and sends its report after the reset.
+       Configuration and the filter are unchanged.
+
+Where the resets of two domains overlap, each report that is sent is whole and correct, and the
+cycle limits given for one reset alone do not apply.
 
 After any reset ends, the first word offered on ``fab_in_data`` is taken as a header, unless a
 core reset cut a packet, in which case the rest of that packet is dropped first. A start packet
@@ -598,8 +619,9 @@ packet and flush waiting reports only when the core is reset, so every pulse is 
 reset on all sides or no reset at all. A pulse of any length may come at any time, in mid-packet,
 during a wake-up or while a report waits.
 
-``fab_in_ready`` and ``smp_rf_on`` fall as soon as a pulse begins, whatever its outcome, and stay
-low until the core has decided on that pulse. Samples are dropped over the same time.
+``fab_in_ready`` and ``smp_rf_on`` fall after every pulse begins, whatever its outcome, at the
+edges given for ``core_rst_n`` under Resets, and stay low until the core has decided on that
+pulse.
 
 .. list-table::
    :header-rows: 1
@@ -607,15 +629,15 @@ low until the core has decided on that pulse. Samples are dropped over the same 
    * - ``core_rst_n`` low for
      - outcome
    * - less than 10 ``core_clk`` cycles (8.9 ns)
-     - no reset. ``fab_in_ready`` rises again within 6 ``fab_clk`` cycles after the pulse ends. A
+     - no reset. ``fab_in_ready`` rises again within 8 ``fab_clk`` cycles after the pulse ends. A
        packet partly taken continues with its next word, and reports waiting or in transfer are
        sent. A running wake-up goes on. If its capture is running, ``smp_rf_on`` rises again
-       within 4 ``smp_clk`` cycles and the capture continues with the samples taken.
+       within 6 ``smp_clk`` cycles and the capture continues with the samples taken.
    * - 10 to 13 ``core_clk`` cycles
      - either outcome, the same on every side
    * - 14 ``core_clk`` cycles (12.5 ns) or more
      - a core reset, as given for ``core_rst_n`` under Resets. ``fab_in_ready`` rises again
-       within 9 ``fab_clk`` cycles after the pulse ends.
+       within 11 ``fab_clk`` cycles after the pulse ends.
 
 The synchronizers lengthen a pulse by up to three cycles, and the limits above allow for it. The
 limits hold for a pulse with ``core_rst_n`` high for at least 17 ``core_clk`` cycles (15 ns)
@@ -628,8 +650,11 @@ The L1 controller cannot tell which outcome a pulse of 10 to 13 cycles, or such 
 After one it should send the configuration and the BLER table again and set filter restart in
 the next start packet.
 
-This is the behaviour of the RTL from release 1.3. Release 1.2 has the same behaviour, made as
-a functional ECO on release 1.1's routed database. Releases up to 1.1 behave by the earlier
-rule, in which the fab side drops the cut packet and the waiting reports at every pulse while the
-core ignores one shorter than 10 cycles. There a ``core_rst_n`` pulse shorter than 40 ns is
-allowed only while the block is idle, with no packet partly taken and every report taken.
+Every release up to 1.4 clears ``fab_in_ready`` and ``smp_rf_on`` at once when ``core_rst_n`` is
+asserted, and the next layout closes them through synchronizers as given under Resets. Releases
+1.3 and 1.4, and release 1.2 as a functional ECO on release 1.1's routed database, decide pulses
+as above and reopen the ports two cycles earlier, within 6 and 9 ``fab_clk`` cycles and
+4 ``smp_clk`` cycles. Releases up to 1.1 behave by an earlier rule, in which the fab side drops
+the cut packet and the waiting reports at every pulse while the core ignores one shorter than 10
+cycles. There a ``core_rst_n`` pulse shorter than 40 ns is allowed only while the block is idle,
+with no packet partly taken and every report taken.
