@@ -179,6 +179,7 @@ mode-slack:
 include tests/bench.mk
 include tests/xsim.mk
 include tests/scan.mk
+include tests/hazard.mk
 include tests/unit/Makefile.search
 include tests/unit/Makefile.symbol
 include eco/eco.mk
@@ -207,7 +208,7 @@ ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) -j1 $(PULSE_DESIGN)
 	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench -j 8 --out build/signoff/ci-pulse
-	$(MAKE) -j1 model-test unit xsim xsim-selftest
+	$(MAKE) -j1 model-test unit xsim xsim-selftest hazard
 	$(MAKE) -j1 ci-eco
 
 # The ECO configuration's function checks on the patched copies: its twelve
