@@ -183,6 +183,7 @@ mode-slack:
 include tests/bench.mk
 include tests/xsim.mk
 include tests/scan.mk
+include tests/hazard.mk
 include tests/unit/Makefile.search
 include tests/unit/Makefile.symbol
 
@@ -211,7 +212,7 @@ ci-function:
 	$(MAKE) -j1 $(PULSE_DESIGN) $(ABORTS_DESIGN)
 	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench -j 8 --out build/signoff/ci-pulse
 	signoff run signoff/$(DESIGN).toml -D runs=aborts --only design,bench -j 8 --out build/signoff/ci-aborts
-	$(MAKE) -j1 model-test unit xsim xsim-selftest
+	$(MAKE) -j1 model-test unit xsim xsim-selftest hazard
 
 ci-flow:
 	$(MAKE) -j1 global-place spares build/global_place/$(DESIGN).v
