@@ -54,9 +54,10 @@ module dfe_driver #(
   endtask
 
   // SAMPLES TAKEN
-  // A sample counts only when no reset is asserted, because the block drops it otherwise.
+  // A core reset lowers smp_rf_on only at the third edge after its fall, and the samples taken
+  // until then count. A sample reset lowers it at once.
   always @(posedge smp_clk) begin
-    if (smp_valid && smp_rf_on && smp_rst_n && core_rst_n && wakeups > 0) begin
+    if (smp_valid && smp_rf_on && smp_rst_n && wakeups > 0) begin
       taken[wakeups - 1] = taken[wakeups - 1] + 1;
       position = position + 1;
     end

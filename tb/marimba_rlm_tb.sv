@@ -571,37 +571,121 @@ module marimba_rlm_tb;
   endtask
 
   // RESET RULES AT THE PORTS
-  // fab_in_ready, fab_out_valid and smp_rf_on fall when their reset is asserted, not at the next
-  // edge, so each is checked at every edge of the reset, the first one included.
+  // A fabric or sample reset clears its port at once, so fab_in_ready, fab_out_valid and
+  // smp_rf_on are checked at every edge of that reset, the first one included. A core reset
+  // closes fab_in_ready and smp_rf_on through two-flop synchronizers instead. Each may be high
+  // at the first three edges of its clock after core_rst_n falls, and at a fourth when the fall
+  // meets an edge, and must be low at the next edge for a pulse of any length.
+  localparam int CLOSE_EDGES = 3;
+
   int   fab_cycles_after_reset;
   logic request_quiet;
+  logic rf_on_low_seen;          // smp_rf_on seen low since the last reset
   int   starts_seen;
+  real  core_fall_ns = -1.0;
+  real  fab_edge_ns = -1.0;
+  real  smp_edge_ns = -1.0;
+  int   fab_edges_after_fall = 0;
+  int   smp_edges_after_fall = 0;
+  logic fab_fall_on_edge = 1'b0;
+  logic smp_fall_on_edge = 1'b0;
+  logic fab_port_closed = 1'b0;  // fab_in_ready seen low since the last core_rst_n fall
+  logic smp_port_closed = 1'b0;
+  int   fab_open_edges = 0;      // edges with fab_in_ready high after the last fall
+  int   smp_open_edges = 0;
+  int   fab_open_most = 0;
+  int   smp_open_most = 0;
+  int   fab_closes = 0;
+  int   smp_closes = 0;
+
+  always @(negedge core_rst_n) begin
+    core_fall_ns = $realtime;
+    fab_fall_on_edge = fab_edge_ns == $realtime;
+    smp_fall_on_edge = smp_edge_ns == $realtime;
+    fab_edges_after_fall = 0;
+    smp_edges_after_fall = 0;
+    fab_port_closed = 1'b0;
+    smp_port_closed = 1'b0;
+    fab_open_edges = 0;
+    smp_open_edges = 0;
+  end
 
   always @(posedge fab_clk) begin
-    if ((!core_rst_n || !fab_rst_n) && fab_in_valid && fab_in_ready)
-      fail("a word moved on fab_in_data while a core or fabric reset was asserted");
-    if ((!core_rst_n || !fab_rst_n) && fab_in_ready)
-      fail("fab_in_ready is high during a core or fabric reset");
+    fab_edge_ns = $realtime;
+    if (core_fall_ns == $realtime)
+      fab_fall_on_edge = 1'b1;
+    else if (fab_edges_after_fall < 1000000)
+      fab_edges_after_fall = fab_edges_after_fall + 1;
+
+    if (!fab_rst_n && fab_in_valid && fab_in_ready)
+      fail("a word moved on fab_in_data while a fabric reset was asserted");
+    if (!fab_rst_n && fab_in_ready)
+      fail("fab_in_ready is high during a fabric reset");
+    if (core_fall_ns >= 0.0 && fab_rst_n && fab_in_ready && fab_edges_after_fall > CLOSE_EDGES + fab_fall_on_edge
+        && (!core_rst_n || fab_edges_after_fall == CLOSE_EDGES + fab_fall_on_edge + 1))
+      fail($sformatf("fab_in_ready is high at fab_clk edge %0d after core_rst_n fell", fab_edges_after_fall));
+
+    // Close figures count only the falls that found the port open
+    if (core_fall_ns >= 0.0 && !fab_port_closed && fab_edges_after_fall > 0) begin
+      if (fab_in_ready) begin
+        fab_open_edges = fab_edges_after_fall;
+      end else begin
+        fab_port_closed = 1'b1;
+        if (fab_open_edges > 0) begin
+          fab_closes = fab_closes + 1;
+          fab_open_most = fab_open_edges > fab_open_most ? fab_open_edges : fab_open_most;
+        end
+      end
+    end
+
     if (!fab_rst_n && fab_out_valid)
       fail("fab_out_valid is high during a fabric reset");
     if (fab_rst_n && fab_cycles_after_reset < 2 && fab_out_valid)
       fail("fab_out_valid rose in the first cycles after a fabric reset");
     fab_cycles_after_reset = fab_rst_n ? fab_cycles_after_reset + 1 : 0;
 
-    if (starts_sent != starts_seen && core_rst_n && smp_rst_n)
+    // A start taken during a sample reset may run, so only a core reset holds it back
+    if (starts_sent != starts_seen && core_rst_n)
       request_quiet = 1'b0;
     starts_seen = starts_sent;
   end
 
   always @(posedge smp_clk) begin
-    if ((!core_rst_n || !smp_rst_n) && smp_rf_on)
-      fail("smp_rf_on is high during a core or sample reset");
-    if (core_rst_n && smp_rst_n && request_quiet && smp_rf_on)
+    smp_edge_ns = $realtime;
+    if (core_fall_ns == $realtime)
+      smp_fall_on_edge = 1'b1;
+    else if (smp_edges_after_fall < 1000000)
+      smp_edges_after_fall = smp_edges_after_fall + 1;
+
+    if (!smp_rst_n && smp_rf_on)
+      fail("smp_rf_on is high during a sample reset");
+    if (core_fall_ns >= 0.0 && smp_rst_n && smp_rf_on && smp_edges_after_fall > CLOSE_EDGES + smp_fall_on_edge
+        && (!core_rst_n || smp_edges_after_fall == CLOSE_EDGES + smp_fall_on_edge + 1))
+      fail($sformatf("smp_rf_on is high at smp_clk edge %0d after core_rst_n fell", smp_edges_after_fall));
+
+    if (core_fall_ns >= 0.0 && !smp_port_closed && smp_edges_after_fall > 0) begin
+      if (smp_rf_on) begin
+        smp_open_edges = smp_edges_after_fall;
+      end else begin
+        smp_port_closed = 1'b1;
+        if (smp_open_edges > 0) begin
+          smp_closes = smp_closes + 1;
+          smp_open_most = smp_open_edges > smp_open_most ? smp_open_edges : smp_open_most;
+        end
+      end
+    end
+
+    // After a core reset smp_rf_on may still be high for a few edges, so only a rise counts
+    if (core_rst_n && smp_rst_n && request_quiet && rf_on_low_seen && smp_rf_on)
       fail("smp_rf_on rose after a reset before a start packet was sent");
+    if (!smp_rf_on)
+      rf_on_low_seen = 1'b1;
   end
 
-  always @(negedge core_rst_n or negedge smp_rst_n)
+  always @(negedge core_rst_n or negedge smp_rst_n) begin
     request_quiet = 1'b1;
+    rf_on_low_seen = !smp_rf_on;
+  end
 
   // The first start of a run meets an idle block, so its request must rise in time.
   localparam int REQUEST_RISE_CYCLES = 40;
@@ -781,20 +865,33 @@ module marimba_rlm_tb;
     return reset_kind[wake] == PULSE_IN_WAKEUP && reset_point[wake] >= PULSE_RESETS;
   endfunction
 
-  // A pulse that leaves the core running lets the capture go on, and smp_rf_on must rise again
-  // within 4 smp_clk cycles with no new start.
+  // A pulse that leaves the core running lets the capture go on. smp_rf_on falls for the pulse
+  // as for any other, and must be high again within 6 smp_clk cycles after it ends, with no new
+  // start.
+  localparam int RF_ON_BACK_CYCLES = 6;
+  int rf_on_back_most = 0;
+
   task automatic capture_after_pulse();
-    int cycles;
+    int   cycles;
+    logic fell;
 
     request_quiet = 1'b0;
     cycles = 0;
-    while (!smp_rf_on && cycles < 4) begin
+    fell = smp_port_closed;
+    while (!(fell && smp_rf_on) && cycles < RF_ON_BACK_CYCLES) begin
       @(posedge smp_clk);
       #0.01;
       cycles++;
+      if (!smp_rf_on)
+        fell = 1'b1;
     end
-    if (!smp_rf_on)
-      fail("smp_rf_on did not rise again within 4 smp_clk cycles after a pulse that left the core running");
+    if (!(fell && smp_rf_on)) begin
+      fail($sformatf("smp_rf_on did not fall and rise again within %0d smp_clk cycles after a pulse that left the core running",
+                     RF_ON_BACK_CYCLES));
+    end else begin
+      $display("smp_rf_on high again %0d smp_clk cycles after the pulse", cycles);
+      rf_on_back_most = cycles > rf_on_back_most ? cycles : rf_on_back_most;
+    end
     @(negedge smp_clk);
     #0.01;
     rf_on_resumes = 1'b0;
@@ -805,24 +902,51 @@ module marimba_rlm_tb;
         || kind == PULSE_PAIR_IN_PACKET;
   endfunction
 
-  // With the input FIFO empty, fab_in_ready must be back within the given fab_clk cycles (0 for
+  // The word offered after a pulse may still move on an edge before the port closes. Otherwise
+  // it must move on the first edge at which fab_in_ready is high again. With the input FIFO
+  // empty, fab_in_ready must rise within the given fab_clk cycles after the pulse ends (0 for
   // no bound).
+  localparam int REOPEN_CYCLES = 8;
+  localparam int REOPEN_CYCLES_RESET = 11;
+  int reopen_most = 0;
+  int reopen_reset_most = 0;
+
   task automatic first_word_after_pulse(int index, int allowed);
     logic moved;
+    logic closed;
+    logic open_again;
     int   cycles;
 
     moved = 1'b0;
+    closed = fab_port_closed;
+    open_again = 1'b0;
     cycles = 0;
-    while (!moved) begin
+    while (!(moved && (open_again || allowed == 0 || cycles > allowed))) begin
       @(posedge fab_clk);
       cycles++;
-      if (allowed > 0 && cycles == allowed + 1 && !fab_in_ready)
-        fail($sformatf("fab_in_ready was not back within %0d fab_clk cycles after the core reset pulse", allowed));
-      if (fab_in_ready) begin
-        if (!(fab_in_valid && fab_in_data == fabric.packets[index][63:0]))
+      if (!fab_in_ready) begin
+        closed = 1'b1;
+      end else if (!closed) begin
+        if (fab_in_valid && !moved) begin
+          if (fab_in_data != fabric.packets[index][63:0])
+            fail($sformatf("a word other than packet word %0d moved before the port closed for the core reset pulse", index));
+          moved = 1'b1;
+        end
+      end else if (!open_again) begin
+        open_again = 1'b1;
+        if (allowed > 0) begin
+          $display("fab_in_ready high again %0d fab_clk cycles after the core reset pulse (limit %0d)", cycles - 1, allowed);
+          if (allowed == REOPEN_CYCLES)
+            reopen_most = cycles - 1 > reopen_most ? cycles - 1 : reopen_most;
+          else
+            reopen_reset_most = cycles - 1 > reopen_reset_most ? cycles - 1 : reopen_reset_most;
+        end
+        if (!moved && !(fab_in_valid && fab_in_data == fabric.packets[index][63:0]))
           fail($sformatf("packet word %0d did not move in the first cycle after the core reset pulse", index));
         moved = 1'b1;
       end
+      if (allowed > 0 && cycles == allowed + 1 && !open_again)
+        fail($sformatf("fab_in_ready was not back within %0d fab_clk cycles after the core reset pulse", allowed));
     end
   endtask
 
@@ -868,8 +992,8 @@ module marimba_rlm_tb;
     end
     limit = resume_word[wake] + 1;
 
-    first_word_after_pulse(resume_word[wake],
-                           reset_point[wake] < PULSE_MAY_RESET && reset_kind[wake] != PULSE_PAIR_IN_PACKET ? 6 : 9);
+    first_word_after_pulse(resume_word[wake], reset_point[wake] < PULSE_MAY_RESET && reset_kind[wake] != PULSE_PAIR_IN_PACKET
+                           ? REOPEN_CYCLES : REOPEN_CYCLES_RESET);
     gap_percent = 30;
     if (reset_kind[wake] == PULSE_REPORT_WAITING)
       ready_percent = 70;
@@ -988,6 +1112,7 @@ module marimba_rlm_tb;
     ready_percent = 70;
     fab_cycles_after_reset = 0;
     request_quiet = 1'b1;
+    rf_on_low_seen = 1'b0;
     starts_seen = 0;
     reset_wake = -1;
     first_reset = -1;
@@ -1133,6 +1258,19 @@ module marimba_rlm_tb;
     if (sent != packet_words)
       fail($sformatf("%0d of %0d packet words were taken", sent, packet_words));
     errors = errors + monitor_errors;
+
+    // Port figures of the core resets, for the record
+    if (fab_closes > 0)
+      $display("core reset close: fab_in_ready high for at most %0d fab_clk edges after %0d falls", fab_open_most, fab_closes);
+    if (smp_closes > 0)
+      $display("core reset close: smp_rf_on high for at most %0d smp_clk edges after %0d falls", smp_open_most, smp_closes);
+    if (reopen_most > 0)
+      $display("core reset reopen: fab_in_ready high again after at most %0d fab_clk cycles (pulses under %0d cycles)",
+               reopen_most, PULSE_MAY_RESET);
+    if (reopen_reset_most > 0)
+      $display("core reset reopen: fab_in_ready high again after at most %0d fab_clk cycles (other pulses)", reopen_reset_most);
+    if (rf_on_back_most > 0)
+      $display("core reset reopen: smp_rf_on high again after at most %0d smp_clk cycles", rf_on_back_most);
 
     if (test == "workload" && search_ready_ns == 0.0)
       fail("the workload never took the samples that its search needs");
