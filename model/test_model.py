@@ -299,6 +299,25 @@ def test_counts_follow_the_start_packets(build, expected):
     assert counts == [report.rejected for report in run.reports] == expected
 
 
+# ABORTS
+def test_restart_clears_the_filter_of_an_aborted_wakeup():
+    block = model.Block()
+    block.filter.update(0, 0, miss=True)
+    block.flags = (1, 0, 1)
+    report = block.abort(model.Start(400, 1, restart=1))
+    assert (report.aborted, report.filtered, block.filter.count) == (1, 0, 0)
+    assert (report.valid, report.in_sync, report.out_of_sync) == (1, 0, 1)
+
+
+def test_start_before_the_release_has_an_aborted_alternative():
+    run = make_vectors.abort_start_in_reset()
+    either = [record for record in run.wakeups if record[3] == make_vectors.EITHER]
+    assert len(either) == len(run.alternatives) == 5
+    for record, alternative in zip(either, run.alternatives):
+        assert record[5] == make_vectors.START_AT_RELEASE and record[10] >= 0x80000000
+        assert (alternative.aborted, alternative.miss, alternative.captured) == (1, 0, 0)
+
+
 def test_report_word_layout():
     report = model.Report(tag=0xBEEF, rejected=3, retriggered=1, valid=1, out_of_sync=1,
                           lag=970, hyp=2, lanes=16, metric=0x7FFFFFFF, signal=5, noise=6,

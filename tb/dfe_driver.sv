@@ -9,6 +9,7 @@ module dfe_driver #(
   input  logic        core_rst_n,
   input  logic        smp_rf_on,
   input  logic        rf_on_resumes,        // the next rise of smp_rf_on continues the wake-up
+  input  logic        skip [WAKES],         // wake-ups that ended without raising smp_rf_on
   input  int          spacing [WAKES],      // smp_clk cycles per offered sample
   input  int          first_sample [WAKES], // file index of sample 0 of each wake-up
   output logic [63:0] smp_data,
@@ -72,6 +73,8 @@ module dfe_driver #(
   // The request rises on a rising edge, so the new wake-up is seen here before its first sample is taken.
   always @(negedge smp_clk) begin
     if (armed && smp_rf_on && !request_seen && !rf_on_resumes && wakeups < WAKES) begin
+      while (wakeups < WAKES - 1 && skip[wakeups])
+        wakeups = wakeups + 1;
       position = first_sample[wakeups];
       wakeups = wakeups + 1;
     end

@@ -2,10 +2,11 @@
 
 module marimba_rlm_tb;
 
-  localparam int WAKES = 8;
-  localparam int REPORTS = 8;
-  localparam int SAMPLE_DEPTH = 16384;
-  localparam int INFO_WORDS = 4 + 9 * WAKES;
+  localparam int WAKES = 16;
+  localparam int REPORTS = 16;
+  localparam int SAMPLE_DEPTH = 32768;
+  localparam int RECORD = 11;
+  localparam int INFO_WORDS = 4 + RECORD * WAKES;
 
   // kinds in the info file
   localparam int FULL = 0;
@@ -14,6 +15,7 @@ module marimba_rlm_tb;
   localparam int LOST = 3;
   localparam int CUT = 4;
   localparam int OPTIONAL = 5;
+  localparam int EITHER = 6;
   localparam int NO_RESET = 0;
   localparam int CORE_RESET = 1;
   localparam int SMP_RESET = 2;
@@ -27,6 +29,10 @@ module marimba_rlm_tb;
   localparam int PULSE_PAIR_IN_PACKET = 10;
   localparam int WORDS_DURING_WRITE = 11;
   localparam int FAB_RESET_DURING_WRITE = 12;
+  localparam int SMP_RESET_TIMED = 13;
+  localparam int SMP_RESET_AT_START = 14;
+  localparam int SMP_RESET_AFTER_CAPTURE = 15;
+  localparam int START_AT_RELEASE = 16;
 
   // core_rst_n pulse lengths in core_clk cycles
   localparam int PULSE_MAY_RESET = 10;
@@ -137,6 +143,7 @@ module marimba_rlm_tb;
   int          wakeups;
   int          taken [WAKES];
   int          overruns;
+  logic        skip [WAKES];          // wake-ups that ended without raising smp_rf_on
   int          limit;
   int          resume_at;
   int          gap_percent;
@@ -159,6 +166,7 @@ module marimba_rlm_tb;
     .core_rst_n   (core_rst_n),
     .smp_rf_on    (smp_rf_on),
     .rf_on_resumes(rf_on_resumes),
+    .skip         (skip),
     .spacing      (spacing),
     .first_sample (first_sample),
     .smp_data     (smp_data),
@@ -202,7 +210,7 @@ module marimba_rlm_tb;
   string       test;
   string       cases;
   logic [32:0] info [INFO_WORDS];
-  logic [64:0] expected [REPORTS * 6];
+  logic [64:0] expected [(REPORTS + WAKES) * 6];
   int          wake_count;
   int          sample_words;
   int          report_count;
@@ -211,6 +219,11 @@ module marimba_rlm_tb;
   int          reset_kind [WAKES];
   int          reset_point [WAKES];
   int          resume_word [WAKES];
+  int          reset_length_ps [WAKES];
+  int          reset_time_ps [WAKES];
+  int          alternative_of [WAKES]; // report kind 6: its aborted report, after the last report
+  logic        reported [WAKES];
+  logic        ended_aborted [WAKES];
   int          reporting_wake [REPORTS];
   int          begun_wake [WAKES];     // wake-ups whose reports begin at the port, in order
   int          report_of_wake [WAKES];
@@ -270,15 +283,17 @@ module marimba_rlm_tb;
              cases, packet_words, info[1][31:0]);
 
     for (int w = 0; w < wake_count; w++) begin
-      if (info[4 + 9 * w + 8][32])
+      if (info[4 + RECORD * w + RECORD - 1][32])
         $fatal(1, "BENCH FAIL: %s_info.hex lacks wake-up %0d", cases, w);
-      first_sample[w] = int'(info[4 + 9 * w][31:0]);
-      start_word[w] = int'(info[4 + 9 * w + 2][31:0]);
-      wake_kind[w] = int'(info[4 + 9 * w + 3][31:0]);
-      reset_kind[w] = int'(info[4 + 9 * w + 5][31:0]);
-      reset_point[w] = int'(info[4 + 9 * w + 6][31:0]);
-      resume_word[w] = int'(info[4 + 9 * w + 7][31:0]);
-      spacing[w] = int'(info[4 + 9 * w + 8][31:0]);
+      first_sample[w] = int'(info[4 + RECORD * w][31:0]);
+      start_word[w] = int'(info[4 + RECORD * w + 2][31:0]);
+      wake_kind[w] = int'(info[4 + RECORD * w + 3][31:0]);
+      reset_kind[w] = int'(info[4 + RECORD * w + 5][31:0]);
+      reset_point[w] = int'(info[4 + RECORD * w + 6][31:0]);
+      resume_word[w] = int'(info[4 + RECORD * w + 7][31:0]);
+      spacing[w] = int'(info[4 + RECORD * w + 8][31:0]);
+      reset_length_ps[w] = int'(info[4 + RECORD * w + 9][31:0]);
+      reset_time_ps[w] = int'(info[4 + RECORD * w + 10][31:0]);
       if ((reset_kind[w] == CORE_PULSE || reset_kind[w] == PULSE_REPORT_WAITING) && resume_word[w] != start_word[w])
         $fatal(1, "BENCH FAIL: %s_info.hex resumes wake-up %0d off its start after the pulse", cases, w);
       if ((reset_kind[w] == PULSE_IN_PACKET || reset_kind[w] == PULSE_PAIR_IN_PACKET) && resume_word[w] >= start_word[w])
@@ -288,6 +303,17 @@ module marimba_rlm_tb;
         $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pulse whose outcome is not stated", cases, w);
       if (reset_kind[w] == PULSE_IN_SYMBOLS && !(reset_point[w] < PULSE_MAY_RESET && wake_kind[w] == FULL))
         $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pulse whose outcome is not stated", cases, w);
+    end
+
+    // A start at the release of a sample reset follows a timed one. A start during a sample
+    // reset is aborted, and one just before the release may also run.
+    for (int w = 0; w < wake_count; w++) begin
+      if (reset_kind[w] == START_AT_RELEASE && !(w > 0 && reset_kind[w - 1] == SMP_RESET_TIMED))
+        $fatal(1, "BENCH FAIL: %s_info.hex times the start of wake-up %0d to no sample reset", cases, w);
+      if (reset_kind[w] == SMP_RESET_AT_START && wake_kind[w] != ABORTED)
+        $fatal(1, "BENCH FAIL: %s_info.hex lets wake-up %0d run with its start during a sample reset", cases, w);
+      if (wake_kind[w] == EITHER && !(reset_kind[w] == START_AT_RELEASE && reset_time_ps[w] <= 0))
+        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d two outcomes without a start before the release", cases, w);
     end
 
     // Kind 12 cuts the report ahead of it and meets its own report in flight, and kind 11 waits
@@ -308,7 +334,7 @@ module marimba_rlm_tb;
     cut_count = 0;
     optional_count = 0;
     for (int w = 0; w < wake_count; w++) begin
-      if (wake_kind[w] == FULL || wake_kind[w] == ABORTED || wake_kind[w] == OPTIONAL) begin
+      if (wake_kind[w] == FULL || wake_kind[w] == ABORTED || wake_kind[w] == OPTIONAL || wake_kind[w] == EITHER) begin
         begun_wake[count + cut_count] = w;
         reporting_wake[count] = w;
         report_of_wake[w] = count;
@@ -324,9 +350,13 @@ module marimba_rlm_tb;
       $fatal(1, "BENCH FAIL: %s_info.hex ends on a report that may be lost", cases);
     if (count != report_count)
       $fatal(1, "BENCH FAIL: %s_info.hex lists %0d reporting wake-ups and %0d reports", cases, count, report_count);
-    for (int i = 0; i < report_count * 6; i++)
+    count = report_count;
+    for (int w = 0; w < wake_count; w++)
+      if (wake_kind[w] == EITHER)
+        alternative_of[w] = count++;
+    for (int i = 0; i < count * 6; i++)
       if (expected[i][64])
-        $fatal(1, "BENCH FAIL: %s_expect.hex holds fewer than %0d words", cases, report_count * 6);
+        $fatal(1, "BENCH FAIL: %s_expect.hex holds fewer than %0d words", cases, count * 6);
   endtask
 
   // SEARCH CONFIGURATION OF EACH WAKE-UP
@@ -466,6 +496,7 @@ module marimba_rlm_tb;
     logic            is_miss;
     logic            is_aborted;
     logic            is_retriggered;
+    logic            alternative;
     int              errors_before;
     string           verdict;
 
@@ -500,11 +531,16 @@ module marimba_rlm_tb;
       return;
     end
     index = report_of_wake[wake];
+    alternative = wake_kind[wake] == EITHER && report[stored][0][1];
     for (int w = 0; w < 6; w++) begin
       got[w] = report[stored][w];
-      want[w] = expected[6 * index + w][63:0];
+      want[w] = expected[6 * (alternative ? alternative_of[wake] : index) + w][63:0];
       listed[w] = '0;
     end
+    if (wake_kind[wake] == EITHER && alternative)
+      $display("wake-up %0d, whose start came just before the release, ended aborted", wake);
+    else if (wake_kind[wake] == EITHER)
+      $display("wake-up %0d, whose start came just before the release, ran", wake);
 
     for (int f = 0; f < FIELDS; f++) begin
       field_of(f, word, msb, lsb, name);
@@ -564,6 +600,8 @@ module marimba_rlm_tb;
       end
     end
 
+    reported[wake] = 1'b1;
+    ended_aborted[wake] = got[0][1];
     verdict = errors == errors_before ? "ok" : "mismatch";
     $display("report %0d tag %h lag %0d hyp %0d sinr %0d captured %0d dropped %0d cycles %0d, %s",
              index, got[0][47:32], got[1][10:0], got[1][17:16], $signed(got[4][7:0]),
@@ -682,8 +720,16 @@ module marimba_rlm_tb;
       rf_on_low_seen = 1'b1;
   end
 
-  always @(negedge core_rst_n or negedge smp_rst_n) begin
+  // A sample reset leaves the input FIFO, so a start queued behind the running wake-up may still
+  // raise smp_rf_on after it
+  always @(negedge core_rst_n) begin
     request_quiet = 1'b1;
+    rf_on_low_seen = !smp_rf_on;
+  end
+
+  always @(negedge smp_rst_n) begin
+    if (starts_sent <= wakeups)
+      request_quiet = 1'b1;
     rf_on_low_seen = !smp_rf_on;
   end
 
@@ -751,6 +797,12 @@ module marimba_rlm_tb;
   // start stay back until the reset ends, and are then offered in its first cycle.
   task automatic reset_in_traffic(int wake);
     int point;
+
+    if (timed_sample_reset(reset_kind[wake])) begin
+      sample_reset(wake);
+      reset_over = 1'b1;
+      return;
+    end
 
     point = reset_kind[wake] == PULSE_IN_WAKEUP ? PULSE_SAMPLES
           : reset_kind[wake] == PULSE_IN_SYMBOLS || waits_for_room(reset_kind[wake]) ? 1 : reset_point[wake];
@@ -841,16 +893,151 @@ module marimba_rlm_tb;
   endtask
 
   task automatic run_resets();
+    int next;
+
     for (int w = 0; w < wake_count; w++) begin
-      if (reset_kind[w] != NO_RESET && !pulse_before_start(reset_kind[w])) begin
+      if (reset_kind[w] != NO_RESET && !pulse_before_start(reset_kind[w]) && reset_kind[w] != START_AT_RELEASE) begin
+        next = w + 1;
+        if (reset_kind[w] == SMP_RESET_AFTER_CAPTURE)
+          while (next < wake_count && reset_kind[next] == NO_RESET)
+            next++;
         if (waits_for_room(reset_kind[w]))
           limit = start_word[w] + 1;
+        else if (reset_kind[w] == SMP_RESET_AT_START)
+          limit = start_word[w];
         else
-          limit = w + 1 < wake_count ? start_word[w + 1] : packet_words;
+          limit = next < wake_count ? start_word[next] : packet_words;
         reset_in_traffic(w);
       end
     end
     limit = packet_words;
+  endtask
+
+  // TIMED SAMPLE RESETS
+  // Kind 13 asserts smp_rst_n field 10 ps after the smp_clk edge that took sample field 6 - 1.
+  // When the next start is of kind 16, the assertion is moved later by up to one fab_clk period,
+  // so that this start moves on a fab_clk edge exactly field 10 ps of its own from the release.
+  // Kind 14 asserts smp_rst_n with the block idle and offers the start during it, and the
+  // release comes field 10 ps after the start moved. Kind 15 asserts smp_rst_n field 10 ps after
+  // smp_rf_on falls, and the starts queued behind it are offered during the wake-up. Each is held
+  // for field 9 ps, or 40 ns for 0.
+  function automatic logic timed_sample_reset(int kind);
+    return kind == SMP_RESET_TIMED || kind == SMP_RESET_AT_START || kind == SMP_RESET_AFTER_CAPTURE;
+  endfunction
+
+  function automatic longint ps_of(real ns);
+    return longint'(ns * 1000.0 + 0.5);
+  endfunction
+
+  task automatic sample_reset(int wake);
+    real     length_ns;
+    real     edge_ns;
+    real     assert_ns;
+    real     move_ns;
+    real     offset_ns;
+    longint  periods;
+    logic    timed_start;
+    int      earlier;
+
+    length_ns = reset_length_ps[wake] > 0 ? reset_length_ps[wake] / 1000.0 : RESET_MIN_NS;
+    timed_start = wake + 1 < wake_count && reset_kind[wake + 1] == START_AT_RELEASE;
+    case (reset_kind[wake])
+      SMP_RESET_TIMED: begin
+        reset_samples = reset_point[wake];
+        reset_wake = wake;
+        reset_pending = 1'b1;
+        wait (wakeups > wake && taken[wake] >= reset_point[wake]);
+        reset_pending = 1'b0;
+        edge_ns = $realtime;
+        assert_ns = edge_ns + reset_time_ps[wake] / 1000.0;
+        if (timed_start) begin
+          offset_ns = reset_time_ps[wake + 1] / 1000.0;
+          periods = (ps_of(assert_ns + length_ns + offset_ns) - ps_of(fab_edge_ns) + 2499) / 2500;
+          move_ns = (ps_of(fab_edge_ns) + 2500 * periods) / 1000.0;
+          assert_ns = move_ns - offset_ns - length_ns;
+        end
+        #(assert_ns - $realtime);
+        $display("sample reset at %0t for %0.3f ns, %0.3f ns after the smp_clk edge that took sample %0d of wake-up %0d",
+                 $realtime, length_ns, $realtime - edge_ns, taken[wake] - 1, wake);
+        smp_rst_n = 1'b0;
+        fork
+          begin
+            #(length_ns);
+            smp_rst_n = 1'b1;
+          end
+          if (timed_start)
+            start_at(wake + 1, move_ns);
+        join
+        if (timed_start && wake_kind[wake + 1] == EITHER)
+          outcome_of(wake + 1);
+      end
+
+      SMP_RESET_AT_START: begin
+        earlier = 0;
+        for (int w = 0; w < wake; w++)
+          if (wake_kind[w] == FULL || wake_kind[w] == ABORTED || wake_kind[w] == EITHER)
+            earlier++;
+        while (!(sent >= start_word[wake] && checked >= earlier && !smp_rf_on))
+          @(posedge fab_clk);
+        #(PULSE_IDLE_NS);
+        $display("sample reset at %0t, with wake-up %0d's start offered during it", $realtime, wake);
+        smp_rst_n = 1'b0;
+        #(RESET_MIN_NS / 2);
+        gap_percent = 0;
+        limit = start_word[wake] + 1;
+        while (sent <= start_word[wake])
+          @(posedge fab_clk);
+        gap_percent = 30;
+        #(reset_time_ps[wake] / 1000.0);
+        smp_rst_n = 1'b1;
+        $display("sample reset released at %0t, %0.3f ns after the start moved", $realtime, reset_time_ps[wake] / 1000.0);
+        outcome_of(wake);
+      end
+
+      default: begin
+        while (wakeups <= wake)
+          @(posedge smp_clk);
+        @(negedge smp_rf_on);
+        edge_ns = $realtime;
+        #(reset_time_ps[wake] / 1000.0);
+        $display("sample reset at %0t for %0.3f ns, %0.3f ns after smp_rf_on fell for wake-up %0d",
+                 $realtime, length_ns, $realtime - edge_ns, wake);
+        smp_rst_n = 1'b0;
+        #(length_ns);
+        smp_rst_n = 1'b1;
+      end
+    endcase
+    limit = packet_words;
+  endtask
+
+  // The start moves on the fab_clk edge at move_ns. Words behind it stay back, and for report
+  // kind 6 until its report has been checked, so that a rise of smp_rf_on before then is its own.
+  task automatic start_at(int wake, real move_ns);
+    #(move_ns - 1.3 - $realtime);
+    if (sent != start_word[wake])
+      fail($sformatf("%0d words were sent before the start of wake-up %0d was due, not %0d", sent, wake, start_word[wake]));
+    gap_percent = 0;
+    limit = start_word[wake] + 1;
+    #1.31;
+    gap_percent = 30;
+    if (sent != start_word[wake] + 1)
+      fail($sformatf("the start of wake-up %0d did not move at %0.3f ns", wake, move_ns));
+    else
+      $display("start of wake-up %0d moved at %0t, %0.3f ns from the release", wake, move_ns,
+               reset_time_ps[wake] / 1000.0);
+  endtask
+
+  // A wake-up that may end aborted without smp_rf_on rising holds the words behind its start
+  // until its report has been checked, so that no later wake-up can raise smp_rf_on before then.
+  task automatic outcome_of(int wake);
+    limit = start_word[wake] + 1;
+    while (!reported[wake])
+      @(posedge fab_clk);
+    if (ended_aborted[wake]) begin
+      if (wakeups > wake)
+        fail($sformatf("smp_rf_on rose for wake-up %0d, which then ended aborted", wake));
+      skip[wake] = 1'b1;
+    end
   endtask
 
   // SHORT CORE RESET PULSE
@@ -1119,6 +1306,9 @@ module marimba_rlm_tb;
     foreach (first_sample[w]) begin
       first_sample[w] = 0;
       spacing[w] = 1;
+      skip[w] = 1'b0;
+      reported[w] = 1'b0;
+      ended_aborted[w] = 1'b0;
     end
 
     $timeformat(-9, 1, " ns", 0);
@@ -1253,8 +1443,14 @@ module marimba_rlm_tb;
       fail("smp_rf_on is still high at the end");
     if (overruns != 0)
       fail("the DFE ran past the end of its sample file");
-    if (wakeups != wake_count)
-      fail($sformatf("smp_rf_on rose %0d times for %0d wake-ups", wakeups, wake_count));
+    begin
+      int seen;
+      seen = wakeups;
+      while (seen < wake_count && skip[seen])
+        seen++;
+      if (seen != wake_count)
+        fail($sformatf("smp_rf_on rose for %0d of %0d wake-ups", seen, wake_count));
+    end
     if (sent != packet_words)
       fail($sformatf("%0d of %0d packet words were taken", sent, packet_words));
     errors = errors + monitor_errors;
