@@ -60,9 +60,9 @@ from = ["u_sample_fifo.memory[*][*]_reg", "u_packet_fifo.memory[*][*]_reg", "u_r
 reason = "FIFO words, read only after the synchronized write pointer shows them"
 
 # PULSE RUNS
-# The bench holds twelve runs at most, so the core_rst_n pulse runs stand in
-# a second bench list of the same testbench. It counts for coverage and
-# mutants, but not at a release.
+# The bench holds twelve runs at most, so the core_rst_n pulse runs and the
+# rejected-packet count runs stand in a second bench list of the same
+# testbench. It counts for coverage and mutants, but not at a release.
 [[extra_bench]]
 top = "marimba_rlm_tb"
 files = ["tb/*.sv"]
@@ -72,6 +72,24 @@ plusargs = [
   "+test=reset_pulse_band",
   "+test=reset_pulse_queue",
   "+test=reset_pulse_lengths",
+  "+test=rejects_saturate",
+  "+test=rejects_resets",
+  "+test=rejects_report_write",
+]
+
+# Aborts by a sample reset, and starts and samples at the edges of one
+[[extra_bench]]
+top = "marimba_rlm_tb"
+files = ["tb/*.sv"]
+plusargs = [
+  "+test=abort_restart",
+  "+test=abort_retriggered",
+  "+test=abort_miss",
+  "+test=abort_queued",
+  "+test=abort_queued_late",
+  "+test=abort_short_reset",
+  "+test=abort_start_in_reset",
+  "+test=abort_first_sample",
 ]
 
 # HAND-OFF VIEWS
