@@ -707,8 +707,8 @@ def abort_retriggered():
     run.configure(cell, drift=6, widening=20)
     run.send(model.taps_packet(pss_taps(cell[1])))
 
-    # The peak on the first window's first lag retriggers, and the reset comes once sample 805
-    # is taken at 7.68 Msps
+    # The peak on the first window's first lag retriggers. The reset comes at 7.68 Msps once
+    # sample 805 is taken, when the wider window's samples are just in.
     assert model.windows(500, 6, 20) == ((494, 506), (474, 526))
     samples = stream(run.rng, cell, 494, sinr_db=8.0)
     would = trial(run, samples, 500, 0xF401)
