@@ -9,6 +9,7 @@ module dfe_driver #(
   input  logic        core_rst_n,
   input  logic        smp_rf_on,
   input  logic        rf_on_resumes,        // the next rise of smp_rf_on continues the wake-up
+  input  logic        skip [WAKES],         // wake-ups that ended without raising smp_rf_on
   input  int          spacing [WAKES],      // smp_clk cycles per offered sample
   input  int          first_sample [WAKES], // file index of sample 0 of each wake-up
   output logic [63:0] smp_data,
@@ -54,9 +55,10 @@ module dfe_driver #(
   endtask
 
   // SAMPLES TAKEN
-  // A sample counts only when no reset is asserted, because the block drops it otherwise.
+  // A core reset lowers smp_rf_on only at the third edge after its fall, and the samples taken
+  // until then count. A sample reset lowers it at once.
   always @(posedge smp_clk) begin
-    if (smp_valid && smp_rf_on && smp_rst_n && core_rst_n && wakeups > 0) begin
+    if (smp_valid && smp_rf_on && smp_rst_n && wakeups > 0) begin
       taken[wakeups - 1] = taken[wakeups - 1] + 1;
       position = position + 1;
     end
@@ -71,6 +73,8 @@ module dfe_driver #(
   // The request rises on a rising edge, so the new wake-up is seen here before its first sample is taken.
   always @(negedge smp_clk) begin
     if (armed && smp_rf_on && !request_seen && !rf_on_resumes && wakeups < WAKES) begin
+      while (wakeups < WAKES - 1 && skip[wakeups])
+        wakeups = wakeups + 1;
       position = first_sample[wakeups];
       wakeups = wakeups + 1;
     end
