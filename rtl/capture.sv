@@ -4,7 +4,7 @@ module capture (
   input  logic         clk_cap,
   input  logic         rst,
   input  logic         smp_reset,       // synchronized sample domain reset, ends the capture
-  input  logic         smp_rf_on,       // the sample side's request copy, asynchronous
+  input  logic         rf_on_echo,      // from the sample side, asynchronous
   input  logic         start,
   input  logic [11:0]  limit,
   output logic         request,
@@ -40,11 +40,10 @@ module capture (
   logic [63:0]  pair_first;
   logic         buffer_full;
   logic [127:0] buffer_data;
-  logic [1:0]   settle;          // cycles since the request echo fell
 
   bit_sync rf_on_sync (
     .clk(clk),
-    .d  (smp_rf_on),
+    .d  (rf_on_echo),
     .q  (rf_on_seen)
   );
 
@@ -79,7 +78,6 @@ module capture (
         IDLE: begin
           if (start && (smp_reset || limit == '0)) begin
             state <= STOPPED;
-            settle <= '0;
             captured <= '0;
             dropped <= '0;
           end else if (start) begin
@@ -96,7 +94,6 @@ module capture (
           if (stop) begin
             state <= STOPPED;
             request <= 1'b0;
-            settle <= '0;
             dropped <= {11'd0, take};
           end else if (take) begin
             state <= RUN;
@@ -109,7 +106,6 @@ module capture (
           if (stop) begin
             state <= STOPPED;
             request <= 1'b0;
-            settle <= '0;
             dropped <= {10'd0, buffer_full, pair_half};
             pair_half <= 1'b0;
             buffer_full <= 1'b0;
@@ -130,17 +126,12 @@ module capture (
           end
         end
 
-        // The last sample and the fall of the echo cross in separate synchronizers, which can
-        // resolve up to two cycles apart, so the FIFO is judged empty only three cycles after
-        // the fall.
+        // The echo falls at least one smp_clk edge after the last push, so the last sample's
+        // pointer has crossed by the time its fall is seen.
         STOPPED: begin
           if (sample_pop && dropped != 12'hfff)
             dropped <= dropped + 12'd1;
-          if (rf_on_seen)
-            settle <= '0;
-          else if (settle != 2'd3)
-            settle <= settle + 2'd1;
-          if (!sample_valid && !rf_on_seen && settle == 2'd3)
+          if (!sample_valid && !rf_on_seen)
             state <= IDLE;
         end
 

@@ -3,11 +3,12 @@ module capture_smp (
   input  logic        smp_clk,
   input  logic        smp_reset,
   input  logic        core_reset,     // synchronized copy of the core reset pin
-  input  logic        rf_on_clear,    // asynchronous copy of either reset
+  input  logic        rf_on_clear,    // asynchronous copy of the sample reset
   input  logic        request,        // from the core, asynchronous
   input  logic [63:0] smp_data,
   input  logic        smp_valid,
   output logic        smp_rf_on,
+  output logic        rf_on_echo,     // request or smp_rf_on still high
 
   // SAMPLE FIFO
   output logic        push,
@@ -41,6 +42,13 @@ module capture_smp (
       smp_rf_on <= 1'b0;
     else
       smp_rf_on <= request_seen;
+  end
+
+  // ECHO
+  // smp_rf_on can rise once more when a close ends while the request's fall is still in the
+  // synchronizer, so the core waits for both to be low here.
+  always_ff @(posedge smp_clk) begin
+    rf_on_echo <= request_seen | smp_rf_on;
   end
 
   always_ff @(posedge smp_clk) begin

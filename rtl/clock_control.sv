@@ -65,16 +65,24 @@ module clock_control (
     .q  (core_reset_seen)
   );
 
-  // The core logic enters reset 15 cycles after the reset is seen, and a shorter pulse leaves it
-  // running. Once entered, rst is held for at least eight cycles to empty the input FIFO and to
-  // reach the fabric side, also when two close pulses started it.
+  // The core takes a pulse as a reset once it has seen it for 15 cycles, and a shorter pulse
+  // leaves it running. It enters reset only when both ports have closed, so that no word or
+  // sample is taken while it is in reset, and the sample port needs up to four smp_clk edges.
+  // Once entered, rst is held for at least eight cycles to empty the input FIFO and to reach the
+  // fabric side, also when two close pulses started it.
+  logic       reset_decided;
+  logic       ports_closed;
+  logic [6:0] reset_age;
+
   always_ff @(posedge core_clk) begin
     core_reset_delay <= {core_reset_delay[12:0], core_reset_seen};
-    rst <= (core_reset_seen & core_reset_delay[13]) | (rst & |core_reset_delay[6:0]);
+    reset_decided <= (core_reset_seen & core_reset_delay[13]) | (reset_decided & !rst);
+    rst <= (reset_decided & ports_closed) | (rst & (|core_reset_delay[6:0] | !reset_age[6]));
+    reset_age <= rst ? {reset_age[5:0], 1'b1} : '0;
   end
 
   // Gates open as soon as the reset is seen, well before rst, so every gated flop takes it.
-  assign gate_force = core_reset_seen | rst;
+  assign gate_force = core_reset_seen | reset_decided | rst;
 
   // PORT RELEASE
   // The sample and fabric ports reopen only after the core has let the pulse pass or has left
@@ -232,6 +240,20 @@ module clock_control (
 
   assign rf_on_clear = smp_reset_async;
 
+  // smp_rf_on is cleared at the edge at which this flop rises
+  logic smp_close_done;
+  logic smp_close_seen;
+
+  always_ff @(posedge smp_clk) begin
+    smp_close_done <= core_reset_smp;
+  end
+
+  bit_sync smp_close_core_sync (
+    .clk(core_clk),
+    .d  (smp_close_done),
+    .q  (smp_close_seen)
+  );
+
   // FABRIC DOMAIN
   logic       fab_reset_async;
   logic [1:0] fab_reset_stage;
@@ -283,5 +305,21 @@ module clock_control (
 
   assign fab_in_clear = fab_port_reset;
   assign fab_out_clear = fab_port_reset;
+
+  // fab_in_ready is cleared at the edge at which this flop rises
+  logic fab_close_done;
+  logic fab_close_seen;
+
+  always_ff @(posedge fab_clk) begin
+    fab_close_done <= core_close_fab;
+  end
+
+  bit_sync fab_close_core_sync (
+    .clk(core_clk),
+    .d  (fab_close_done),
+    .q  (fab_close_seen)
+  );
+
+  assign ports_closed = smp_close_seen & fab_close_seen;
 
 endmodule

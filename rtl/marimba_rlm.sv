@@ -104,6 +104,7 @@ module marimba_rlm #(
 
   // CAPTURE
   logic         capture_request;
+  logic         rf_on_echo;
   logic         sample_push;
   logic [64:0]  sample_push_data;
   logic [3:0]   sample_level;
@@ -129,6 +130,7 @@ module marimba_rlm #(
     .smp_data  (smp_data),
     .smp_valid (smp_valid),
     .smp_rf_on (smp_rf_on),
+    .rf_on_echo(rf_on_echo),
     .push      (sample_push),
     .push_data (sample_push_data),
     .fifo_level(sample_level)
@@ -157,7 +159,7 @@ module marimba_rlm #(
     .clk_cap      (clk_cap),
     .rst          (rst),
     .smp_reset    (smp_reset_core),
-    .smp_rf_on    (smp_rf_on),
+    .rf_on_echo   (rf_on_echo),
     .start        (capture_start),
     .limit        (capture_limit),
     .request      (capture_request),

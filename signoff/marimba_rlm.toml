@@ -60,8 +60,15 @@ reason = "Gray pointers of the three async FIFOs; each steps once at a clock edg
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.request_reg", "u_capture_smp.smp_rf_on_reg", "u_report_tx.drained_reg"]
+from = ["u_capture.request_reg", "u_capture_smp.rf_on_echo_reg", "u_report_tx.drained_reg"]
 reason = "levels that are held for many cycles: the RF-on request, its echo from the sample side and the report FIFO drained flag"
+
+# Each side's close acknowledge stays high while core_open is low, which
+# lasts until the core has entered reset on it and held rst eight cycles.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.smp_close_done_reg", "u_clock_control.fab_close_done_reg"]
+reason = "the ports' close acknowledges, levels held until the core has entered and left reset, sampled by the core's two-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"

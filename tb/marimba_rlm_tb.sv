@@ -1092,9 +1092,12 @@ module marimba_rlm_tb;
   // The word offered after a pulse may still move on an edge before the port closes. Otherwise
   // it must move on the first edge at which fab_in_ready is high again. With the input FIFO
   // empty, fab_in_ready must rise within the given fab_clk cycles after the pulse ends (0 for
-  // no bound).
+  // no bound). After a reset the core leaves it only once the sample port has closed, so the
+  // bound is also counted from the fall, and the later of the two applies.
   localparam int REOPEN_CYCLES = 8;
   localparam int REOPEN_CYCLES_RESET = 11;
+  localparam int REOPEN_CYCLES_RESET_FALL = 38;
+  localparam real FAB_PERIOD_NS = 2.5;
   int reopen_most = 0;
   int reopen_reset_most = 0;
 
@@ -1138,7 +1141,11 @@ module marimba_rlm_tb;
   endtask
 
   task automatic core_pulse(int wake);
-    int earlier;
+    int  earlier;
+    int  allowed;
+    int  since_fall;
+    real pulse_fall_ns;
+    real now_ns;
 
     earlier = 0;
     for (int w = 0; w < wake; w++)
@@ -1165,6 +1172,7 @@ module marimba_rlm_tb;
     gap_percent = 0;
     @(negedge core_clk);
     $display("core reset pulse of %0d core_clk cycles at %0t, %0d words sent", reset_point[wake], $realtime, sent);
+    pulse_fall_ns = $realtime;
     core_rst_n = 1'b0;
     #(reset_point[wake] * core_period_ns);
     core_rst_n = 1'b1;
@@ -1179,8 +1187,15 @@ module marimba_rlm_tb;
     end
     limit = resume_word[wake] + 1;
 
-    first_word_after_pulse(resume_word[wake], reset_point[wake] < PULSE_MAY_RESET && reset_kind[wake] != PULSE_PAIR_IN_PACKET
-                           ? REOPEN_CYCLES : REOPEN_CYCLES_RESET);
+    if (reset_point[wake] < PULSE_MAY_RESET && reset_kind[wake] != PULSE_PAIR_IN_PACKET) begin
+      allowed = REOPEN_CYCLES;
+    end else begin
+      now_ns = $realtime;
+      since_fall = int'($floor((now_ns - pulse_fall_ns) / FAB_PERIOD_NS));
+      allowed = REOPEN_CYCLES_RESET_FALL - since_fall > REOPEN_CYCLES_RESET
+              ? REOPEN_CYCLES_RESET_FALL - since_fall : REOPEN_CYCLES_RESET;
+    end
+    first_word_after_pulse(resume_word[wake], allowed);
     gap_percent = 30;
     if (reset_kind[wake] == PULSE_REPORT_WAITING)
       ready_percent = 70;
