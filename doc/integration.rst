@@ -361,7 +361,8 @@ clocks must run while a reset is held.
      - kept
    * - ``core_rst_n``
      - ``fab_in_ready`` and ``smp_rf_on`` fall after the third rising edge of their own clocks
-     - after 15 ``core_clk`` cycles the core logic is reset: a running wake-up ends without a
+     - once the core has seen the pin low for 15 ``core_clk`` cycles and both ports have closed,
+       at most 80 cycles after the assertion, the core logic is reset: a running wake-up ends without a
        report, configuration, BLER table, filter and rejected-packet count return to their reset
        values, the input FIFO is emptied (a cut packet is dropped whole) and reports not yet
        begun are dropped
@@ -383,8 +384,9 @@ At power-up all three resets are asserted together and held for at least 40 ns, 
 RTL needs all three clocks to run. The tap store comes up undefined and must be loaded with a taps
 packet before the first wake-up.
 
-The core logic alone decides whether a ``core_rst_n`` pulse is a reset: it enters reset once it
-has seen the pin low for 15 ``core_clk`` cycles and then stays in reset for at least 8 cycles. The fab and sample sides
+The core logic alone decides whether a ``core_rst_n`` pulse is a reset: it takes the pulse as a
+reset once it has seen the pin low for 15 ``core_clk`` cycles, enters reset when both ports have
+closed, at most 80 cycles after the pulse began, and then stays in reset for at least 8 cycles. The fab and sample sides
 follow that decision, so every pulse is either a core reset on all sides or no reset at all, and
 a pulse of any length may come at any time, in mid-packet, during a wake-up or while a report
 waits. ``fab_in_ready`` and ``smp_rf_on`` fall after the third rising edge of their own clocks
@@ -406,7 +408,7 @@ one clock edge.
      - either outcome, the same on every side
    * - 14 ``core_clk`` cycles (12.5 ns) or more
      - a core reset, as in the table above. ``fab_in_ready`` rises again within 11 ``fab_clk``
-       cycles after the pulse ends
+       cycles after the pulse ends or 38 after it began, whichever is later
 
 The limits allow for the up to three cycles by which the synchronizers lengthen a pulse, and hold
 for a pulse after ``core_rst_n`` has been high for at least 17 ``core_clk`` cycles; a second

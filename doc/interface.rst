@@ -581,11 +581,13 @@ pulse below. At power-up all three are asserted together, and they may be releas
        falls after the third (or fourth) rising ``smp_clk`` edge after the assertion, and
        samples are taken normally while it is high. A packet cut by the reset is discarded whole:
        its remaining words are taken after the reset and dropped, and the next header is decoded
-       normally. A running wake-up ends with no report, except that one ending within 15
-       ``core_clk`` cycles after the assertion may or may not be reported. Configuration
+       normally. A running wake-up ends with no report, except that one ending before the core
+       enters reset, at most 80 ``core_clk`` cycles (71 ns) after the assertion, may or may not be
+       reported. Configuration
        registers, the BLER table, the filter and the rejected-packet count return to their reset
        values; the tap store keeps its contents. A report that the fab side has begun to send,
-       or begins within 9 ``fab_clk`` cycles after the assertion, is finished intact. Later
+       or begins within 9 ``fab_clk`` cycles after the assertion, is finished intact. One that
+       begins 10 to 32 ``fab_clk`` cycles after it is either finished intact or dropped. Later
        reports not begun are dropped, and no new report is written until the fab side has
        emptied the report FIFO.
    * - ``smp_rst_n``
@@ -612,9 +614,10 @@ in the first cycle after a reset ends is taken and runs normally, and a sample i
 Short core reset pulse
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The core logic decides whether a ``core_rst_n`` pulse is a reset. It enters reset once it has
-seen the pin low for 15 ``core_clk`` cycles and then stays in reset for at least 8 cycles, which
-empties the input FIFO. The fab side and the sample side follow that decision. They drop a cut
+The core logic decides whether a ``core_rst_n`` pulse is a reset. It takes the pulse as a reset
+once it has seen the pin low for 15 ``core_clk`` cycles, enters reset when both ports have
+closed, at most 80 cycles after the pulse began, and then stays in reset for at least 8 cycles,
+which empties the input FIFO. The fab side and the sample side follow that decision. They drop a cut
 packet and flush waiting reports only when the core is reset, so every pulse is either a core
 reset on all sides or no reset at all. A pulse of any length may come at any time, in mid-packet,
 during a wake-up or while a report waits.
@@ -637,7 +640,8 @@ pulse.
      - either outcome, the same on every side
    * - 14 ``core_clk`` cycles (12.5 ns) or more
      - a core reset, as given for ``core_rst_n`` under Resets. ``fab_in_ready`` rises again
-       within 11 ``fab_clk`` cycles after the pulse ends.
+       within 11 ``fab_clk`` cycles after the pulse ends or 38 after it began, whichever is
+       later.
 
 The synchronizers lengthen a pulse by up to three cycles, and the limits above allow for it. The
 limits hold for a pulse with ``core_rst_n`` high for at least 17 ``core_clk`` cycles (15 ns)
@@ -651,7 +655,7 @@ After one it should send the configuration and the BLER table again and set filt
 the next start packet.
 
 Every release up to 1.4 clears ``fab_in_ready`` and ``smp_rf_on`` at once when ``core_rst_n`` is
-asserted, and the next layout closes them through synchronizers as given under Resets. Releases
+asserted, and release 1.5 closes them through synchronizers as given under Resets. Releases
 1.3 and 1.4, and release 1.2 as a functional ECO on release 1.1's routed database, decide pulses
 as above and reopen the ports two cycles earlier, within 6 and 9 ``fab_clk`` cycles and
 4 ``smp_clk`` cycles. Releases up to 1.1 behave by an earlier rule, in which the fab side drops

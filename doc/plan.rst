@@ -381,13 +381,16 @@ clock and has ``set_false_path -hold``.
 A reset copy that asserts asynchronously is used only where the logic behind it is being reset
 too (FIFO pointers that are cleared together). Logic that keeps running, such as the window
 controller when the sample domain is reset, sees the other domain's reset only through a plain
-two-flop synchronizer, so it never samples a changing reset. The input port closes before the
-core logic enters reset, and the fab side tracks packet boundaries through a core reset, so a
-packet cut by the reset is dropped whole.
+two-flop synchronizer, so it never samples a changing reset. Both ports close before the core
+logic enters reset, and the fab side tracks packet boundaries through a core reset, so a packet
+cut by the reset is dropped whole.
 
-The core alone decides whether a ``core_rst_n`` pulse is a reset. It enters reset after 15
-cycles of the pin low and then holds ``rst`` for at least 8 cycles, long enough to empty the
-input FIFO and to be seen by the fab side's synchronizer. The fab side drops a cut packet and
+The core alone decides whether a ``core_rst_n`` pulse is a reset. It takes the pulse as a reset
+after 15 cycles of the pin low, but enters reset only when each side's close acknowledge, a flop
+set at the edge that clears the port, has come back through a two-flop synchronizer. The sample
+side needs up to four ``smp_clk`` edges for that, so ``rst`` can follow the pin by up to 80
+cycles. It then holds ``rst`` for at least 8 cycles, long enough to empty the input FIFO and to
+be seen by the fab side's synchronizer. The fab side drops a cut packet and
 flushes waiting reports only on its synchronized copy of ``rst``. Both ports close on the core
 flop ``core_open``, which ``core_rst_n`` clears at once and which rises only after the core has
 let the pulse pass or left its reset, so a pulse shorter than the delay closes the ports and
@@ -400,7 +403,13 @@ second synchronizer's output closes the port, so ``fab_in_ready``, ``smp_rf_on``
 that they gate change at edges of their own clocks, and a FIFO's binary pointer, Gray pointer and
 memory always take the same push. A core reset does not clear the packet and sample FIFOs'
 pointers, so an asynchronous close could leave them apart for good. The cost is two cycles of
-each port's clock when it closes and again when it reopens.
+each port's clock when it closes and again when it reopens, and the later entry into reset.
+
+The sample side returns ``request_seen | smp_rf_on`` to the core from a flop, and the capture
+leaves its stopped state only when that echo is low and the sample FIFO is empty. The echo falls
+at least one ``smp_clk`` edge after the last push, so the last sample's pointer has crossed by
+then, and it stays high while a close that ends can still raise ``smp_rf_on`` once more from a
+request that has already fallen.
 
 The sample FIFO's read side enters reset four cycles after the core sees ``smp_rst_n``, so the
 samples pushed just before the reset are still read and counted as dropped. It leaves that reset
