@@ -2,8 +2,8 @@
 
 module marimba_rlm_tb;
 
-  localparam int WAKES = 16;
-  localparam int REPORTS = 16;
+  localparam int WAKES = 40;
+  localparam int REPORTS = 24;
   localparam int SAMPLE_DEPTH = 32768;
   localparam int RECORD = 11;
   localparam int INFO_WORDS = 4 + RECORD * WAKES;
@@ -33,6 +33,9 @@ module marimba_rlm_tb;
   localparam int SMP_RESET_AT_START = 14;
   localparam int SMP_RESET_AFTER_CAPTURE = 15;
   localparam int START_AT_RELEASE = 16;
+  localparam int PULSE_NEAR_STOP = 17;
+  localparam int PULSE_NEAR_STOP_QUEUED = 18;
+  localparam int CORE_RESET_TIMED = 19;
 
   // core_rst_n pulse lengths in core_clk cycles
   localparam int PULSE_MAY_RESET = 10;
@@ -48,6 +51,7 @@ module marimba_rlm_tb;
   localparam int WINDOW_TAIL = 280;
   localparam int RESET_HOLD_NS = 60;
   localparam int RESET_MIN_NS = 40;
+  localparam real SMP_PERIOD_NS = 16.276;
 
   // A report is written about 10 us after its capture stops, so a fabric reset that is held
   // past the end of a wake-up ends 30 us after smp_rf_on falls.
@@ -221,6 +225,7 @@ module marimba_rlm_tb;
   int          resume_word [WAKES];
   int          reset_length_ps [WAKES];
   int          reset_time_ps [WAKES];
+  int          edge_sample [WAKES];    // kind 19: field 9
   int          alternative_of [WAKES]; // report kind 6: its aborted report, after the last report
   logic        reported [WAKES];
   logic        ended_aborted [WAKES];
@@ -294,6 +299,7 @@ module marimba_rlm_tb;
       spacing[w] = int'(info[4 + RECORD * w + 8][31:0]);
       reset_length_ps[w] = int'(info[4 + RECORD * w + 9][31:0]);
       reset_time_ps[w] = int'(info[4 + RECORD * w + 10][31:0]);
+      edge_sample[w] = reset_length_ps[w];
       if ((reset_kind[w] == CORE_PULSE || reset_kind[w] == PULSE_REPORT_WAITING) && resume_word[w] != start_word[w])
         $fatal(1, "BENCH FAIL: %s_info.hex resumes wake-up %0d off its start after the pulse", cases, w);
       if ((reset_kind[w] == PULSE_IN_PACKET || reset_kind[w] == PULSE_PAIR_IN_PACKET) && resume_word[w] >= start_word[w])
@@ -314,6 +320,26 @@ module marimba_rlm_tb;
         $fatal(1, "BENCH FAIL: %s_info.hex lets wake-up %0d run with its start during a sample reset", cases, w);
       if (wake_kind[w] == EITHER && !(reset_kind[w] == START_AT_RELEASE && reset_time_ps[w] <= 0))
         $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d two outcomes without a start before the release", cases, w);
+    end
+
+    // A pulse near the stop is timed by the first wake-up, which runs alone at the peak rate. A
+    // timed core reset ends its wake-up and hands the port to the next start.
+    for (int w = 0; w < wake_count; w++) begin
+      if (near_stop(reset_kind[w])) begin
+        if (!(w > 0 && reset_kind[0] == NO_RESET && wake_kind[0] == FULL && spacing[0] == 1 && spacing[w] == 1))
+          $fatal(1, "BENCH FAIL: %s_info.hex times the pulse of wake-up %0d by no plain first wake-up at the peak rate", cases, w);
+        if (reset_point[w] >= PULSE_MAY_RESET || wake_kind[w] != FULL)
+          $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pulse whose outcome is not stated", cases, w);
+        if (reset_time_ps[w] <= 0 || reset_time_ps[w] >= STOP_LEAD_SAMPLES * SMP_PERIOD_NS * 1000.0)
+          $fatal(1, "BENCH FAIL: %s_info.hex places the pulse of wake-up %0d out of reach", cases, w);
+        if (reset_kind[w] == PULSE_NEAR_STOP && wake_kind[w - 1] != FULL)
+          $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d no report ahead to wait behind", cases, w);
+        if (reset_kind[w] == PULSE_NEAR_STOP_QUEUED && w + 1 >= wake_count)
+          $fatal(1, "BENCH FAIL: %s_info.hex queues no start behind wake-up %0d", cases, w);
+      end
+      if (reset_kind[w] == CORE_RESET_TIMED && !(reset_point[w] >= PULSE_RESETS && wake_kind[w] == NO_REPORT
+          && w + 1 < wake_count && resume_word[w] == start_word[w + 1]))
+        $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a timed core reset that does not hand over to the next start", cases, w);
     end
 
     // Kind 12 cuts the report ahead of it and meets its own report in flight, and kind 11 waits
@@ -627,6 +653,7 @@ module marimba_rlm_tb;
   int   smp_edges_after_fall = 0;
   logic fab_fall_on_edge = 1'b0;
   logic smp_fall_on_edge = 1'b0;
+  real  smp_close_ns = -1.0;     // the edge that closes the sample port after the last fall
   logic fab_port_closed = 1'b0;  // fab_in_ready seen low since the last core_rst_n fall
   logic smp_port_closed = 1'b0;
   int   fab_open_edges = 0;      // edges with fab_in_ready high after the last fall
@@ -642,6 +669,7 @@ module marimba_rlm_tb;
     smp_fall_on_edge = smp_edge_ns == $realtime;
     fab_edges_after_fall = 0;
     smp_edges_after_fall = 0;
+    smp_close_ns = -1.0;
     fab_port_closed = 1'b0;
     smp_port_closed = 1'b0;
     fab_open_edges = 0;
@@ -694,6 +722,8 @@ module marimba_rlm_tb;
       smp_fall_on_edge = 1'b1;
     else if (smp_edges_after_fall < 1000000)
       smp_edges_after_fall = smp_edges_after_fall + 1;
+    if (core_fall_ns >= 0.0 && smp_close_ns < 0.0 && smp_edges_after_fall >= CLOSE_EDGES + smp_fall_on_edge)
+      smp_close_ns = $realtime;
 
     if (!smp_rst_n && smp_rf_on)
       fail("smp_rf_on is high during a sample reset");
@@ -713,11 +743,60 @@ module marimba_rlm_tb;
       end
     end
 
-    // After a core reset smp_rf_on may still be high for a few edges, so only a rise counts
-    if (core_rst_n && smp_rst_n && request_quiet && rf_on_low_seen && smp_rf_on)
+    // After a core reset smp_rf_on may still be high for a few edges, so only a rise counts. A
+    // start decoded just before the fall may raise it until the port closes.
+    if (core_rst_n && smp_rst_n && request_quiet && rf_on_low_seen && smp_rf_on
+        && !(core_fall_ns >= 0.0 && smp_edges_after_fall <= CLOSE_EDGES + smp_fall_on_edge))
       fail("smp_rf_on rose after a reset before a start packet was sent");
     if (!smp_rf_on)
       rf_on_low_seen = 1'b1;
+  end
+
+  // RESET ORDER
+  // The core enters reset only once both ports have closed, and the input port reopens only
+  // after the core has left it. So after a core_rst_n pulse that must reset the core, with the
+  // other resets released, fab_in_ready may rise again only after the smp_clk edge that closes
+  // the sample port, and with smp_rf_on low. The close shows at the ports only when smp_rf_on
+  // was high at the fall or rose after it, so an idle pulse is not held to it.
+  logic core_alone = 1'b0;
+  logic rf_on_after_fall = 1'b0;
+  logic reopen_seen = 1'b0;
+  real  core_rise_ns = -1.0;
+  real  order_least_ns = -1.0;   // from the closing edge to the rise of fab_in_ready
+  int   order_checks = 0;
+
+  always @(negedge core_rst_n) begin
+    core_alone = smp_rst_n && fab_rst_n;
+    rf_on_after_fall = smp_rf_on;
+    reopen_seen = 1'b0;
+  end
+
+  always @(posedge smp_rf_on)
+    rf_on_after_fall = 1'b1;
+
+  always @(posedge core_rst_n)
+    core_rise_ns = $realtime;
+
+  function automatic logic pulse_resets();
+    real length_ns;
+    length_ns = (core_rst_n ? core_rise_ns : $realtime) - core_fall_ns;
+    return length_ns > PULSE_RESETS * core_period_ns - 0.001;
+  endfunction
+
+  always @(posedge fab_clk) begin
+    if (core_fall_ns >= 0.0 && fab_rst_n && fab_port_closed && fab_in_ready && !reopen_seen) begin
+      reopen_seen = 1'b1;
+      if (core_alone && rf_on_after_fall && pulse_resets()) begin
+        if (smp_close_ns < 0.0 || smp_rf_on) begin
+          fail($sformatf("fab_in_ready rose again %0.1f ns after core_rst_n fell, before the sample port had closed (smp_rf_on %b)",
+                         $realtime - core_fall_ns, smp_rf_on));
+        end else begin
+          order_checks++;
+          if (order_least_ns < 0.0 || $realtime - smp_close_ns < order_least_ns)
+            order_least_ns = $realtime - smp_close_ns;
+        end
+      end
+    end
   end
 
   // A sample reset leaves the input FIFO, so a start queued behind the running wake-up may still
@@ -800,6 +879,16 @@ module marimba_rlm_tb;
 
     if (timed_sample_reset(reset_kind[wake])) begin
       sample_reset(wake);
+      reset_over = 1'b1;
+      return;
+    end
+    if (near_stop(reset_kind[wake])) begin
+      pulse_near_stop(wake);
+      reset_over = 1'b1;
+      return;
+    end
+    if (reset_kind[wake] == CORE_RESET_TIMED) begin
+      timed_core_reset(wake);
       reset_over = 1'b1;
       return;
     end
@@ -901,9 +990,11 @@ module marimba_rlm_tb;
         if (reset_kind[w] == SMP_RESET_AFTER_CAPTURE)
           while (next < wake_count && reset_kind[next] == NO_RESET)
             next++;
+        if (reset_kind[w] == PULSE_NEAR_STOP_QUEUED)
+          next = w + 2;
         if (waits_for_room(reset_kind[w]))
           limit = start_word[w] + 1;
-        else if (reset_kind[w] == SMP_RESET_AT_START)
+        else if (reset_kind[w] == SMP_RESET_AT_START || reset_kind[w] == CORE_RESET_TIMED && edge_sample[w] == 0)
           limit = start_word[w];
         else
           limit = next < wake_count ? start_word[next] : packet_words;
@@ -1049,7 +1140,7 @@ module marimba_rlm_tb;
   localparam real PULSE_IDLE_NS = 1000.0;
 
   function automatic logic resets_in_wakeup(int wake);
-    return reset_kind[wake] == PULSE_IN_WAKEUP && reset_point[wake] >= PULSE_RESETS;
+    return reset_kind[wake] == PULSE_IN_WAKEUP && reset_point[wake] >= PULSE_RESETS || reset_kind[wake] == CORE_RESET_TIMED;
   endfunction
 
   // A pulse that leaves the core running lets the capture go on. smp_rf_on falls for the pulse
@@ -1101,6 +1192,12 @@ module marimba_rlm_tb;
   int reopen_most = 0;
   int reopen_reset_most = 0;
 
+  function automatic int reopen_bound(real fall_ns);
+    int since_fall;
+    since_fall = int'($floor(($realtime - fall_ns) / FAB_PERIOD_NS));
+    return REOPEN_CYCLES_RESET_FALL - since_fall > REOPEN_CYCLES_RESET ? REOPEN_CYCLES_RESET_FALL - since_fall : REOPEN_CYCLES_RESET;
+  endfunction
+
   task automatic first_word_after_pulse(int index, int allowed);
     logic moved;
     logic closed;
@@ -1143,9 +1240,7 @@ module marimba_rlm_tb;
   task automatic core_pulse(int wake);
     int  earlier;
     int  allowed;
-    int  since_fall;
     real pulse_fall_ns;
-    real now_ns;
 
     earlier = 0;
     for (int w = 0; w < wake; w++)
@@ -1187,19 +1282,157 @@ module marimba_rlm_tb;
     end
     limit = resume_word[wake] + 1;
 
-    if (reset_point[wake] < PULSE_MAY_RESET && reset_kind[wake] != PULSE_PAIR_IN_PACKET) begin
-      allowed = REOPEN_CYCLES;
-    end else begin
-      now_ns = $realtime;
-      since_fall = int'($floor((now_ns - pulse_fall_ns) / FAB_PERIOD_NS));
-      allowed = REOPEN_CYCLES_RESET_FALL - since_fall > REOPEN_CYCLES_RESET
-              ? REOPEN_CYCLES_RESET_FALL - since_fall : REOPEN_CYCLES_RESET;
-    end
+    allowed = reset_point[wake] < PULSE_MAY_RESET && reset_kind[wake] != PULSE_PAIR_IN_PACKET
+            ? REOPEN_CYCLES : reopen_bound(pulse_fall_ns);
     first_word_after_pulse(resume_word[wake], allowed);
     gap_percent = 30;
     if (reset_kind[wake] == PULSE_REPORT_WAITING)
       ready_percent = 70;
     limit = packet_words;
+  endtask
+
+  // PULSE NEAR THE STOP OF A CAPTURE
+  // The first wake-up runs alone, and the samples it takes time the stop of every later
+  // wake-up with the same capture. A pulse of kind 17 or 18 begins field 10 ps before the
+  // smp_clk edge at which its wake-up would take that many, so it meets the stop. smp_rf_on
+  // may rise once more after the close even when the capture has stopped, and the samples
+  // taken then count for this wake-up. The next start cannot raise smp_rf_on that early,
+  // because it waits until the block has seen smp_rf_on low.
+  localparam int STOP_LEAD_SAMPLES = 12;
+  int stop_samples = 0;
+  int rises_after_close = 0;
+
+  function automatic logic near_stop(int kind);
+    return kind == PULSE_NEAR_STOP || kind == PULSE_NEAR_STOP_QUEUED;
+  endfunction
+
+  function automatic int reports_ahead(int wake);
+    int count;
+    count = 0;
+    for (int w = 0; w < wake; w++)
+      if (wake_kind[w] == FULL || wake_kind[w] == ABORTED)
+        count++;
+    return count;
+  endfunction
+
+  task automatic pulse_near_stop(int wake);
+    real  edge_ns;
+    int   cycles;
+    logic fell;
+
+    if (stop_samples == 0) begin
+      while (wakeups == 0)
+        @(posedge smp_clk);
+      while (smp_rf_on)
+        @(posedge smp_clk);
+      stop_samples = taken[0];
+      $display("the first wake-up took %0d samples", stop_samples);
+    end
+
+    wait (wakeups > wake && taken[wake] >= stop_samples - STOP_LEAD_SAMPLES);
+    edge_ns = $realtime;
+    #(edge_ns + STOP_LEAD_SAMPLES * SMP_PERIOD_NS - reset_time_ps[wake] / 1000.0 - $realtime);
+    $display("core reset pulse of %0d core_clk cycles at %0t, %0.3f ns before the edge of sample %0d of wake-up %0d",
+             reset_point[wake], $realtime, reset_time_ps[wake] / 1000.0, stop_samples, wake);
+    rf_on_resumes = 1'b1;
+    core_rst_n = 1'b0;
+    #(reset_point[wake] * core_period_ns);
+    core_rst_n = 1'b1;
+    request_quiet = 1'b0;
+
+    cycles = 0;
+    fell = smp_port_closed || !smp_rf_on;
+    while (!(fell && smp_rf_on) && cycles < RF_ON_BACK_CYCLES) begin
+      @(posedge smp_clk);
+      #0.01;
+      cycles++;
+      if (!smp_rf_on)
+        fell = 1'b1;
+    end
+    if (fell && smp_rf_on) begin
+      rises_after_close++;
+      $display("smp_rf_on high again %0d smp_clk cycles after the pulse", cycles);
+      @(negedge smp_clk);
+      #0.01;
+    end
+    rf_on_resumes = 1'b0;
+
+    // The report ahead has waited whole at the port, so this one had no room until now
+    if (reset_kind[wake] == PULSE_NEAR_STOP) begin
+      while (smp_rf_on)
+        @(posedge smp_clk);
+      #(PULSE_IDLE_NS);
+      if (!(fab_out_valid && partial == 0 && reports == reports_ahead(wake - 1)))
+        fail($sformatf("the report ahead of wake-up %0d is not waiting whole at the port", wake));
+      ready_percent = 100;
+    end
+  endtask
+
+  // TIMED CORE RESET
+  // Kind 19 holds core_rst_n low for field 6 core_clk cycles from field 10 ps after the smp_clk
+  // edge at which the wake-up took its sample field 9 (counting from 1). For field 9 = 0 the
+  // start is held until the block is idle and every earlier report has been checked. It then
+  // moves on the first fab_clk edge at least 2.5 ns after an smp_clk edge, and the time counts
+  // from that smp_clk edge. A start moved there raises smp_rf_on at the third smp_clk edge after
+  // it, so that a reset can be placed against the rise or against sample 0. The next start is
+  // offered once fab_in_ready has fallen and must move on the first edge at which it is high
+  // again.
+  localparam real START_IDLE_NS = 200.0;
+  localparam real START_PHASE_NS = 2.5;
+
+  task automatic timed_core_reset(int wake);
+    real    edge_ns;
+    real    fall_ns;
+    real    move_ns;
+    longint periods;
+
+    reset_wake = wake;
+    reset_samples = edge_sample[wake];
+    reset_pending = 1'b1;
+    if (edge_sample[wake] == 0) begin
+      while (!(sent >= start_word[wake] && checked >= reports_ahead(wake) && !smp_rf_on))
+        @(posedge fab_clk);
+      #(START_IDLE_NS);
+      @(posedge smp_clk);
+      edge_ns = $realtime;
+      periods = (ps_of(edge_ns + START_PHASE_NS) - ps_of(fab_edge_ns) + 2499) / 2500;
+      move_ns = (ps_of(fab_edge_ns) + 2500 * periods) / 1000.0;
+      #(move_ns - 1.3 - $realtime);
+      limit = start_word[wake] + 1;
+      #1.31;
+      if (sent != start_word[wake] + 1)
+        fail($sformatf("the start of wake-up %0d did not move at %0.3f ns", wake, move_ns));
+    end else begin
+      wait (wakeups > wake && taken[wake] >= edge_sample[wake]);
+      edge_ns = $realtime;
+    end
+    reset_pending = 1'b0;
+    if (edge_ns + reset_time_ps[wake] / 1000.0 < $realtime)
+      $fatal(1, "BENCH FAIL: the core reset of wake-up %0d was due before its edge was seen", wake);
+    #(edge_ns + reset_time_ps[wake] / 1000.0 - $realtime);
+    $display("core reset of %0d core_clk cycles at %0t, %0.3f ns after the edge that %s of wake-up %0d",
+             reset_point[wake], $realtime, reset_time_ps[wake] / 1000.0,
+             edge_sample[wake] == 0 ? "moved the start" : $sformatf("took sample %0d", edge_sample[wake] - 1), wake);
+    fall_ns = $realtime;
+    core_rst_n = 1'b0;
+    #(reset_point[wake] * core_period_ns);
+    core_rst_n = 1'b1;
+
+    while (!fab_port_closed) begin
+      @(posedge fab_clk);
+      #0.01;
+    end
+    limit = resume_word[wake] + 1;
+    first_word_after_pulse(resume_word[wake], reopen_bound(fall_ns));
+
+    // A reset that meets the start may come before smp_rf_on has risen for it. Any rise of this
+    // wake-up comes by the third smp_clk edge after the fall, and the next start's at least two
+    // edges after it moved, so one period after the move shows which it was.
+    #(SMP_PERIOD_NS);
+    if (wakeups <= wake) begin
+      $display("smp_rf_on did not rise for wake-up %0d before its reset", wake);
+      skip[wake] = 1'b1;
+    end
   endtask
 
   // LOST REPORTS
@@ -1214,7 +1447,8 @@ module marimba_rlm_tb;
     earlier = 0;
     optional = 0;
     for (int w = 0; w < wake_count; w++) begin
-      if (wake_kind[w] == LOST || wake_kind[w] == CUT || w + 1 < wake_count && reset_kind[w + 1] == WORDS_DURING_WRITE) begin
+      if (wake_kind[w] == LOST || wake_kind[w] == CUT
+          || w + 1 < wake_count && (reset_kind[w + 1] == WORDS_DURING_WRITE || reset_kind[w + 1] == PULSE_NEAR_STOP)) begin
         while (!(reports >= earlier && partial == 0 && (optional == 0 || wakeups > w && !smp_rf_on)))
           @(posedge fab_clk);
         ready_percent = 0;
@@ -1293,6 +1527,7 @@ module marimba_rlm_tb;
 
   // RUN
   logic reset_pending = 1'b0;
+  logic steady = 1'b0;
   logic reset_over = 1'b0;
   int   watchdog_us = 0;
   int   reset_wake;
@@ -1356,6 +1591,16 @@ module marimba_rlm_tb;
     end
     $display("test %s: %0d wake-ups, %0d reports, %0d packet words, core period %0.4f ns",
              test, wake_count, report_count, packet_words, core_period_ns);
+
+    // Pulses timed to a few ns need the same timing for every seed, so these runs offer every
+    // word at once and take every report word at once.
+    for (int w = 0; w < wake_count; w++)
+      if (near_stop(reset_kind[w]) || reset_kind[w] == CORE_RESET_TIMED)
+        steady = 1'b1;
+    if (steady) begin
+      gap_percent = 0;
+      ready_percent = 100;
+    end
 
     power_up();
     #20;
@@ -1482,6 +1727,11 @@ module marimba_rlm_tb;
       $display("core reset reopen: fab_in_ready high again after at most %0d fab_clk cycles (other pulses)", reopen_reset_most);
     if (rf_on_back_most > 0)
       $display("core reset reopen: smp_rf_on high again after at most %0d smp_clk cycles", rf_on_back_most);
+    if (order_checks > 0)
+      $display("core reset order: fab_in_ready high again at least %0.1f ns after the sample port closed, %0d resets",
+               order_least_ns, order_checks);
+    if (stop_samples > 0)
+      $display("pulses near the stop: smp_rf_on high again after %0d of them", rises_after_close);
 
     if (test == "workload" && search_ready_ns == 0.0)
       fail("the workload never took the samples that its search needs");
