@@ -21,6 +21,7 @@ PULSE_IN_PACKET, PULSE_REPORT_WAITING, PULSE_IN_WAKEUP, PULSE_IN_SYMBOLS = 6, 7,
 PULSE_PAIR_IN_PACKET = 10
 WORDS_DURING_WRITE, FAB_RESET_DURING_WRITE = 11, 12
 SMP_RESET_TIMED, SMP_RESET_AT_START, SMP_RESET_AFTER_CAPTURE, START_AT_RELEASE = 13, 14, 15, 16
+PULSE_NEAR_STOP, PULSE_NEAR_STOP_QUEUED = 17, 18
 
 QIN = 1311   # 2 % BLER
 QOUT = 6554  # 10 % BLER
@@ -831,12 +832,29 @@ def abort_first_sample():
     return run
 
 
+# PULSES AND RESETS NEAR CAPTURE EDGES
+# Every wake-up of pulse_near_stop is a miss at lag 0, which ends its capture after two searches
+# of one lag group each, so every capture stops after the same number of samples. The bench
+# takes that number from the first wake-up and places each pulse that far before the stop.
+def pulse_near_stop():
+    run = Run("pulse_near_stop", 129)
+    cell = (0, 0, 0)
+    run.send(model.search_config_packet(0xFFFFFFFF, 0, 0))
+    run.send(model.taps_packet(pss_taps(cell[1])))
+    run.start(0, noise(run, 512), tag=0xFA00)
+    for n, before in enumerate(range(78000, 131000, 4000)):
+        report = run.start(0, noise(run, 512), tag=0xFA01 + n, point=n % 9 + 1, time=before,
+                           reset=PULSE_NEAR_STOP_QUEUED if n % 2 == 0 else PULSE_NEAR_STOP)
+        assert (report.miss, report.lag, report.captured_min) == (1, 0, 280)
+    return run
+
+
 RUNS = (clean, odd_start, small_window, retrigger, miss, side_hyp, config_during, back_to_back,
         reset_core, reset_smp, reset_fab, workload, reset_pulse_packet, reset_pulse_report,
         reset_pulse_band, reset_pulse_queue, reset_pulse_lengths, rejects_saturate,
         rejects_resets, rejects_report_write, abort_restart, abort_retriggered, abort_miss,
         abort_queued, abort_queued_late, abort_short_reset, abort_start_in_reset,
-        abort_first_sample)
+        abort_first_sample, pulse_near_stop)
 
 
 def main():

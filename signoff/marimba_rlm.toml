@@ -106,6 +106,7 @@ plusargs = [
   "+test=abort_short_reset",
   "+test=abort_start_in_reset",
   "+test=abort_first_sample",
+  "+test=pulse_near_stop",
 ]
 
 # HAND-OFF VIEWS
