@@ -21,7 +21,7 @@ PULSE_IN_PACKET, PULSE_REPORT_WAITING, PULSE_IN_WAKEUP, PULSE_IN_SYMBOLS = 6, 7,
 PULSE_PAIR_IN_PACKET = 10
 WORDS_DURING_WRITE, FAB_RESET_DURING_WRITE = 11, 12
 SMP_RESET_TIMED, SMP_RESET_AT_START, SMP_RESET_AFTER_CAPTURE, START_AT_RELEASE = 13, 14, 15, 16
-PULSE_NEAR_STOP, PULSE_NEAR_STOP_QUEUED = 17, 18
+PULSE_NEAR_STOP, PULSE_NEAR_STOP_QUEUED, CORE_RESET_TIMED = 17, 18, 19
 
 QIN = 1311   # 2 % BLER
 QOUT = 6554  # 10 % BLER
@@ -151,10 +151,10 @@ class Run:
         self.send(model.table_packet(bler_table()))
 
     def start(self, e, samples, tag, restart=0, kind=FULL, reset=NO_RESET, point=0, spacing=1,
-              length=0, time=0):
+              length=0, time=0, edge_sample=0):
         start = model.Start(e, tag, restart)
         record = [sum(len(block) for block in self.samples), len(samples), len(self.packets), kind, 0,
-                  reset, point, NEXT_UNSENT, spacing, length, time & 0xFFFFFFFF]
+                  reset, point, NEXT_UNSENT, spacing, length or edge_sample, time & 0xFFFFFFFF]
 
         # A pulse comes before the start, which is offered in the first cycle after it
         if reset in (CORE_PULSE, PULSE_REPORT_WAITING):
@@ -849,12 +849,80 @@ def pulse_near_stop():
     return run
 
 
+# A core reset of the given length meets a wake-up, and the next start moves in the first cycle
+# after fab_in_ready rises again. It runs on reset values with the taps kept (lag E alone and
+# threshold 0), whole or aborted by a sample reset after 40 samples.
+RESTART_LAG = 20
+SMP_PERIOD_PS = 16276
+
+
+def restart_pairs(run, tag, cases, spacing=1, edge_sample=0):
+    cell = (0, 0, 0)
+    for cycles, time, whole in cases:
+        run.start(RESTART_LAG, noise(run, SHORT_SAMPLES), tag=tag, kind=NO_REPORT,
+                  reset=CORE_RESET_TIMED, point=cycles, spacing=spacing, edge_sample=edge_sample,
+                  time=time)
+        run.block.core_reset()
+        run.wakeups[-1][7] = len(run.packets)
+        if whole:
+            samples = stream(run.rng, cell, RESTART_LAG, sinr_db=8.0)[:1280]
+            report = run.start(RESTART_LAG, samples, tag=tag + 1)
+            assert (report.lag, report.retriggered, report.captured_min) == (RESTART_LAG, 1, 1098)
+        else:
+            run.start(RESTART_LAG, noise(run, SHORT_SAMPLES), tag=tag + 1, kind=ABORTED,
+                      reset=SMP_RESET_TIMED, point=40, time=4000)
+        tag += 2
+
+
+# The start moves 2.5 to 5 ns after an smp_clk edge and the reset follows that edge by the
+# given time. At 61.44 Msps smp_rf_on rises three periods after the edge and sample 0 is taken
+# one period later, so resets from 16.3 to about 24 ns put sample 0 on the last edge before the
+# sample port closes. A block that leaves reset before that sample has crossed lets the next
+# wake-up take it as its own sample 0. Every fifth wake-up after a reset runs whole.
+RESTART_CASES = [(14, 6000), (15, 10000), (16, 14000), (17, 16000), (18, 17000), (19, 17500),
+                 (20, 18000), (21, 18500), (22, 17200), (14, 19000), (15, 20000), (16, 21000),
+                 (17, 19500), (18, 20500), (14, 22000), (15, 23000), (14, 24000), (19, 26000),
+                 (20, 30000), (22, 36000)]
+
+
+def reset_restart():
+    run = Run("reset_restart", 130)
+    run.send(model.taps_packet(pss_taps(0)))
+    restart_pairs(run, 0xFB01, [(cycles, time, n % 5 == 4)
+                                for n, (cycles, time) in enumerate(RESTART_CASES)])
+    return run
+
+
+# At 7.68 Msps sample 0 comes seven periods later. A first wake-up at the peak rate leaves the
+# DFE's pace in step, so that every wake-up at 7.68 Msps offers sample 0 at the eighth edge.
+def reset_restart_slow():
+    run = Run("reset_restart_slow", 131)
+    run.send(model.taps_packet(pss_taps(0)))
+    run.start(RESTART_LAG, noise(run, SHORT_SAMPLES), tag=0xFC00, kind=ABORTED,
+              reset=SMP_RESET_TIMED, point=40, time=4000)
+    restart_pairs(run, 0xFC01, [(cycles, time + 7 * SMP_PERIOD_PS, n % 5 == 4)
+                                for n, (cycles, time) in enumerate(RESTART_CASES[:19])], spacing=8)
+    return run
+
+
+# Resets from 14 cycles to 40 ns, 1 to 16 ns after the edge of sample 20, at both rates
+def reset_in_capture():
+    run = Run("reset_in_capture", 132)
+    run.send(model.taps_packet(pss_taps(0)))
+    lengths = (14, 15, 16, 17, 18, 19, 20, 22, 24, 26, 28, 30, 34, 38, 45, 14, 18, 22)
+    for n, cycles in enumerate(lengths):
+        time = 1000 + (3700 * n) % 15000
+        restart_pairs(run, 0xFD01 + 2 * n, [(cycles, time, n % 6 == 5)],
+                      spacing=8 if n % 3 == 2 else 1, edge_sample=20)
+    return run
+
+
 RUNS = (clean, odd_start, small_window, retrigger, miss, side_hyp, config_during, back_to_back,
         reset_core, reset_smp, reset_fab, workload, reset_pulse_packet, reset_pulse_report,
         reset_pulse_band, reset_pulse_queue, reset_pulse_lengths, rejects_saturate,
         rejects_resets, rejects_report_write, abort_restart, abort_retriggered, abort_miss,
         abort_queued, abort_queued_late, abort_short_reset, abort_start_in_reset,
-        abort_first_sample, pulse_near_stop)
+        abort_first_sample, pulse_near_stop, reset_restart, reset_restart_slow, reset_in_capture)
 
 
 def main():

@@ -107,6 +107,9 @@ plusargs = [
   "+test=abort_start_in_reset",
   "+test=abort_first_sample",
   "+test=pulse_near_stop",
+  "+test=reset_restart",
+  "+test=reset_restart_slow",
+  "+test=reset_in_capture",
 ]
 
 # HAND-OFF VIEWS
