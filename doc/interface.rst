@@ -624,7 +624,11 @@ during a wake-up or while a report waits.
 
 ``fab_in_ready`` and ``smp_rf_on`` fall after every pulse begins, whatever its outcome, at the
 edges given for ``core_rst_n`` under Resets, and stay low until the core has decided on that
-pulse.
+pulse. Until they fall both ports work normally, so ``smp_rf_on`` can also rise at those edges
+for a wake-up that has just started. After a reset, ``fab_in_ready`` rises again only once
+``smp_rf_on`` has fallen. After a pulse that is no reset, ``smp_rf_on`` can be high for one more
+``smp_clk`` cycle for a capture that stopped during the pulse, and a sample taken then is counted
+as dropped.
 
 .. list-table::
    :header-rows: 1
