@@ -18,7 +18,7 @@ hierarchy -check -top $design
 # Synchronizer stages would be merged where two of them sample one signal,
 # and a FIFO's Gray pointer would lose its top bit to the binary count that
 # equals it. Both crossings would then start at a register of another name.
-foreach module {bit_sync reset_sync async_fifo} {
+foreach module {bit_sync reset_sync close_sync async_fifo} {
   setattr -set keep 1 $module*/t:*dff*
 }
 

@@ -222,31 +222,18 @@ module clock_control (
   assign smp_reset = smp_reset_async | smp_reset_stage[1];
 
   // A core reset closes the sample port through a synchronizer, so smp_rf_on and the push that
-  // it gates change only at smp_clk edges and the FIFO pointers step together. The reset
-  // synchronizer holds a pulse of core_open of any length until two edges after its end.
-  logic core_reset_smp_async;
-
-  reset_sync core_reset_smp_reset_sync (
-    .clk    (smp_clk),
-    .reset_n(core_open),
-    .reset  (core_reset_smp_async)
-  );
-
-  bit_sync core_reset_smp_sync (
-    .clk(smp_clk),
-    .d  (core_reset_smp_async),
-    .q  (core_reset_smp)
-  );
-
-  assign rf_on_clear = smp_reset_async;
-
-  // smp_rf_on is cleared at the edge at which this flop rises
+  // it gates change only at smp_clk edges and the FIFO pointers step together.
   logic smp_close_done;
   logic smp_close_seen;
 
-  always_ff @(posedge smp_clk) begin
-    smp_close_done <= core_reset_smp;
-  end
+  close_sync smp_close (
+    .clk   (smp_clk),
+    .open  (core_open),
+    .close (core_reset_smp),
+    .closed(smp_close_done)
+  );
+
+  assign rf_on_clear = smp_reset_async;
 
   bit_sync smp_close_core_sync (
     .clk(core_clk),
@@ -282,8 +269,9 @@ module clock_control (
   // A fabric reset clears the link port registers the moment it is asserted. A core reset closes
   // the input port through a synchronizer instead, so fab_in_ready and the push change at the
   // same fab_clk edge, because the packet FIFO's pointers are not cleared behind it.
-  logic core_reset_fab_async;
   logic fab_port_reset;
+  logic fab_close_done;
+  logic fab_close_seen;
 
   reset_sync fab_port_reset_sync (
     .clk    (fab_clk),
@@ -291,28 +279,15 @@ module clock_control (
     .reset  (fab_port_reset)
   );
 
-  reset_sync core_reset_fab_reset_sync (
-    .clk    (fab_clk),
-    .reset_n(core_open),
-    .reset  (core_reset_fab_async)
-  );
-
-  bit_sync core_close_fab_sync (
-    .clk(fab_clk),
-    .d  (core_reset_fab_async),
-    .q  (core_close_fab)
+  close_sync fab_close (
+    .clk   (fab_clk),
+    .open  (core_open),
+    .close (core_close_fab),
+    .closed(fab_close_done)
   );
 
   assign fab_in_clear = fab_port_reset;
   assign fab_out_clear = fab_port_reset;
-
-  // fab_in_ready is cleared at the edge at which this flop rises
-  logic fab_close_done;
-  logic fab_close_seen;
-
-  always_ff @(posedge fab_clk) begin
-    fab_close_done <= core_close_fab;
-  end
 
   bit_sync fab_close_core_sync (
     .clk(core_clk),

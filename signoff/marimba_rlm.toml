@@ -27,13 +27,14 @@ scheme = "reset"
 from = ["core_rst_n", "smp_rst_n", "fab_rst_n"]
 reason = "each reset is asserted asynchronously and released through a synchronizer in every domain that uses it"
 
-# core_open is a register of the core domain on the set pins of the sample
-# and fabric sides' core reset synchronizers. Their outputs reach only a
-# further two-flop synchronizer on each side, whose output closes the port.
+# core_open is a register of the core domain on the set pins of the hold
+# stages of the sample and fabric sides' close synchronizers (close_sync).
+# The hold stages reach only a further two-flop synchronizer, whose output
+# closes the port, and the acknowledge flop, which the core synchronizes.
 [[crossing]]
 scheme = "reset"
 from = ["u_clock_control.core_open_reg"]
-reason = "core_open sets the sample and fabric sides' core reset synchronizers at once and is released through their two stages; their outputs feed only a two-flop synchronizer of the same clock, which closes the port at a clock edge and resets no flop"
+reason = "core_open sets the two hold stages of each side's close synchronizer at once and is released through them; their output feeds only a two-flop synchronizer of the same clock, which closes the port at a clock edge, and an acknowledge flop of the same clock, and resets no other flop"
 
 # rst is held for at least eight core_clk cycles once entered (7.1 ns), which
 # is more than two fab_clk periods of 2.5 ns.
@@ -67,7 +68,7 @@ reason = "levels that are held for many cycles: the RF-on request, its echo from
 # lasts until the core has entered reset on it and held rst eight cycles.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_control.smp_close_done_reg", "u_clock_control.fab_close_done_reg"]
+from = ["u_clock_control.smp_close.closed_reg", "u_clock_control.fab_close.closed_reg"]
 reason = "the ports' close acknowledges, levels held until the core has entered and left reset, sampled by the core's two-stage synchronizers"
 
 [[crossing]]

@@ -1,0 +1,35 @@
+// Port close synchronizer that holds a fall of the core's port release and acknowledges the close.
+module close_sync (
+  input  logic clk,
+  input  logic open,        // asynchronous
+  output logic close,
+  output logic closed       // the port was cleared at the edge at which this rises
+);
+
+  logic [1:0] hold;         // reset synchronizer stages
+  logic [1:0] stage;        // two-flop synchronizer
+
+  // HOLD
+  // A fall of open of any length is held until two edges after it ends.
+  always_ff @(posedge clk or negedge open) begin
+    if (!open)
+      hold <= 2'b11;
+    else
+      hold <= {hold[0], 1'b0};
+  end
+
+  // SYNCHRONIZE
+  always_ff @(posedge clk) begin
+    stage <= {stage[0], hold[1]};
+  end
+
+  assign close = stage[1];
+
+  // ACKNOWLEDGE
+  // Every stage must hold the close, so that a release still on its way through them never
+  // leaves the acknowledge high while the port is about to reopen.
+  always_ff @(posedge clk) begin
+    closed <= &{hold, stage};
+  end
+
+endmodule
