@@ -350,7 +350,9 @@ Each reset is active low and asserted asynchronously. It is released through a t
 synchronizer in every domain that uses it. Apart from the synchronizers and three port registers
 (``smp_rf_on``, ``fab_in_ready``, ``fab_out_valid``) and the flop ``core_open``, which reopens
 the fab and sample ports after a ``core_rst_n`` pulse, every flop has a synchronous reset, so the
-clocks must run while a reset is held.
+clocks must run while a reset is held. After a ``core_rst_n`` pulse they must also run until
+``fab_in_ready`` has risen again, because the core enters reset only once the sample port has
+closed at an ``smp_clk`` edge.
 
 .. list-table:: Each reset alone (Marimba-RLM interface, section Resets)
    :header-rows: 1
@@ -411,8 +413,9 @@ one clock edge.
        cycles after the pulse ends or 38 after it began, whichever is later
 
 The limits allow for the up to three cycles by which the synchronizers lengthen a pulse, and hold
-for a pulse after ``core_rst_n`` has been high for at least 17 ``core_clk`` cycles; a second
-pulse within that time can join the first into one reset (Marimba-RLM interface, section Short
+for a pulse that begins at least 90 ``core_clk`` cycles after the previous one began, with
+``core_rst_n`` high for at least 17 ``core_clk`` cycles before it; a second pulse within that
+time can join the first into one reset (Marimba-RLM interface, section Short
 core reset pulse).
 
 This behaviour is in the RTL from release 1.3. Release 1.2 has it as a functional ECO on

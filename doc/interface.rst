@@ -115,7 +115,8 @@ Every output is driven by a register. ``scan_en`` is held low in functional oper
 
 ``smp_clk`` and ``fab_clk`` may stop while the block is idle, with ``smp_rf_on`` low and every
 report taken. A wake-up then waits until ``smp_clk`` runs. All three clocks must run while a reset
-is held.
+is held, and after a ``core_rst_n`` pulse until ``fab_in_ready`` has risen again, because the
+core enters reset only once the sample port has closed at an ``smp_clk`` edge.
 
 Sample port
 ~~~~~~~~~~~
@@ -586,8 +587,8 @@ pulse below. At power-up all three are asserted together, and they may be releas
        reported. Configuration
        registers, the BLER table, the filter and the rejected-packet count return to their reset
        values; the tap store keeps its contents. A report that the fab side has begun to send,
-       or begins within 9 ``fab_clk`` cycles after the assertion, is finished intact. One that
-       begins 10 to 32 ``fab_clk`` cycles after it is either finished intact or dropped. Later
+       or begins within 15 ``fab_clk`` cycles after the assertion, is finished intact. One that
+       begins 16 to 32 ``fab_clk`` cycles after it is either finished intact or dropped. Later
        reports not begun are dropped, and no new report is written until the fab side has
        emptied the report FIFO.
    * - ``smp_rst_n``
@@ -648,8 +649,9 @@ as dropped.
        later.
 
 The synchronizers lengthen a pulse by up to three cycles, and the limits above allow for it. The
-limits hold for a pulse with ``core_rst_n`` high for at least 17 ``core_clk`` cycles (15 ns)
-before and after it. Two pulses closer together may be taken as one reset, even when each is
+limits hold for a pulse that begins at least 90 ``core_clk`` cycles (80 ns) after the previous
+one began, with ``core_rst_n`` high for at least 17 ``core_clk`` cycles (15 ns) before and after
+it. Two pulses closer together may be taken as one reset, even when each is
 shorter than 10 cycles. The ports reopen once the core has decided on the first pulse, so a
 word can be taken between the two. If the second pulse then makes the pair a reset, that word
 is dropped with the rest of the input FIFO.
