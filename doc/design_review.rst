@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, and aga
 resets, crossings and power, and for the spare cells before release 1.3 was built (rows S1 to
 S7, three late fixes worked through the plan on release 1.1's routed database), and for the
 per-report rejected-packet count before its RTL was written (rows E1 to E11, on the proposed RTL
-change, the interface note and the spares that the change takes from release 1.3's database). Each row gives the failing case that was shown, its severity, the
+change, the interface note and the spares that the change takes from release 1.3's database), and
+twice for release 1.5's mends of wake-up aborts and reset crossings, on their RTL before its
+layout (rows A1 to A7). Each row gives the failing case that was shown, its severity, the
 fix taken into the plan, and the test or run that covers it.
 
 .. list-table::
@@ -376,3 +378,66 @@ fix taken into the plan, and the test or run that covers it.
      - low
      - None.
      - the ECO's bench runs
+   * - A1
+     - With the ports closed through synchronizers, a ``core_rst_n`` pulse under 10 cycles that
+       starts 50 to 88 ns before a capture stops let ``smp_rf_on`` rise for one more ``smp_clk``
+       cycle after the capture had left its stopped state, from a request already fallen but
+       still in the synchronizer. Captured plus dropped came out one short (555 for 556), or the
+       next wake-up took that sample as its sample 0.
+     - medium
+     - The sample side returns ``request_seen | smp_rf_on`` from a flop, and the capture leaves
+       its stopped state only when that echo is seen low and the FIFO is empty.
+     - bench run ``pulse_near_stop``
+   * - A2
+     - A core reset of 14 to 22 cycles during a capture, then a start in the first cycle with
+       ``fab_in_ready`` high. The input port reopened before the sample port had closed, so the
+       new wake-up took the old wake-up's samples, at 7.68 Msps its marked sample 0.
+     - high
+     - The core enters reset only once the close acknowledges of both ports have been seen
+       (A3), so the ports reopen after the sample port has closed.
+     - bench runs ``reset_restart`` and ``reset_restart_slow``
+   * - A3
+     - Samples were taken at the port for up to three ``smp_clk`` edges while ``rst`` was high,
+       against the rule that no port accepts a transfer while the logic behind it is in reset.
+     - medium
+     - Each side raises an acknowledge at the edge that clears its port, and ``rst`` waits for
+       both, which moves the entry into reset up to 80 ``core_clk`` cycles after the fall. The
+       interface note gives the new bounds for reports, wake-ups and the reopen.
+     - bench run ``reset_in_capture`` and the order check of every run (``fab_in_ready`` rises
+       after a reset only once ``smp_rf_on`` has fallen)
+   * - A4
+     - Two pulses 0 to 66 ns apart. The acknowledge of the first close was still high while that
+       close's release went through the synchronizer, so ``rst`` was entered on it while the
+       sample port opened for a cycle. A dead wake-up raised ``smp_rf_on``, samples and words
+       were taken during ``rst``, and one word taken then misframed the link.
+     - high
+     - The acknowledge is the AND of every stage of the close synchronizer (``close_sync``), so
+       it falls two edges before a release can reach the port.
+     - the second review's sweeps of pulse pairs with late synchronizer edges (no fault); bench
+       run ``reset_pulse_band`` covers pairs, and no bench run reproduces the failing timing
+   * - A5
+     - With ``smp_clk`` stopped, which the note allows while idle, a ``core_rst_n`` pulse is
+       taken as a reset but never entered, because the sample acknowledge needs ``smp_clk``
+       edges, and ``fab_in_ready`` stays low.
+     - medium
+     - Text. The clocks must run after a ``core_rst_n`` pulse until ``fab_in_ready`` has risen
+       again.
+     - none; the interface note states the rule
+   * - A6
+     - The note's reset figures no longer held: entry 15 cycles after the fall, a report begun
+       within 9 ``fab_clk`` cycles kept and later ones dropped, reopen within 11 cycles after
+       the pulse, and pulses 17 cycles apart.
+     - medium
+     - Text: entry at most 80 cycles after the fall, reports begun within 15 cycles kept and 16
+       to 32 either, reopen within 11 cycles after the pulse or 38 after its fall, pulses 90
+       cycles apart.
+     - the bench's reopen checks at the new limits; the second review's bounds with one late
+       edge at each synchronizer
+   * - A7
+     - The sample FIFO read reset's hold, the abort of a start decoded in a sample reset, the
+       restart at decode, the cleared flags of an aborted report and DRAIN waiting for link
+       quality were each worked through for every reset length from 40 ns and every phase.
+     - low
+     - None.
+     - bench runs ``abort_*``; the reviews' sweeps of 4,536 sample resets
+
