@@ -2,7 +2,7 @@
 
 module marimba_rlm_tb;
 
-  localparam int WAKES = 40;
+  localparam int WAKES = 64;
   localparam int REPORTS = 24;
   localparam int SAMPLE_DEPTH = 32768;
   localparam int RECORD = 11;
@@ -36,6 +36,8 @@ module marimba_rlm_tb;
   localparam int PULSE_NEAR_STOP = 17;
   localparam int PULSE_NEAR_STOP_QUEUED = 18;
   localparam int CORE_RESET_TIMED = 19;
+  localparam int CORE_PULSE_PAIR = 20;
+  localparam int START_BETWEEN_PULSES = 21;
 
   // core_rst_n pulse lengths in core_clk cycles
   localparam int PULSE_MAY_RESET = 10;
@@ -340,6 +342,23 @@ module marimba_rlm_tb;
       if (reset_kind[w] == CORE_RESET_TIMED && !(reset_point[w] >= PULSE_RESETS && wake_kind[w] == NO_REPORT
           && w + 1 < wake_count && resume_word[w] == start_word[w + 1]))
         $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a timed core reset that does not hand over to the next start", cases, w);
+    end
+
+    // A pair of pulses ends its wake-up, and after a first pulse that resets the core also the
+    // wake-up started between the two. The start behind them moves after the second.
+    for (int w = 0; w < wake_count; w++) begin
+      if (reset_kind[w] == CORE_PULSE_PAIR) begin
+        if (!(reset_point[w] >= PULSE_RESETS && wake_kind[w] == NO_REPORT && spacing[w] == 1
+            && (pair_first_resets(w) || edge_sample[w] > 0 && edge_sample[w] < PULSE_MAY_RESET)))
+          $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pair of pulses whose outcome is not stated", cases, w);
+        if (!(pair_next(w) < wake_count && resume_word[w] == start_word[w + 1] && (!pair_first_resets(w)
+            || reset_kind[w + 1] == START_BETWEEN_PULSES && wake_kind[w + 1] == NO_REPORT && resume_word[w + 1] == start_word[w + 2])))
+          $fatal(1, "BENCH FAIL: %s_info.hex gives wake-up %0d a pair of pulses that does not hand over to the next start", cases, w);
+        if (reset_time_ps[w] <= -SMP_PERIOD_NS * 1000.0 || reset_time_ps[w] >= 2.0 * SMP_PERIOD_NS * 1000.0)
+          $fatal(1, "BENCH FAIL: %s_info.hex places the second pulse of wake-up %0d out of reach", cases, w);
+      end
+      if (reset_kind[w] == START_BETWEEN_PULSES && !(w > 0 && reset_kind[w - 1] == CORE_PULSE_PAIR && pair_first_resets(w - 1)))
+        $fatal(1, "BENCH FAIL: %s_info.hex starts wake-up %0d between the pulses of no pair", cases, w);
     end
 
     // Kind 12 cuts the report ahead of it and meets its own report in flight, and kind 11 waits
@@ -764,6 +783,7 @@ module marimba_rlm_tb;
   real  core_rise_ns = -1.0;
   real  order_least_ns = -1.0;   // from the closing edge to the rise of fab_in_ready
   int   order_checks = 0;
+  logic pair_second = 1'b0;      // the second pulse of a pair, which its own task checks
 
   always @(negedge core_rst_n) begin
     core_alone = smp_rst_n && fab_rst_n;
@@ -786,7 +806,7 @@ module marimba_rlm_tb;
   always @(posedge fab_clk) begin
     if (core_fall_ns >= 0.0 && fab_rst_n && fab_port_closed && fab_in_ready && !reopen_seen) begin
       reopen_seen = 1'b1;
-      if (core_alone && rf_on_after_fall && pulse_resets()) begin
+      if (core_alone && rf_on_after_fall && pulse_resets() && !pair_second) begin
         if (smp_close_ns < 0.0 || smp_rf_on) begin
           fail($sformatf("fab_in_ready rose again %0.1f ns after core_rst_n fell, before the sample port had closed (smp_rf_on %b)",
                          $realtime - core_fall_ns, smp_rf_on));
@@ -892,6 +912,11 @@ module marimba_rlm_tb;
       reset_over = 1'b1;
       return;
     end
+    if (reset_kind[wake] == CORE_PULSE_PAIR) begin
+      core_pulse_pair(wake);
+      reset_over = 1'b1;
+      return;
+    end
 
     point = reset_kind[wake] == PULSE_IN_WAKEUP ? PULSE_SAMPLES
           : reset_kind[wake] == PULSE_IN_SYMBOLS || waits_for_room(reset_kind[wake]) ? 1 : reset_point[wake];
@@ -985,7 +1010,8 @@ module marimba_rlm_tb;
     int next;
 
     for (int w = 0; w < wake_count; w++) begin
-      if (reset_kind[w] != NO_RESET && !pulse_before_start(reset_kind[w]) && reset_kind[w] != START_AT_RELEASE) begin
+      if (reset_kind[w] != NO_RESET && !pulse_before_start(reset_kind[w]) && reset_kind[w] != START_AT_RELEASE
+          && reset_kind[w] != START_BETWEEN_PULSES) begin
         next = w + 1;
         if (reset_kind[w] == SMP_RESET_AFTER_CAPTURE)
           while (next < wake_count && reset_kind[next] == NO_RESET)
@@ -994,7 +1020,8 @@ module marimba_rlm_tb;
           next = w + 2;
         if (waits_for_room(reset_kind[w]))
           limit = start_word[w] + 1;
-        else if (reset_kind[w] == SMP_RESET_AT_START || reset_kind[w] == CORE_RESET_TIMED && edge_sample[w] == 0)
+        else if (reset_kind[w] == SMP_RESET_AT_START || reset_kind[w] == CORE_RESET_TIMED && edge_sample[w] == 0
+                 || reset_kind[w] == CORE_PULSE_PAIR)
           limit = start_word[w];
         else
           limit = next < wake_count ? start_word[next] : packet_words;
@@ -1140,7 +1167,8 @@ module marimba_rlm_tb;
   localparam real PULSE_IDLE_NS = 1000.0;
 
   function automatic logic resets_in_wakeup(int wake);
-    return reset_kind[wake] == PULSE_IN_WAKEUP && reset_point[wake] >= PULSE_RESETS || reset_kind[wake] == CORE_RESET_TIMED;
+    return reset_kind[wake] == PULSE_IN_WAKEUP && reset_point[wake] >= PULSE_RESETS || reset_kind[wake] == CORE_RESET_TIMED
+        || reset_kind[wake] == CORE_PULSE_PAIR || reset_kind[wake] == START_BETWEEN_PULSES;
   endfunction
 
   // A pulse that leaves the core running lets the capture go on. smp_rf_on falls for the pulse
@@ -1435,6 +1463,145 @@ module marimba_rlm_tb;
     end
   endtask
 
+  // PAIR OF CORE RESET PULSES
+  // Kind 20 starts its wake-up on an idle block, with every earlier report checked, and holds
+  // core_rst_n low for field 9 core_clk cycles from 1 ns after the smp_clk edge at which the
+  // wake-up took its twentieth sample. A second pulse of field 6 cycles, a reset, falls field 10
+  // ps after the second smp_clk edge behind the first fab_clk edge at which fab_in_ready is high
+  // again.
+  // The sample side lets the first close go from its synchronizer at that edge, so a second pulse
+  // from there to about 18 ns later meets a sample port that is about to reopen for a cycle.
+  // After a first pulse that is a reset, the next start (kind 21) is offered once fab_in_ready
+  // has fallen and must move on the first edge at which it is high again, and the second pulse
+  // ends it. The start behind the pair is offered the same way after the second pulse. The pulses
+  // begin less than 90 core_clk cycles apart, so the reopen limits hold only for the first.
+  localparam int PAIR_FIRST_SAMPLE = 20;
+  localparam real PAIR_FIRST_DELAY_NS = 1.0;
+  localparam int PAIR_ANCHOR_EDGES = 2;
+  real  pair_rise_ns = -1.0;
+  real  pair_fall_ns = -1.0;
+  real  pair_least_ns = -1.0;     // from the fall of smp_rf_on to the reopen
+  int   pair_order_checks = 0;
+
+  always @(posedge smp_rf_on)
+    pair_rise_ns = $realtime;
+
+  always @(negedge smp_rf_on)
+    pair_fall_ns = $realtime;
+
+  function automatic logic pair_first_resets(int wake);
+    return edge_sample[wake] >= PULSE_RESETS;
+  endfunction
+
+  function automatic int pair_next(int wake);
+    return pair_first_resets(wake) ? wake + 2 : wake + 1;
+  endfunction
+
+  task automatic core_pulse_pair(int wake);
+    real  first_fall_ns;
+    real  reopen_ns;
+    real  anchor_ns;
+    real  move_ns;
+    int   next;
+    int   cycles;
+    int   errors_before;
+    logic closed;
+
+    next = pair_next(wake);
+    while (!(sent >= start_word[wake] && checked >= reports_ahead(wake) && !smp_rf_on))
+      @(posedge fab_clk);
+    #(START_IDLE_NS);
+    limit = start_word[wake] + 1;
+
+    reset_wake = wake;
+    reset_samples = PAIR_FIRST_SAMPLE;
+    reset_pending = 1'b1;
+    wait (wakeups > wake && taken[wake] >= PAIR_FIRST_SAMPLE);
+    reset_pending = 1'b0;
+    #(PAIR_FIRST_DELAY_NS);
+
+    // First pulse
+    $display("core reset pulse pair at %0t: %0d then %0d core_clk cycles, the second %0.3f ns after the anchor edge, wake-up %0d",
+             $realtime, edge_sample[wake], reset_point[wake], reset_time_ps[wake] / 1000.0, wake);
+    if (!pair_first_resets(wake))
+      rf_on_resumes = 1'b1;
+    first_fall_ns = $realtime;
+    core_rst_n = 1'b0;
+    #(edge_sample[wake] * core_period_ns);
+    core_rst_n = 1'b1;
+    if (!pair_first_resets(wake))
+      request_quiet = 1'b0;
+
+    // Reopen after the first pulse
+    if (pair_first_resets(wake)) begin
+      while (!fab_port_closed) begin
+        @(posedge fab_clk);
+        #0.01;
+      end
+      limit = start_word[wake + 1] + 1;
+      first_word_after_pulse(start_word[wake + 1], reopen_bound(first_fall_ns));
+    end else begin
+      closed = 1'b0;
+      cycles = 0;
+      do begin
+        @(posedge fab_clk);
+        cycles++;
+        if (!fab_in_ready)
+          closed = 1'b1;
+        if (cycles == REOPEN_CYCLES + 1 && !(closed && fab_in_ready))
+          fail($sformatf("fab_in_ready was not back within %0d fab_clk cycles after the first pulse of a pair", REOPEN_CYCLES));
+      end while (!(closed && fab_in_ready));
+      reopen_most = cycles - 1 > reopen_most ? cycles - 1 : reopen_most;
+    end
+    reopen_ns = $realtime;
+
+    // Second pulse, timed from the anchor edge. A negative time counts back from it.
+    @(posedge smp_clk);
+    anchor_ns = $realtime + (PAIR_ANCHOR_EDGES - 1) * SMP_PERIOD_NS;
+    #(anchor_ns + reset_time_ps[wake] / 1000.0 - $realtime);
+    $display("second pulse at %0t, %0.3f ns after the anchor edge %0t, fab_in_ready high again at %0t",
+             $realtime, $realtime - anchor_ns, anchor_ns, reopen_ns);
+    pair_second = 1'b1;
+    core_rst_n = 1'b0;
+    #(reset_point[wake] * core_period_ns);
+    core_rst_n = 1'b1;
+
+    while (!fab_port_closed) begin
+      @(posedge fab_clk);
+      #0.01;
+    end
+    limit = start_word[next] + 1;
+    first_word_after_pulse(start_word[next], 0);
+    move_ns = $realtime;
+    errors_before = errors;
+
+    // The sample port may still hold the first pulse's close when the second begins, so it can
+    // close before the third smp_clk edge after the second fall. fab_in_ready must then reopen
+    // with smp_rf_on low, and smp_rf_on must not rise again for the wake-ups ahead. A rise of
+    // smp_rf_on up to one smp_clk period after the move belongs to them, because the moved
+    // start raises it two edges later at the earliest.
+    if (smp_rf_on)
+      fail($sformatf("fab_in_ready rose again %0.1f ns after the second pulse of a pair began, with smp_rf_on high",
+                     move_ns - core_fall_ns));
+    #(SMP_PERIOD_NS);
+    if (pair_rise_ns >= move_ns)
+      fail($sformatf("smp_rf_on rose at %0t for the wake-ups ahead, after fab_in_ready had reopened at %0t",
+                     pair_rise_ns, move_ns));
+    if (errors == errors_before) begin
+      pair_order_checks++;
+      if (pair_least_ns < 0.0 || move_ns - pair_fall_ns < pair_least_ns)
+        pair_least_ns = move_ns - pair_fall_ns;
+    end
+    pair_second = 1'b0;
+    rf_on_resumes = 1'b0;
+    if (pair_first_resets(wake) && wakeups <= wake + 1) begin
+      $display("smp_rf_on did not rise for wake-up %0d between the pulses", wake + 1);
+      skip[wake + 1] = 1'b1;
+    end
+    $display("start of wake-up %0d moved at %0t, %0.1f ns after the second pulse began, %0d samples taken by the wake-ups ahead",
+             next, move_ns, move_ns - core_fall_ns, taken[wake] + (pair_first_resets(wake) ? taken[wake + 1] : 0));
+  endtask
+
   // LOST REPORTS
   // Such a report waits at the port, never taken, until the fabric reset that drops it. A cut
   // report, or a full one that the next report waits behind, is also held whole until the next
@@ -1595,7 +1762,7 @@ module marimba_rlm_tb;
     // Pulses timed to a few ns need the same timing for every seed, so these runs offer every
     // word at once and take every report word at once.
     for (int w = 0; w < wake_count; w++)
-      if (near_stop(reset_kind[w]) || reset_kind[w] == CORE_RESET_TIMED)
+      if (near_stop(reset_kind[w]) || reset_kind[w] == CORE_RESET_TIMED || reset_kind[w] == CORE_PULSE_PAIR)
         steady = 1'b1;
     if (steady) begin
       gap_percent = 0;
@@ -1732,6 +1899,9 @@ module marimba_rlm_tb;
                order_least_ns, order_checks);
     if (stop_samples > 0)
       $display("pulses near the stop: smp_rf_on high again after %0d of them", rises_after_close);
+    if (pair_order_checks > 0)
+      $display("pulse pairs: fab_in_ready high again at least %0.1f ns after smp_rf_on fell, and smp_rf_on low behind it, after %0d second pulses",
+               pair_least_ns, pair_order_checks);
 
     if (test == "workload" && search_ready_ns == 0.0)
       fail("the workload never took the samples that its search needs");
