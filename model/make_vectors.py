@@ -22,6 +22,7 @@ PULSE_PAIR_IN_PACKET = 10
 WORDS_DURING_WRITE, FAB_RESET_DURING_WRITE = 11, 12
 SMP_RESET_TIMED, SMP_RESET_AT_START, SMP_RESET_AFTER_CAPTURE, START_AT_RELEASE = 13, 14, 15, 16
 PULSE_NEAR_STOP, PULSE_NEAR_STOP_QUEUED, CORE_RESET_TIMED = 17, 18, 19
+CORE_PULSE_PAIR, START_BETWEEN_PULSES = 20, 21
 
 QIN = 1311   # 2 % BLER
 QOUT = 6554  # 10 % BLER
@@ -917,12 +918,59 @@ def reset_in_capture():
     return run
 
 
+# PAIRS OF CORE RESET PULSES
+# A first pulse of the given length meets a wake-up after 20 samples, and a second one, long
+# enough for a reset, follows the reopen of the ports. After a first pulse that resets the core,
+# a start moves as fab_in_ready reopens and is ended by the second. The wake-up whose start moves
+# after the pair runs on reset values at lag 20, whole or aborted after 40 samples.
+def pulse_pairs(run, tag, cases):
+    cell = (0, 0, 0)
+    for first, second, time, whole in cases:
+        run.start(RESTART_LAG, noise(run, SHORT_SAMPLES), tag=tag, kind=NO_REPORT,
+                  reset=CORE_PULSE_PAIR, point=second, length=first, time=time)
+        run.wakeups[-1][7] = len(run.packets)
+        if first >= model.RESET_LEAST_CYCLES:
+            run.block.core_reset()
+            run.start(RESTART_LAG, noise(run, SHORT_SAMPLES), tag=tag + 1, kind=NO_REPORT,
+                      reset=START_BETWEEN_PULSES)
+            run.wakeups[-1][7] = len(run.packets)
+        run.block.core_reset()
+        if whole:
+            samples = stream(run.rng, cell, RESTART_LAG, sinr_db=8.0)[:1280]
+            report = run.start(RESTART_LAG, samples, tag=tag + 2)
+            assert (report.lag, report.retriggered, report.captured_min) == (RESTART_LAG, 1, 1098)
+        else:
+            run.start(RESTART_LAG, noise(run, SHORT_SAMPLES), tag=tag + 2, kind=ABORTED,
+                      reset=SMP_RESET_TIMED, point=40, time=4000)
+        tag += 3
+
+
+# Each first pulse begins 1 ns after the edge of sample 20. The second falls the given ps after the
+# second smp_clk edge behind the reopen of fab_in_ready, where the sample side lets the first close
+# go from the first stage of its synchronizer. From there to about 18 ns later the sample port
+# reopens for one cycle before the second close, so a core that took the first close's
+# acknowledge for the second could leave reset before a sample taken then has been read. The
+# sweep runs from 1 or 2 ns before that span to as far beyond it, with a first pulse that resets
+# the core (a start moves between the two) or one of 5 cycles that leaves the wake-up running.
+PAIR_CASES = ([(20, 17 if n % 2 else 14, 2000 * n - 2000, n in (2, 3)) for n in range(12)]
+              + [(5, 20 if n % 2 else 14, 2000 * n - 1000, n in (1, 2)) for n in range(11)]
+              + [(5, 50, 1000, False)])
+
+
+def reset_pair():
+    run = Run("reset_pair", 133)
+    run.send(model.taps_packet(pss_taps(0)))
+    pulse_pairs(run, 0x1101, PAIR_CASES)
+    return run
+
+
 RUNS = (clean, odd_start, small_window, retrigger, miss, side_hyp, config_during, back_to_back,
         reset_core, reset_smp, reset_fab, workload, reset_pulse_packet, reset_pulse_report,
         reset_pulse_band, reset_pulse_queue, reset_pulse_lengths, rejects_saturate,
         rejects_resets, rejects_report_write, abort_restart, abort_retriggered, abort_miss,
         abort_queued, abort_queued_late, abort_short_reset, abort_start_in_reset,
-        abort_first_sample, pulse_near_stop, reset_restart, reset_restart_slow, reset_in_capture)
+        abort_first_sample, pulse_near_stop, reset_restart, reset_restart_slow, reset_in_capture,
+        reset_pair)
 
 
 def main():

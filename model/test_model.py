@@ -318,6 +318,23 @@ def test_start_before_the_release_has_an_aborted_alternative():
         assert (alternative.aborted, alternative.miss, alternative.captured) == (1, 0, 0)
 
 
+# PAIRS OF CORE RESET PULSES
+def test_pulse_pairs_hand_over_to_the_next_start():
+    records = make_vectors.reset_pair().wakeups
+    pairs = [n for n, record in enumerate(records) if record[5] == make_vectors.CORE_PULSE_PAIR]
+    assert len(pairs) == 24
+    for n in pairs:
+        first, second = records[n][9], records[n][6]
+        between = first >= model.RESET_LEAST_CYCLES
+        assert first < model.PULSE_IGNORED_BELOW or between
+        assert second >= model.RESET_LEAST_CYCLES and records[n][3] == make_vectors.NO_REPORT
+        assert records[n][7] == records[n + 1][2]
+        if between:
+            assert records[n + 1][3:6:2] == [make_vectors.NO_REPORT, make_vectors.START_BETWEEN_PULSES]
+            assert records[n + 1][7] == records[n + 2][2]
+        assert records[n + 1 + between][3] in (make_vectors.FULL, make_vectors.ABORTED)
+
+
 def test_report_word_layout():
     report = model.Report(tag=0xBEEF, rejected=3, retriggered=1, valid=1, out_of_sync=1,
                           lag=970, hyp=2, lanes=16, metric=0x7FFFFFFF, signal=5, noise=6,
