@@ -113,6 +113,14 @@ plusargs = [
   "+test=reset_in_capture",
 ]
 
+# Pairs of core_rst_n pulses, the second a reset just after the ports reopen from the first
+[[extra_bench]]
+top = "marimba_rlm_tb"
+files = ["tb/*.sv"]
+plusargs = [
+  "+test=reset_pair",
+]
+
 # HAND-OFF VIEWS
 # make handoff builds them from the ECO stage's database, and make
 # handoff-views copies them to views/.
