@@ -26,10 +26,11 @@ module close_sync (
   assign close = stage[1];
 
   // ACKNOWLEDGE
-  // Every stage must hold the close, so that a release still on its way through them never
-  // leaves the acknowledge high while the port is about to reopen.
+  // Every stage after the first must hold the close, so that a release on its way through them
+  // drops the acknowledge two edges before it can reach the port. The first stage feeds only the
+  // second, as a synchronizer's first stage must.
   always_ff @(posedge clk) begin
-    closed <= &{hold, stage};
+    closed <= hold[1] & stage[0] & stage[1];
   end
 
 endmodule
