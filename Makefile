@@ -112,27 +112,30 @@ check-final-selftest: $(BUILD_DIR)/eco/marimba_rlm.odb
 	else grep FAIL $(BUILD_DIR)/signoff/check_final_selftest.log; fi
 
 # EXTRA RUNS ON THE NETLISTS
-# gatesim runs only the design file's bench, so the variants runs=pulse and
-# runs=aborts of the configuration read copies of design.json whose bench
-# lists are the first and the second [[extra_bench]] table. --only leaves the
+# gatesim runs only the design file's bench, so the variants runs=pulse,
+# runs=aborts and runs=pairs of the configuration read copies of design.json
+# whose bench lists are the first, second and third [[extra_bench]] table. --only leaves the
 # other checks out, so the verdict is SIGNOFF PARTIAL; a failed check gives
 # SIGNOFF FAIL and stops make.
 PULSE_DESIGN := build/design_pulse.json
 ABORTS_DESIGN := build/design_aborts.json
+PAIRS_DESIGN := build/design_pairs.json
 
 build/design_%.json: design.json signoff/$(DESIGN).toml
 	@mkdir -p $(@D)
 	python3 -c 'import json, tomllib; design = json.load(open("design.json")); \
 	  extra = tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["extra_bench"]; \
-	  design["bench"]["plusargs"] = extra[{"pulse": 0, "aborts": 1}["$*"]]["plusargs"]; \
+	  design["bench"]["plusargs"] = extra[{"pulse": 0, "aborts": 1, "pairs": 2}["$*"]]["plusargs"]; \
 	  json.dump(design, open("$@", "w"), indent=2)'
 
 .PHONY: gatesim-pulse
-gatesim-pulse: $(PULSE_DESIGN) $(ABORTS_DESIGN) $(SYNTH_NETLIST) $(BUILD_DIR)/eco/marimba_rlm.odb
+gatesim-pulse: $(PULSE_DESIGN) $(ABORTS_DESIGN) $(PAIRS_DESIGN) $(SYNTH_NETLIST) $(BUILD_DIR)/eco/marimba_rlm.odb
 	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/pulse
 	signoff run signoff/$(DESIGN).toml -D runs=aborts --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/aborts
+	signoff run signoff/$(DESIGN).toml -D runs=pairs --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/pairs
 
 # CORE_OPEN PROOFS
 # Two proofs on core_open_reg's D input of the final netlist: 1 whenever
@@ -209,9 +212,10 @@ ci:
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) -j1 $(PULSE_DESIGN) $(ABORTS_DESIGN)
+	$(MAKE) -j1 $(PULSE_DESIGN) $(ABORTS_DESIGN) $(PAIRS_DESIGN)
 	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench -j 8 --out build/signoff/ci-pulse
 	signoff run signoff/$(DESIGN).toml -D runs=aborts --only design,bench -j 8 --out build/signoff/ci-aborts
+	signoff run signoff/$(DESIGN).toml -D runs=pairs --only design,bench -j 8 --out build/signoff/ci-pairs
 	$(MAKE) -j1 model-test unit xsim xsim-selftest hazard
 
 ci-flow:

@@ -1,7 +1,7 @@
-# The variants runs=pulse and runs=aborts take their design files from the
-# second include, whose bench lists are the first and the second extra bench
-# table, so that gatesim runs them on both netlists (make gatesim-pulse). The
-# default variant reads design.json.
+# The variants runs=pulse, runs=aborts and runs=pairs take their design
+# files from the second include, whose bench lists are the first, second and
+# third extra bench table, so that gatesim runs them on both netlists (make
+# gatesim-pulse). The default variant reads design.json.
 include = ["signoff/marimba_rlm.common.toml", "signoff/marimba_rlm.runs_$runs.toml"]
 
 [vars]
