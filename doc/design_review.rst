@@ -413,8 +413,8 @@ fix taken into the plan, and the test or run that covers it.
      - high
      - The acknowledge is the AND of every stage of the close synchronizer (``close_sync``), so
        it falls two edges before a release can reach the port.
-     - the second review's sweeps of pulse pairs with late synchronizer edges (no fault); bench
-       run ``reset_pulse_band`` covers pairs, and no bench run reproduces the failing timing
+     - bench run ``reset_pair`` (24 pairs, 13 of which fail on the RTL before the fix); the
+       second review's sweeps of pulse pairs with late synchronizer edges
    * - A5
      - With ``smp_clk`` stopped, which the note allows while idle, a ``core_rst_n`` pulse is
        taken as a reset but never entered, because the sample acknowledge needs ``smp_clk``
