@@ -1,6 +1,7 @@
-# CONTROL SURVIVORS OF RUN 017
+# MUTANT SURVIVORS
+# Each file carries the mutant's number in the draw it was written for (README.rst).
 
-MUTANTS ?= 92 98 104
+MUTANTS ?= 20 22 29 92 98 104
 MUTANT_BUILD ?= build/mutants
 MUTANT_JOBS ?= 3
 
@@ -20,7 +21,7 @@ $(MUTANT_BUILD)/%/lockstep/rtl.stamp: tests/mutants/mutant_%.diff $(wildcard rtl
 	touch $@
 
 # EXISTING RUNS ON EACH MUTANT
-# The twelve runs and the five pulse runs, each verdict listed. The target fails only when a
+# The twelve runs and those of the extra bench lists, each verdict listed. The target fails only when a
 # bench cannot be built.
 mutants-bench: $(patsubst %,$(MUTANT_BUILD)/%/rtl.stamp,$(MUTANTS))
 	@for mutant in $(MUTANTS); do \
@@ -59,40 +60,47 @@ mutants-lockstep-runs: mutants-lockstep
 	done
 
 # SWEEP
-# One extra core reset in each simulation, its delay after the event stepped one core_clk cycle
-# at a time. A line of the summary gives the delay, the port mismatches, the internal counts
-# and the reports seen.
+# One extra reset in each simulation, core or fab, its delay after the event stepped one core_clk
+# cycle at a time. A line of the summary gives the delay, the port mismatches, the internal counts
+# and the reports seen. A fabric reset must last 40 ns, which is 45 core_clk cycles.
 SWEEP_RUN ?= miss
 SWEEP_EVENT ?= symbol3
+SWEEP_OCCURRENCE ?= 1
+SWEEP_RESET ?= core
+SWEEP_CYCLES ?= 20
 SWEEP_FIRST ?= 0
 SWEEP_LAST ?= 299
 SWEEP_STOP_US ?= 150
+SWEEP_NAME = $(SWEEP_RUN)_$(SWEEP_RESET)_$(SWEEP_EVENT)_$(SWEEP_OCCURRENCE)
 
 mutants-sweep: mutants-lockstep
 	@for mutant in $(MUTANTS); do \
 	  folder=$(MUTANT_BUILD)/$$mutant/lockstep; \
-	  mkdir -p $$folder/sweep_$(SWEEP_EVENT); \
+	  mkdir -p $$folder/sweep_$(SWEEP_NAME); \
 	  seq $(SWEEP_FIRST) $(SWEEP_LAST) | xargs -P $(MUTANT_JOBS) -I{} sh -c \
 	    "$$folder/obj/bench +verilator+seed+1 +test=$(SWEEP_RUN) +period_ns=0.889 +sweep_event=$(SWEEP_EVENT) \
-	     +sweep_delay={} +stop_us=$(SWEEP_STOP_US) > $$folder/sweep_$(SWEEP_EVENT)/{}.log 2>&1"; \
+	     +sweep_occurrence=$(SWEEP_OCCURRENCE) +sweep_reset=$(SWEEP_RESET) +sweep_cycles=$(SWEEP_CYCLES) +sweep_delay={} +stop_us=$(SWEEP_STOP_US) \
+	     > $$folder/sweep_$(SWEEP_NAME)/{}.log 2>&1"; \
 	  for delay in $$(seq $(SWEEP_FIRST) $(SWEEP_LAST)); do \
-	    log=$$folder/sweep_$(SWEEP_EVENT)/$$delay.log; \
+	    log=$$folder/sweep_$(SWEEP_NAME)/$$delay.log; \
 	    printf '%s %s | %s | %s | %s\n' $$delay "$$(grep -m1 '^LOCKSTEP ports' $$log || echo 'LOCKSTEP no result')" \
 	      "$$(grep -m1 '^LOCKSTEP differing' $$log | cut -d: -f2)" "$$(grep -m1 '^LOCKSTEP after' $$log | cut -d: -f2)" \
 	      "$$(grep -c '^report ' $$log) reports"; \
-	  done > $$folder/sweep_$(SWEEP_EVENT).txt; \
-	  echo "mutant $$mutant, $(SWEEP_RUN), extra reset $(SWEEP_FIRST) to $(SWEEP_LAST) cycles after $(SWEEP_EVENT):" \
-	    "$$(grep -c ' 0 mismatching' $$folder/sweep_$(SWEEP_EVENT).txt) of $$(($(SWEEP_LAST) - $(SWEEP_FIRST) + 1)) with equal ports"; \
+	  done > $$folder/sweep_$(SWEEP_NAME).txt; \
+	  echo "mutant $$mutant, $(SWEEP_RUN), extra $(SWEEP_RESET) reset of $(SWEEP_CYCLES) cycles" \
+	    "$(SWEEP_FIRST) to $(SWEEP_LAST) cycles after $(SWEEP_EVENT) $(SWEEP_OCCURRENCE):" \
+	    "$$(grep -c ' 0 mismatching' $$folder/sweep_$(SWEEP_NAME).txt) of $$(($(SWEEP_LAST) - $(SWEEP_FIRST) + 1)) with equal ports"; \
 	done
 
 # PROOFS
 # Each proof has a cover of the checked use and a self test that must fail.
+PROOFS := 98 104
 PROOF_VERDICTS := 98_prove:PASS 98_cover:PASS 98_early_use:FAIL \
                   104_prove:PASS 104_cover:PASS 104_any_bin_time:FAIL
 
 mutants-prove:
 	@mkdir -p $(MUTANT_BUILD)
-	@for proof in 98 104; do \
+	@for proof in $(PROOFS); do \
 	  sby -f tests/mutants/prove_$$proof.sby --prefix $(MUTANT_BUILD)/prove_$$proof > $(MUTANT_BUILD)/prove_$$proof.log 2>&1; \
 	done; \
 	wrong=0; \
