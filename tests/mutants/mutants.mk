@@ -21,8 +21,8 @@ $(MUTANT_BUILD)/%/lockstep/rtl.stamp: tests/mutants/mutant_%.diff $(wildcard rtl
 	touch $@
 
 # EXISTING RUNS ON EACH MUTANT
-# The twelve runs and those of the extra bench lists, each verdict listed. The target fails only when a
-# bench cannot be built.
+# The twelve runs and those of the extra bench lists, each verdict listed. The target fails
+# only when a bench cannot be built.
 mutants-bench: $(patsubst %,$(MUTANT_BUILD)/%/rtl.stamp,$(MUTANTS))
 	@for mutant in $(MUTANTS); do \
 	  echo "mutant $$mutant"; \
@@ -94,8 +94,10 @@ mutants-sweep: mutants-lockstep
 
 # PROOFS
 # Each proof has a cover of the checked use and a self test that must fail.
-PROOFS := 98 104
-PROOF_VERDICTS := 98_prove:PASS 98_cover:PASS 98_early_use:FAIL \
+PROOFS := 20 22 98 104
+PROOF_VERDICTS := 20_prove:PASS 20_cover:PASS 20_late_tap:FAIL \
+                  22_prove:PASS 22_cover:PASS 22_any_write:FAIL \
+                  98_prove:PASS 98_cover:PASS 98_early_use:FAIL \
                   104_prove:PASS 104_cover:PASS 104_any_bin_time:FAIL
 
 mutants-prove:
