@@ -438,6 +438,11 @@ Release 1.3's RTL is frozen at commit 9a42a6c. It carries release 1.2's fix for 
 015). Its synthesis has 81,955 cells, 322 fewer than 3e5bca4's, and the outline stays as derived
 above.
 
+Release 1.5's RTL is frozen at commit ec47b0b. It carries release 1.4's per-report rejected
+count, made as a metal ECO there, and the mends of wake-up aborts and reset crossings (design
+review rows A1 to A7). Its synthesis has 82,396 cells and 9,978 flops, and the outline stays as
+derived above.
+
 .. list-table::
    :header-rows: 1
 
