@@ -34,6 +34,36 @@ Run 017 built release 1.3's database at b1cbb76. Commit 640b706 adds the hand-of
 run wrote, the `[[rebuilt]]` entries that compare them and the run's `runs/signoff.csv`, and the
 release run passed there. No input of any stage differs between the two commits.
 
+## On main after release 1.4
+
+Main holds the RTL of the next release, 1.5, frozen at ec47b0b, which is not yet built to GDS
+from a clean checkout, signed off or released. Release 1.4 at 43e5ef6 stays the latest release,
+and every figure below is still its own. The change is a new base build, because it touches
+seven units and two clock domains' crossings, far beyond what the spares allow.
+
+- Release 1.4's ECO patches are folded into `rtl/`, `tb/` and `model/`.
+- Seven faults of wake-up aborts, sample accounting and reset crossings are mended in the RTL
+  (design review rows A1 to A7 for the two reviews of the mends):
+  - filter restart takes effect when the start packet is decoded, also for an aborted wake-up;
+  - an aborted report has miss and retriggered 0;
+  - the report waits for link quality, so no wake-up reports the SINR of the one before;
+  - a start at the end of a short sample reset runs on its own samples or ends at once aborted,
+    because the sample FIFO's read side leaves reset only after the write side's pointer reset,
+    and an abort also stops the capture;
+  - a sample 0 that meets a sample reset is counted as dropped;
+  - a core reset closes the input and sample ports through synchronizers (`close_sync`), so the
+    handshake and the FIFO pointers behind it change at one clock edge, and the core enters
+    reset only once both ports have closed;
+  - the capture ends on an echo of the request and `smp_rf_on`, which falls after the last
+    sample's pointer has crossed.
+- The ports change where the interface note says: `fab_in_ready` and `smp_rf_on` fall after the
+  third edge of their own clock after `core_rst_n` falls, and the reset bounds move (Marimba-RLM
+  interface, sections Resets and Short core reset pulse).
+- Thirteen bench runs cover the faults and the review findings. Each fails on the RTL before its
+  mend and passes now, and the two crossing hazards have their own bench with forced late edges
+  (`make hazard`). The interface note also closes ten gaps of the reader's (items of Resets,
+  Packet link, Input packets, Report packet and Sequence).
+
 ## What changed in release 1.4
 
 Release 1.4 is a metal-only ECO on release 1.3's routed database. Each report header's
