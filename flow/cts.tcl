@@ -472,6 +472,53 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 puts "cts: $splits leaf clock nets split"
+
+# FLOPS ON INNER BUFFERS
+# The builder can leave a flop on a buffer that also drives other buffers,
+# where it is clocked a level early (run 017's ring register at 262 ps, 29 ps
+# before every other ring leaf). Each such flop moves to the leaf buffer of
+# its own region nearest to it.
+set moved 0
+foreach region $regions {
+  set leaf_drivers {}
+  foreach leaf [clock_leaves [lindex $region 2]] {
+    set driver [[$leaf getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      lappend leaf_drivers [$driver getInst]
+    }
+  }
+  set leaf_drivers [lsort -unique $leaf_drivers]
+  if {![llength $leaf_drivers]} {
+    continue
+  }
+  foreach leaf [clock_leaves [lindex $region 2]] {
+    set driver [[$leaf getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set inner 0
+    foreach iterm [[$leaf getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set inner 1
+      }
+    }
+    if {!$inner || [string match clk_sram_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set here [center_of [$leaf getInst]]
+    set nearest [lindex $leaf_drivers 0]
+    foreach buffer $leaf_drivers {
+      if {[distance [center_of $buffer] $here] < [distance [center_of $nearest] $here]} {
+        set nearest $buffer
+      }
+    }
+    $leaf disconnect
+    $leaf connect [[$nearest findITerm Y] getNet]
+    puts "cts: [[$leaf getInst] getName] moved from [[$driver getInst] getName] to [$nearest getName]"
+    incr moved
+  }
+}
+puts "cts: $moved flops moved off inner buffers"
 global_connect
 detailed_placement
 
