@@ -338,12 +338,12 @@ results repeat, and the thread count of a check or report never marks a stage st
   thread, take about 2.5 times run 011's minute, so the growth is this machine's single-thread
   speed. Running the checks after placement side by side saved 227 s. Making placement faster
   changes the database, so it is left to the next base build with a full run.
-- Three changes wait for a later base build, because the next build takes only the mends of
-  aborts and reset crossings: a faster global placement for CI; a clock tree stage
-  that moves any register off a non-leaf buffer (the ring register on `clkbuf_1_0__f_clk_ring`
-  behind the 71.0 ps skew); and the control-logic pattern in one place in `flow/settings.tcl`,
-  where it is now written three times (`flow/spares.tcl`, `scripts/check_floorplan.tcl`,
-  `scripts/remove_spare_group.tcl`).
+- Two changes wait for a later base build, because the next build takes only the mends of
+  aborts and reset crossings and what its layout needs: a faster global placement for CI, and
+  the control-logic pattern in one place in `flow/settings.tcl`, where it is now written three
+  times (`flow/spares.tcl`, `scripts/check_floorplan.tcl`, `scripts/remove_spare_group.tcl`).
+  The clock tree stage now moves flops off inner buffers (run 019), which the first layout of the
+  new RTL needed.
 - The Liberty views tell their late and early clock-to-output arcs apart by `sdf_cond` labels,
   because OpenSTA keeps only one of two timing groups that differ in their tables alone. Only
   OpenROAD, `sta` and sign-off's `rebuilt` and `corners` checks have read them. Their clock pins
