@@ -106,3 +106,50 @@ items, and both proofs on ``core_open`` pass on its synthesized netlist.
 Layout
 ------
 
+Three trial layouts ran from clean build folders in one clone, each stopped when the RTL or the
+clock tree stage changed. None reached the ECO stage, so this run signs off nothing, and release
+1.4 stays the latest release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - commit
+     - reached
+     - clock tree: insertion / skew at SS (global-route parasitics)
+     - setup / hold WNS after the tree's repairs
+   * - 1
+     - 0cf376c
+     - global route, stopped by the review's second set of faults
+     - 333.0 / 45.8 ps
+     - -55.4 / +2.9 ps
+   * - 2
+     - ec47b0b
+     - clock tree
+     - 352.5 / 106.4 ps, targets missed
+     - -81.0 / -15.5 ps
+   * - 2, clock tree again
+     - dfd4d71
+     - route (see below)
+     - 350.2 / 67.6 ps
+     - -80.6 / +1.0 ps
+
+The second trial's tree left ``u_search_engine.ring.read_pending[1]`` and ``[3]`` on the
+second-level buffers ``clkbuf_1_0__f_clk_ring`` and ``clkbuf_1_1__f_clk_ring``, at 246 ps against
+297 ps for the ring's other leaves. It is the fault that left one ring register at 262 ps in run
+017, where it cost 71.0 ps of skew within the target. The clock tree stage now moves each flop
+whose buffer also drives buffers to the nearest leaf buffer of its region, and on the same
+placement the ring's spread fell from 106.4 to 39.0 ps:
+
+.. code-block:: text
+
+   cts: 2 flops moved off inner buffers
+   cg_ring   163.6  297.1  309.2  336.1   39.0   684  u_search_engine.ring.macro_data[38]_reg/CLK
+   cg_corr   122.4  282.6  308.8  350.2   67.6  3666  u_search_engine.lanes[9].correlator.product_ii[4]_reg/CLK
+   insertion 350.2 ps, skew 67.6 ps, gated flops 8395 of 8793 (95.5%)
+
+The latest leaf is now one correlator register at 350.2 ps, 0.2 ps over the 350 ps that the
+stage warns at, while the region's mean is 308.8 ps. The sign-off figure is the ECO stage's,
+which no trial reached. Setup after the tree reads -80.6 ps on global-route parasitics, inside
+the range that route and the ECO stage have closed before (-78 ps in run 013).
+

@@ -256,6 +256,8 @@ on the machine, CI passed in 27 min 33 s at 1ca5d76 (synthesis to the power grid
 global placement 17 min 41 s, the spare stage 25 s, the checks after it about 4 min 45 s side
 by side; the function part runs beside the flow's chain and ends well before it). At 21fd3fc CI
 passed in 37 min 56 s, but beside the release run of run 018 and at lower priority, not alone.
+At eba3430, with the new runs, the two new variants and the hazard runs, CI passed from a clean
+clone with an empty HOME in 39 min 42 s, beside a layout run of run 019, not alone either.
 
 `make signoff` rebuilds everything to GDS (synthesis, scan, floorplan, power grid, global
 placement, spares, placement, clock tree, route, ECO, stream), builds the hand-off views, runs the
@@ -313,8 +315,8 @@ results repeat, and the thread count of a check or report never marks a stage st
   1.4's 98 and 104) keep their proofs. 29 and 92 rest on an argument from the RTL and lockstep
   runs with sweeps of core and fabric resets. Mutant 99 stays invisible only because the
   project's model of `fakeregfile_64x64` holds its read data between reads, which the kit does
-  not state. Later RTL commits change only `close_sync`'s acknowledge, and the draw was not
-  analysed again there.
+  not state. CI at eba3430 (RTL ec47b0b) draws the same six survivors; the analysis ran on the
+  RTL at 0cf376c, whose survivors' modules are unchanged since.
 - A report that is being written when `fab_rst_n` is asserted can be committed one core edge
   before the synchronized reset empties the report FIFO, and is then lost with its count
   (`rejects_report_write`, run 018). The interface note allows either outcome, as release 1.3's
