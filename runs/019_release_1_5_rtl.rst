@@ -153,3 +153,29 @@ stage warns at, while the region's mean is 308.8 ps. The sign-off figure is the 
 which no trial reached. Setup after the tree reads -80.6 ps on global-route parasitics, inside
 the range that route and the ECO stage have closed before (-78 ps in run 013).
 
+The route stage of the second trial, on the moved tree, reached detailed routing:
+
+.. code-block:: text
+
+   Total          4354117        714061           16.40%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 548883 um
+   setup repair  final ...  WNS 0.093 ... u_search_engine.lanes[10].correlator.product_qi[13]_reg/D
+   hold repair   final ...  WNS 15.142 ... u_search_engine.post.squares_carry[145]_reg/SI
+
+Global routing has no overflow on any layer, and the repairs at global route end with setup at
++0.1 ps and hold at +15.1 ps on the flow's constraints. Detailed routing had started when the
+work of this record stopped, so no routed, extracted or signed-off figure exists yet. The next
+run is a clean ``make signoff`` of main, then ``make handoff``, the views in ``views/`` and the
+release run of release 1.5.
+
+Not run
+-------
+
+* No trial reached detailed routing's end, the ECO stage, the hand-off or sign-off, so the
+  ``rebuilt``, timing, power, IR, DRC, LVS, ``gatesim`` and ``equiv`` checks of the new RTL are
+  not judged, and the committed views are still release 1.3's.
+* The project's checks that need the final database (floorplan and spares on the legalized
+  design, scan shift, the pulse and abort runs on netlists, ``check-final``) did not run on the
+  new RTL. The proofs on ``core_open`` ran on its synthesized netlist only.
+* CI's 39 min 42 s at eba3430 was measured beside the trial, not alone.
+

@@ -175,3 +175,13 @@ Runs
      - 0
      - 0
      - 11,812 (99.8 of spares, 2 in use)
+   * - 019 release 1.5's RTL, abort and reset-crossing mends, first layouts
+     - 0cf376c, ec47b0b and dfd4d71 trials
+     - detailed routing begun; global route 0 overflow, setup +0.1, hold +15.1 after its repairs
+     - not routed
+     - not routed
+     - not routed
+     - 0
+     - not run
+     - not measured
+
