@@ -38,7 +38,9 @@ release run passed there. No input of any stage differs between the two commits.
 
 Main holds the RTL of the next release, 1.5, frozen at ec47b0b, which is not yet built to GDS
 from a clean checkout, signed off or released. Release 1.4 at 43e5ef6 stays the latest release,
-and every figure below is still its own. The change is a new base build, because it touches
+and every figure below is still its own. Run 019 records the first trial layouts of the new RTL,
+stopped in detailed routing, and the clock tree stage's new move of flops off inner buffers. The
+change is a new base build, because it touches
 seven units and two clock domains' crossings, far beyond what the spares allow.
 
 - Release 1.4's ECO patches are folded into `rtl/`, `tb/` and `model/`.
