@@ -584,9 +584,8 @@ pulse below. At power-up all three are asserted together, and they may be releas
        its remaining words are taken after the reset and dropped, and the next header is decoded
        normally. A running wake-up ends with no report, except that one ending before the core
        enters reset, at most 80 ``core_clk`` cycles (71 ns) after the assertion, may or may not be
-       reported. Configuration
-       registers, the BLER table, the filter and the rejected-packet count return to their reset
-       values; the tap store keeps its contents. A report that the fab side has begun to send,
+       reported. Configuration registers, the BLER table, the filter and the rejected-packet
+       count return to their reset values; the tap store keeps its contents. A report that the fab side has begun to send,
        or begins within 15 ``fab_clk`` cycles after the assertion, is finished intact. One that
        begins 16 to 32 ``fab_clk`` cycles after it is either finished intact or dropped. Later
        reports not begun are dropped, and no new report is written until the fab side has
