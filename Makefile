@@ -112,30 +112,27 @@ check-final-selftest: $(BUILD_DIR)/eco/marimba_rlm.odb
 	else grep FAIL $(BUILD_DIR)/signoff/check_final_selftest.log; fi
 
 # EXTRA RUNS ON THE NETLISTS
-# gatesim runs only the design file's bench, so the variants runs=pulse,
-# runs=aborts and runs=pairs of the configuration read copies of design.json
-# whose bench lists are the first, second and third [[extra_bench]] table. --only leaves the
+# gatesim runs only the design file's bench, so each variant runs=NAME of the
+# configuration reads a copy of design.json whose bench list is the
+# [[extra_bench]] table at NAME's place in EXTRA_VARIANTS. --only leaves the
 # other checks out, so the verdict is SIGNOFF PARTIAL; a failed check gives
 # SIGNOFF FAIL and stops make.
-PULSE_DESIGN := build/design_pulse.json
-ABORTS_DESIGN := build/design_aborts.json
-PAIRS_DESIGN := build/design_pairs.json
+EXTRA_VARIANTS := pulse aborts pairs
+EXTRA_DESIGNS := $(patsubst %,build/design_%.json,$(EXTRA_VARIANTS))
 
 build/design_%.json: design.json signoff/$(DESIGN).toml
 	@mkdir -p $(@D)
 	python3 -c 'import json, tomllib; design = json.load(open("design.json")); \
 	  extra = tomllib.load(open("signoff/$(DESIGN).toml", "rb"))["extra_bench"]; \
-	  design["bench"]["plusargs"] = extra[{"pulse": 0, "aborts": 1, "pairs": 2}["$*"]]["plusargs"]; \
+	  design["bench"]["plusargs"] = extra["$(EXTRA_VARIANTS)".split().index("$*")]["plusargs"]; \
 	  json.dump(design, open("$@", "w"), indent=2)'
 
 .PHONY: gatesim-pulse
-gatesim-pulse: $(PULSE_DESIGN) $(ABORTS_DESIGN) $(PAIRS_DESIGN) $(SYNTH_NETLIST) $(BUILD_DIR)/eco/marimba_rlm.odb
-	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/pulse
-	signoff run signoff/$(DESIGN).toml -D runs=aborts --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/aborts
-	signoff run signoff/$(DESIGN).toml -D runs=pairs --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/pairs
+gatesim-pulse: $(EXTRA_DESIGNS) $(SYNTH_NETLIST) $(BUILD_DIR)/eco/marimba_rlm.odb
+	for variant in $(EXTRA_VARIANTS); do \
+	  signoff run signoff/$(DESIGN).toml -D runs=$$variant --only design,bench,gatesim -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/$$variant; \
+	done
 
 # CORE_OPEN PROOFS
 # Two proofs on core_open_reg's D input of the final netlist: 1 whenever
@@ -212,10 +209,10 @@ ci:
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) -j1 $(PULSE_DESIGN) $(ABORTS_DESIGN) $(PAIRS_DESIGN)
-	signoff run signoff/$(DESIGN).toml -D runs=pulse --only design,bench -j 8 --out build/signoff/ci-pulse
-	signoff run signoff/$(DESIGN).toml -D runs=aborts --only design,bench -j 8 --out build/signoff/ci-aborts
-	signoff run signoff/$(DESIGN).toml -D runs=pairs --only design,bench -j 8 --out build/signoff/ci-pairs
+	$(MAKE) -j1 $(EXTRA_DESIGNS)
+	for variant in $(EXTRA_VARIANTS); do \
+	  signoff run signoff/$(DESIGN).toml -D runs=$$variant --only design,bench -j 8 --out build/signoff/ci-$$variant; \
+	done
 	$(MAKE) -j1 model-test unit xsim xsim-selftest hazard
 
 ci-flow:
