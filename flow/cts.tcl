@@ -480,8 +480,9 @@ puts "cts: $splits leaf clock nets split"
 # its own region nearest to it.
 set moved 0
 foreach region $regions {
+  set leaves [clock_leaves [lindex $region 2]]
   set leaf_drivers {}
-  foreach leaf [clock_leaves [lindex $region 2]] {
+  foreach leaf $leaves {
     set driver [[$leaf getNet] getFirstOutput]
     if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
       lappend leaf_drivers [$driver getInst]
@@ -491,7 +492,7 @@ foreach region $regions {
   if {![llength $leaf_drivers]} {
     continue
   }
-  foreach leaf [clock_leaves [lindex $region 2]] {
+  foreach leaf $leaves {
     set driver [[$leaf getNet] getFirstOutput]
     if {$driver eq "NULL" || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
       continue
