@@ -164,8 +164,9 @@ The route stage of the second trial, on the moved tree, reached detailed routing
 
 Global routing has no overflow on any layer, and the repairs at global route end with setup at
 +0.1 ps and hold at +15.1 ps on the flow's constraints. Detailed routing's first pass ended with
-18,514 violations and 419,957 um of wire (release 1.3's final database has 411,160 um), and its
-repair passes were running when the work of this record stopped. So no routed, extracted or
+18,514 violations and 419,957 um of wire (release 1.3's final database has 411,160 um), its
+first repair pass left 1,665, and the later passes were running when the work of this record
+stopped. So no routed, extracted or
 signed-off figure exists yet, and whether the violations clear is not known. The next
 run is a clean ``make signoff`` of main, then ``make handoff``, the views in ``views/`` and the
 release run of release 1.5.
