@@ -102,6 +102,18 @@ proc centroid {iterms} {
   return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
 }
 
+proc box_middle {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [center_of [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
 proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -521,6 +533,48 @@ foreach region $regions {
 }
 puts "cts: $moved flops moved off inner buffers"
 global_connect
+detailed_placement
+
+# ROOTS AMONG THEIR BRANCHES
+# The builder spread cg_corr's 16 top branches over 100 um around a middle
+# 20 um west of the gate, and with the root beside the gate the far branches
+# arrived 50 ps after the near ones, through one long net. A gated region
+# whose branches arrive more than 20 ps apart gets its root at the middle of
+# them, with the gate and enable cells beside it, and the trunk reaches the
+# gate by a longer last wire. Every other region spreads by 2 ps or less.
+set_propagated_clock [all_clocks]
+global_route -allow_congestion
+estimate_parasitics -global_routing
+foreach region $regions {
+  lassign $region name head net
+  if {![dict exists $gates $name]} {
+    continue
+  }
+  set root ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set root [$iterm getInst]
+    }
+  }
+  set branches {}
+  foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend branches $iterm
+    }
+  }
+  set arrivals [lmap iterm $branches {arrival $iterm}]
+  set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+  if {$spread <= 20.0} {
+    continue
+  }
+  lassign [box_middle $branches] x y
+  $root setLocation $x $y
+  foreach cell [concat [list [$head getInst]] [lreverse [dict get $enables $name]]] {
+    set x [expr {$x - [[$cell getMaster] getWidth]}]
+    $cell setLocation $x $y
+  }
+  puts [format "cts: %s root moved among %d branches %.1f ps apart" $name [llength $branches] $spread]
+}
 detailed_placement
 
 # PADDING ABOVE THE EARLY REGIONS
