@@ -242,6 +242,45 @@ puts "eco: $padded hold buffers on the extracted wires"
 report_worst_slack -max
 report_worst_slack -min
 
+# CLOCK LEAVES AWAY FROM THEIR SINKS
+# The clock tree stage's span cut leaves the run of sinks nearest a leaf
+# buffer on it, even when that run lies well away. One cg_lq leaf of run 020
+# stood 26 um west of its 18 flops, whose clock edge reached 60.5 ps at TT
+# against sign-off's 60 ps. A leaf buffer more than 10 um outside the box of
+# its sinks moves to the middle of that box.
+set dbu [$block getDbUnitsPerMicron]
+set moved [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set low_x [tcl::mathfunc::min {*}$xs]
+  set high_x [tcl::mathfunc::max {*}$xs]
+  set low_y [tcl::mathfunc::min {*}$ys]
+  set high_y [tcl::mathfunc::max {*}$ys]
+  set outside [expr {max($low_x - $x, $x - $high_x, 0) + max($low_y - $y, $y - $high_y, 0)}]
+  if {$outside <= 10 * $dbu} {
+    continue
+  }
+  $inst setLocation [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]
+  dict set moved [$inst getName] 1
+  puts [format "eco: %s moved to its %d sinks, %.1f um away" [$inst getName] [llength $xs] \
+    [expr {double($outside) / $dbu}]]
+}
+
 # The deck bars M6 and M7 wires whose width is an even multiple of the
 # minimum (M6.W.3, M7.W.3). A rule with such a width gets three times the
 # minimum, and its nets are routed again.
@@ -276,13 +315,13 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 global_connect
 
-# Only new and resized cells are legalized. The others stay locked,
+# Only new, resized and moved cells are legalized. The others stay locked,
 # because a moved load puts its whole net back to the router.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $existing $name] &&
-      [dict get $existing $name] eq [[$inst getMaster] getName]} {
+      [dict get $existing $name] eq [[$inst getMaster] getName] && ![dict exists $moved $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
