@@ -184,4 +184,12 @@ Runs
      - 0
      - not run
      - not measured
-
+   * - 020 release 1.5 built, sign-off fails clocks (one leaf's TT slew)
+     - e2a213d (views 87ad515); build A at 3e295e3
+     - sign-off, 28 checks pass, clocks fails (60.5 ps against 60 ps at TT)
+     - +9.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 11,838

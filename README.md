@@ -36,14 +36,27 @@ release run passed there. No input of any stage differs between the two commits.
 
 ## On main after release 1.4
 
-Main holds the RTL of the next release, 1.5, frozen at ec47b0b, which is not yet built to GDS
-from a clean checkout, signed off or released. Release 1.4 at 43e5ef6 stays the latest release,
-and every figure below is still its own. Run 019 records the first trial layouts of the new RTL,
-stopped in detailed routing, and the clock tree stage's new move of flops off inner buffers. The
-change is a new base build, because it touches
+Main holds release 1.5, which is built but not yet signed off or released. Release 1.4 at
+43e5ef6 stays the latest release, and every figure under Targets and results is still its own.
+
+Run 020 built main at e2a213d from a clean clone with an empty `build/` and HOME (`make gds`,
+`make handoff`), and its hand-off views are committed at 87ad515. The whole sign-off of that
+build (`make signoff`) passed 28 checks and failed one, `clocks`: three flop clock pins of one
+`cg_lq` leaf reach a 60.5 ps edge at TT against sign-off's 60 ps, because the clock tree
+stage's span cut left that leaf buffer 26 um outside its flops. The miss stands in
+`signoff/pending`. The ECO stage now moves such a buffer to its flops (bf3c738). On a copy of
+run 020's routed database it moved only that buffer, and sign-off's `clocks` check alone then
+passed, with a worst edge of 43.8 ps at TT. The hand-off, whole sign-off and release run of
+that database are the next run. Setup is +9.7 ps, hold +9.4 ps, IR drop 1.59%, power 52.0 mW,
+insertion 333.6 ps and skew 44.5 ps in run 020 before that step.
+
+Release 1.5 is a new base build, from synthesis up, with the same outline, pin map, macro
+places, power grid, clock plan and targets as release 1.3. Its RTL is frozen at ec47b0b
+(82,396 cells at synthesis). The change is a new build rather than an ECO, because it touches
 seven units and two clock domains' crossings, far beyond what the spares allow.
 
-- Release 1.4's ECO patches are folded into `rtl/`, `tb/` and `model/`.
+- Release 1.4's per-report rejected count is in the RTL, and `rtl/`, `tb/` and `model/` hold
+  release 1.4's ECO patches.
 - Seven faults of wake-up aborts, sample accounting and reset crossings are mended in the RTL
   (design review rows A1 to A7 for the two reviews of the mends):
   - filter restart takes effect when the start packet is decoded, also for an aborted wake-up;
@@ -62,9 +75,17 @@ seven units and two clock domains' crossings, far beyond what the spares allow.
   third edge of their own clock after `core_rst_n` falls, and the reset bounds move (Marimba-RLM
   interface, sections Resets and Short core reset pulse).
 - Thirteen bench runs cover the faults and the review findings. Each fails on the RTL before its
-  mend and passes now, and the two crossing hazards have their own bench with forced late edges
-  (`make hazard`). The interface note also closes ten gaps of the reader's (items of Resets,
-  Packet link, Input packets, Report packet and Sequence).
+  mend and passes now. The two crossing hazards have their own bench with forced late edges
+  (`make hazard`), whose hazard runs all fail on release 1.4's RTL (`make hazard-old`).
+- The clock tree stage takes two new steps (runs 019 and 020), and the ECO stage one. A flop that the tree builder left
+  on a buffer that also drives buffers moves to the nearest leaf buffer of its region, and a
+  gated region whose top branches arrive more than 20 ps apart gets its root, gate and enable
+  flop at the middle of those branches. The first took the ring's two `read_pending` flops off
+  second-level buffers, the cause of release 1.3's 71.0 ps skew. The second moved `cg_corr`'s
+  root 20 um west, among its 16 branches. The ECO stage moves a leaf clock buffer that stands more
+  than 10 um outside the box of its sinks to the middle of that box.
+- `eco/` and `signoff/marimba_rlm_rejects_eco.toml` are release 1.4's ECO. Main's make no longer
+  includes them, because main's RTL holds the change, and they run at 43e5ef6.
 
 ## What changed in release 1.4
 
@@ -192,7 +213,7 @@ wire length grows by 62 um and the vias by 123.
 - The crossing from `core_rst_n` into `core_open_reg` is listed with the scheme `other`, which
   sign-off takes on its reason alone and prints as not verified (see Known weak points).
 - CI passes (37 min 56 s at 21fd3fc, measured beside the release run, not alone).
-- `signoff/pending` is empty.
+- `signoff/pending` is empty at release 1.4. On main it lists run 020's `clocks` miss.
 
 ## Hand-off views
 
@@ -214,7 +235,7 @@ section Hand-off views).
 
 `make handoff-check` instantiates each Liberty view in an empty top under the block's port
 constraints, with the block's instance not derated again, and compares every port's setup and
-hold slack with the flat block's at SS and FF, with a tolerance of 10 ps. The views in `views/` pass it on run 017's database and on release 1.4's ECO database in run 018 (largest difference 3.6 ps both times, `scan_in[3]` hold in `func_ss`). Its self test
+hold slack with the flat block's at SS and FF, with a tolerance of 10 ps. Release 1.4's views passed it on run 017's database and on release 1.4's ECO database in run 018 (largest difference 3.6 ps both times, `scan_in[3]` hold in `func_ss`). The views now in `views/` are run 020's, and on run 020's database, before the ECO stage's leaf move, the check passes with a largest difference of 3.2 ps (`smp_data[62]` hold in `func_ff`). Its self test
 moves the clock-to-output arcs of `fab_out_valid` by 15 ps in a copy of the SS view, and the check
 fails on that port, as it must. The views' tables span input slews of 5 to 240 ps and output
 loads of 0.5 to 20 fF (integration notes, section Hand-off views).
@@ -233,7 +254,7 @@ loads of 0.5 to 20 fF (integration notes, section Hand-off views).
 | `flow/` | Yosys and OpenROAD scripts, one a stage, the hand-off, pictures and clock report, and the stage rules |
 | `scripts/` | the floorplan and spare check, the final clock and cell-mix check, the proofs on `core_open`, the LEF pin check, the spare cost report, the slack table by mode, the OCV table, the timing-abstract check and the bump feed points |
 | `signoff/` | the sign-off configuration of the base build with its shared part and bench variants, release 1.4's ECO configuration (run at 43e5ef6), the specification's limits and the pending list |
-| `views/` | the committed LEF and Liberty abstracts, generated by `make handoff-views`; release 1.4's ECO gives the same views |
+| `views/` | the committed LEF and Liberty abstracts, generated by `make handoff-views` from run 020's build of release 1.5, which is not yet signed off (release 1.4's views are at 43e5ef6) |
 | `runs/` | the run table, run records, `signoff.csv`, the clock report and the two layout pictures |
 
 ## Building and testing
@@ -253,13 +274,11 @@ scan insertion, the floorplan, the power grid, global placement and the spare st
 side the endpoint, constraint, macro and supply checks of the globally placed database, and on
 the spare stage's database the floorplan and spare check with its self test, `signoff run
 --early`, and the scan shift simulation through all ten chains. Timing repair, legalization, the
-clock tree and routing are left to `make signoff`. From a clean clone with an empty HOME, alone
-on the machine, CI passed in 27 min 33 s at 1ca5d76 (synthesis to the power grid 4 min 43 s,
-global placement 17 min 41 s, the spare stage 25 s, the checks after it about 4 min 45 s side
-by side; the function part runs beside the flow's chain and ends well before it). At 21fd3fc CI
-passed in 37 min 56 s, but beside the release run of run 018 and at lower priority, not alone.
-At eba3430, with the new runs, the two new variants and the hazard runs, CI passed from a clean
-clone with an empty HOME in 39 min 42 s, beside a layout run of run 019, not alone either.
+clock tree and routing are left to `make signoff`. The landing's own CI run at 3e295e3 passed in
+33 min 11 s. From a clean clone with an empty HOME, alone on the machine, CI passed in 27 min
+33 s at 1ca5d76, before the new runs, variants and hazard runs (synthesis to the power grid 4 min
+43 s, global placement 17 min 41 s, the spare stage 25 s, the checks after it about 4 min 45 s
+side by side; the function part runs beside the flow's chain and ends well before it).
 
 `make signoff` rebuilds everything to GDS (synthesis, scan, floorplan, power grid, global
 placement, spares, placement, clock tree, route, ECO, stream), builds the hand-off views, runs the
@@ -324,30 +343,30 @@ results repeat, and the thread count of a check or report never marks a stage st
   (`rejects_report_write`, run 018). The interface note allows either outcome, as release 1.3's
   note already lost reports not yet sent, but a modem that resets its fabric side loses the
   rejects that such a report held.
-- The ECO's legs are routed by the detailed router on M2 and M3 only, around held wires, and the
-  leg from `done_reg` to the spare `AND2x2` jogs often (115 paths of the wire encoding for about 17 um). Its timing is
-  in run 018.
 - The spares' cost of a fix (about 60 ps inside a quarter, 100 ps at 40 um) rests on three fixes
   worked by hand on release 1.1's routed database (design review S1 to S4) and on release 1.4's
   one real change (run 018).
 - The floorplan check gives a control quarter its own group from 50 control cells, the spare
   stage from 40, so that legalization cannot move a quarter across the threshold. A quarter with
   40 to 49 is not held to the 20 um rule.
-- CI was last timed alone at 27 min 33 s (1ca5d76); run 018's 37 min 56 s at 21fd3fc was taken
-  beside the release run and is no figure for CI alone. Both are over the 20 minutes aimed at,
-  and CI took 14 min 16 s at ba4fef1 on the machine before this one. The flow part is the critical path, and
-  global placement is 17 min 41 s of it: its first timing-driven pass rebuffers all 79,849
-  driver pins on one thread (562 s of a 933 s placement in a timed run at efe96ab). Nothing that
-  CI reads changed between ba4fef1 and efe96ab, and synthesis and scan insertion, also on one
-  thread, take about 2.5 times run 011's minute, so the growth is this machine's single-thread
-  speed. Running the checks after placement side by side saved 227 s. Making placement faster
-  changes the database, so it is left to the next base build with a full run.
-- Two changes wait for a later base build, because the next build takes only the mends of
-  aborts and reset crossings and what its layout needs: a faster global placement for CI, and
-  the control-logic pattern in one place in `flow/settings.tcl`, where it is now written three
-  times (`flow/spares.tcl`, `scripts/check_floorplan.tcl`, `scripts/remove_spare_group.tcl`).
-  The clock tree stage now moves flops off inner buffers (run 019), which the first layout of the
-  new RTL needed.
+- CI is over the 20 minutes aimed at. The landing's own CI run at 3e295e3, with the new runs,
+  variants and hazard runs, passed in 33 min 11 s. It was last timed alone by hand at 27 min
+  33 s (1ca5d76), and took 14 min 16 s at ba4fef1 on the machine before this one. The flow part
+  is the critical path, and global placement is 17 min 41 s of it: its first timing-driven pass
+  rebuffers all 79,849 driver pins on one thread (562 s of a 933 s placement in a timed run at
+  efe96ab). Synthesis and scan insertion, also on one thread, take about 2.5 times run 011's
+  minute, so most of the growth is this machine's single-thread speed. Making placement faster
+  changes the database, so it waits for a later base build.
+- Release 1.5 is a base build, but it takes only the mends of aborts and reset crossings and
+  the two clock tree steps that its layout needed. Two changes still wait for a later base
+  build: a faster global placement for CI, and the control-logic pattern in one place in
+  `flow/settings.tcl`, where it is written three times (`flow/spares.tcl`,
+  `scripts/check_floorplan.tcl`, `scripts/remove_spare_group.tcl`).
+- Nothing in the flow keeps a hold buffer near its load. In a build with the earlier clock tree
+  stage (run 020, build A) an `HB4xp67` drove a scan input 39 um away at 324.8 ps against the
+  320 ps limit, which sign-off's `electrical` check failed. The release build has no such net,
+  and its ECO stage reports no slew miss, but the ECO stage's slew step mends only buffers with
+  32 loads or more.
 - The Liberty views tell their late and early clock-to-output arcs apart by `sdf_cond` labels,
   because OpenSTA keeps only one of two timing groups that differ in their tables alone. Only
   OpenROAD, `sta` and sign-off's `rebuilt` and `corners` checks have read them. Their clock pins
