@@ -219,5 +219,10 @@ Not run
   scan shift simulation passed all ten chains, the LEF pins equal release 1.1's, and the
   symbol-window pass (``--only power,ir -D window=symbols``) gave 40.1 mW and 2.57%.
 * The hand-off, sign-off and release run of the database with the leaf moved.
-* The integration notes, the layout picture and the clock report stay release 1.4's.
+* The integration notes, ``runs/layout.png`` and the clock report stay release 1.4's. The layout
+  picture of this build's ECO database, before the leaf move, is ``runs/020_layout.png``, drawn by
+  ``flow/picture_shapes.py`` and ``flow/picture_draw.py`` (the first half of ``make pictures``).
+* The span cut of the clock tree stage is not mended at its cause, since that changes the tree.
+  The ECO stage's move mends its result, and no other leaf buffer stands more than 5 um outside
+  its sinks in this build.
 * CI was not timed alone; the landing's CI run at 3e295e3 took 33 min 11 s.

@@ -39,8 +39,11 @@ release run passed there. No input of any stage differs between the two commits.
 Main holds release 1.5, which is built but not yet signed off or released. Release 1.4 at
 43e5ef6 stays the latest release, and every figure under Targets and results is still its own.
 
-Run 020 built main at e2a213d from a clean clone with an empty `build/` and HOME (`make gds`,
-`make handoff`), and its hand-off views are committed at 87ad515. The whole sign-off of that
+Run 020 built main at e2a213d (`make gds`, `make handoff`) with an empty HOME, and its hand-off
+views are committed at 87ad515. Synthesis to placement ran in a clean clone at 3e295e3 with an
+empty `build/`, and their folders were copied into a second clean clone at e2a213d, whose stamps
+took them as current because no input of those stages differs; the clock tree stage onward ran
+there (run record 020). Its layout picture is `runs/020_layout.png`. The whole sign-off of that
 build (`make signoff`) passed 28 checks and failed one, `clocks`: three flop clock pins of one
 `cg_lq` leaf reach a 60.5 ps edge at TT against sign-off's 60 ps, because the clock tree
 stage's span cut left that leaf buffer 26 um outside its flops. The miss stands in
@@ -358,10 +361,14 @@ results repeat, and the thread count of a check or report never marks a stage st
   minute, so most of the growth is this machine's single-thread speed. Making placement faster
   changes the database, so it waits for a later base build.
 - Release 1.5 is a base build, but it takes only the mends of aborts and reset crossings and
-  the two clock tree steps that its layout needed. Two changes still wait for a later base
+  the clock tree and ECO-stage steps that its layout needed. Two changes still wait for a later base
   build: a faster global placement for CI, and the control-logic pattern in one place in
   `flow/settings.tcl`, where it is written three times (`flow/spares.tcl`,
   `scripts/check_floorplan.tcl`, `scripts/remove_spare_group.tcl`).
+- The clock tree stage's span cut still leaves the run of sinks nearest a leaf buffer on that
+  buffer without moving it, and the ECO stage moves such a buffer afterwards, on the routed
+  database. The cut itself should place the buffer at its run, which changes the tree and so
+  waits for a later base build.
 - Nothing in the flow keeps a hold buffer near its load. In a build with the earlier clock tree
   stage (run 020, build A) an `HB4xp67` drove a scan input 39 um away at 324.8 ps against the
   320 ps limit, which sign-off's `electrical` check failed. The release build has no such net,
