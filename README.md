@@ -277,8 +277,9 @@ scan insertion, the floorplan, the power grid, global placement and the spare st
 side the endpoint, constraint, macro and supply checks of the globally placed database, and on
 the spare stage's database the floorplan and spare check with its self test, `signoff run
 --early`, and the scan shift simulation through all ten chains. Timing repair, legalization, the
-clock tree and routing are left to `make signoff`. The landing's own CI run at 3e295e3 passed in
-33 min 11 s. From a clean clone with an empty HOME, alone on the machine, CI passed in 27 min
+clock tree and routing are left to `make signoff`. From a clean clone of 5ba8f9f with an empty
+HOME, alone on the machine, CI passed in 28 min 7 s. The landing's own CI run at 3e295e3 passed
+in 33 min 11 s. From a clean clone with an empty HOME, alone on the machine, CI passed in 27 min
 33 s at 1ca5d76, before the new runs, variants and hazard runs (synthesis to the power grid 4 min
 43 s, global placement 17 min 41 s, the spare stage 25 s, the checks after it about 4 min 45 s
 side by side; the function part runs beside the flow's chain and ends well before it).
@@ -352,9 +353,9 @@ results repeat, and the thread count of a check or report never marks a stage st
 - The floorplan check gives a control quarter its own group from 50 control cells, the spare
   stage from 40, so that legalization cannot move a quarter across the threshold. A quarter with
   40 to 49 is not held to the 20 um rule.
-- CI is over the 20 minutes aimed at. The landing's own CI run at 3e295e3, with the new runs,
-  variants and hazard runs, passed in 33 min 11 s. It was last timed alone by hand at 27 min
-  33 s (1ca5d76), and took 14 min 16 s at ba4fef1 on the machine before this one. The flow part
+- CI is over the 20 minutes aimed at. With the new runs, variants and hazard runs it passed
+  alone from a clean clone of 5ba8f9f in 28 min 7 s, and the landing's own CI run at 3e295e3 in
+  33 min 11 s. Before them it was timed alone at 27 min 33 s (1ca5d76), and took 14 min 16 s at ba4fef1 on the machine before this one. The flow part
   is the critical path, and global placement is 17 min 41 s of it: its first timing-driven pass
   rebuffers all 79,849 driver pins on one thread (562 s of a 933 s placement in a timed run at
   efe96ab). Synthesis and scan insertion, also on one thread, take about 2.5 times run 011's
