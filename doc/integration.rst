@@ -8,35 +8,27 @@ place, clock, power, reset and test it. What the ports mean is in the interface 
 interface), and the reasons behind the floorplan and the clock tree are in the plan (Marimba-RLM
 design plan).
 
-These notes describe release 1.4, a metal-only ECO on release 1.3's routed database. It changes
-the meaning of the report header's rejected-packet count (section Rejected-packet count below).
-Its cells, their places, the outline, the pins, the clock tree and every layer from V3 up are
-release 1.3's, and only the masks M1, V1, M2, V2 and M3 change. Release 1.3 is a new base build.
-Its RTL carries the fix for short ``core_rst_n`` pulses, which release 1.2 (run 015, commit
-a6a8356) added as a functional ECO on release 1.1's routed database. A stage after global
-placement adds the spare cells. The outline, pin map, macro places, power grid and clock plan are
-those of release 1.1, so the signal pins of the LEF abstract keep their shapes and places. For the
-modem top, release 1.3 differs from release 1.2 in its timing views and in every figure that rests
-on placement and routing, among them the clock arrivals, port timing, scan chain lengths, power
-and IR drop.
+These notes describe release 1.5, a new base build from synthesis of the RTL frozen at ec47b0b.
+The RTL mends wake-up aborts, sample accounting and two reset crossings, and a ``core_rst_n``
+pulse now closes the input and sample ports through synchronizers (section Resets). It also
+carries the per-report rejected-packet count that release 1.4 added as a metal-only ECO (section
+Rejected-packet count). The outline, pin map, macro places, power grid and clock plan are those
+of release 1.3, so the signal pins of the LEF abstract keep their shapes and places. Placement,
+clock tree and routing are new. For the modem top, release 1.5 therefore differs from release
+1.4 in its timing views and in every figure that rests on placement and routing, among them the
+clock arrivals, port timing, scan chain lengths, power and IR drop.
 
-Release 1.4 is run 018 (release commit 43e5ef6). Its ECO moves no pin, clock arrival, supply or
-port timing, and its timing views equal release 1.3's, so the tables below hold for it as they
-stand. Run 018 also rebuilt release 1.3, whose DEF and netlist came out equal to run 017's byte for
-byte.
-
-Each table names the run that it was taken from. Release 1.3 is run 017, a rebuild by
-``make signoff`` from a clean checkout of commit b1cbb76, and its hand-off views are committed at
-640b706. Its whole sign-off (``build/signoff/full``) gives SIGNOFF PASS with 28 checks passed. The
-figures that the new build cannot change, such as the outline, the pin map and the supply pins, were
-checked on run 017 and are given as its figures. An earlier run is named only where its figures are
-kept for comparison. Releases 1.1 and 1.2 are described by these notes as they stand at commits
-913fbdc and a6a8356.
+Each table names the run that it was taken from. Release 1.5 is run 021, built by
+``make signoff`` from a clean checkout, and its release commit is a536a24. Its whole sign-off (``build/signoff/full``)
+gives SIGNOFF PASS with 29 checks passed. The figures that the new build cannot change, such as
+the outline, the pin map and the supply pins, were checked on run 021 and are given as its
+figures. An earlier run is named only where its figures are kept for comparison. Releases 1.1 to
+1.4 are described by these notes as they stand at commits 913fbdc, a6a8356, 640b706 and 43e5ef6.
 
 Outline and layers
 ------------------
 
-.. list-table:: Outline, run 017 (commit b1cbb76)
+.. list-table:: Outline, run 021 (commit a536a24)
    :header-rows: 1
 
    * - item
@@ -66,10 +58,10 @@ by a later stage, so their places stay the same from release to release. Every b
 and in index order, bit 0 first: from west to east on the north edge and from south to north on
 the east edge. ``smp_data`` keeps the grouping of the interface specification (section Sample
 bus). The floorplan check (``make check-floorplan``) holds every pin of the database to the map
-by edge, layer, position and fixed status. In run 017 all 225 signal pins pass it, and the LEF
+by edge, layer, position and fixed status. In run 021 all 225 signal pins pass it, and the LEF
 abstract is byte for byte that of release 1.1.
 
-.. list-table:: Pin map, run 017 (commit b1cbb76)
+.. list-table:: Pin map, run 021 (commit a536a24)
    :header-rows: 1
 
    * - group, in order
@@ -146,7 +138,7 @@ buffer. The last column gives the capacitance that the modem's driver sees at ea
 buffer and wire) and the wire inside the block behind each output, as the block's Liberty view at
 SS gives it.
 
-.. list-table:: Pin budgets (capacitance inside from run 017, commit b1cbb76)
+.. list-table:: Pin budgets (capacitance inside from run 021, commit a536a24)
    :header-rows: 1
 
    * - pins
@@ -169,35 +161,35 @@ SS gives it.
      - ``smp_clk``
      - clock
      - 4
-     - 7.5
+     - 7.3
    * - ``smp_valid``
      - in
      - E, M4
      - ``smp_clk``
      - 7,300
      - 4
-     - 5.9
+     - 3.2
    * - ``smp_rst_n``
      - in
      - E, M4
      - asynchronous
      - reset, see Resets
      - 4
-     - 7.3
+     - 7.2
    * - ``smp_rf_on``
      - out
      - E, M4
      - ``smp_clk``
      - 6,500
      - 4
-     - 2.4
+     - 2.8
    * - ``smp_data[63:0]``
      - in
      - E, M4
      - ``smp_clk``
      - 7,300
      - 4
-     - 0.8 to 10.8
+     - 0.8 to 14.7
    * - ``scan_en``
      - in
      - N, M5
@@ -211,14 +203,14 @@ SS gives it.
      - see Scan
      - see Scan
      - 10
-     - 1.5 to 9.0
+     - 1.3 to 10.3
    * - ``core_rst_n``
      - in
      - N, M5
      - asynchronous
      - reset, see Resets
      - 10
-     - 2.6
+     - 14.2
    * - ``scan_out[9:0]``
      - out
      - N, M5
@@ -232,56 +224,56 @@ SS gives it.
      - ``fab_clk``
      - 1,300
      - 10
-     - 2.3 to 10.3
+     - 0.8 to 8.5
    * - ``fab_in_ready``
      - out
      - N, M5
      - ``fab_clk``
      - 1,300
      - 10
-     - 0.4
+     - 1.4
    * - ``fab_in_valid``
      - in
      - N, M5
      - ``fab_clk``
      - 1,300
      - 10
-     - 0.8
+     - 1.8
    * - ``fab_out_data[63:0]``
      - out
      - N, M5
      - ``fab_clk``
      - 1,300
      - 10
-     - 0.2 to 2.8
+     - 0.3 to 3.0
    * - ``fab_out_ready``
      - in
      - N, M5
      - ``fab_clk``
      - 1,300
      - 10
-     - 2.6
+     - 1.1
    * - ``fab_out_valid``
      - out
      - N, M5
      - ``fab_clk``
      - 1,300
      - 10
-     - 1.2
+     - 0.4
    * - ``fab_rst_n``
      - in
      - N, M5
      - asynchronous
      - reset, see Resets
      - 10
-     - 2.9
+     - 2.6
    * - ``fab_clk``
      - in
      - N, M5
      - ``fab_clk``
      - clock
      - 10
-     - 7.4
+     - 6.1
    * - ``VDD``, ``VSS``
      - inout
      - M9
@@ -307,7 +299,7 @@ midpoint of the early and late arrival at each register clock pin, averaged over
 the clock (SRAM clock pins are left out). The specification allows 350 ps of ``core_clk`` insertion
 at SS.
 
-.. list-table:: Clock arrival in ps, sign-off of run 017 (commit b1cbb76)
+.. list-table:: Clock arrival in ps, sign-off of run 021 (commit a536a24)
    :header-rows: 1
 
    * - clock
@@ -319,29 +311,32 @@ at SS.
    * - ``core_clk``, ``scan_clk``
      - 888.9, 10,000
      - 25
-     - 277.2
-     - 220.5
-     - 190.8
+     - 282.4
+     - 224.8
+     - 194.5
    * - ``smp_clk``
      - 16,276
      - 490
-     - 134.3
-     - 98.0
-     - 79.2
+     - 133.9
+     - 97.8
+     - 79.1
    * - ``fab_clk``
      - 2,500
      - 75
-     - 158.5
-     - 113.2
-     - 89.0
+     - 158.8
+     - 114.9
+     - 91.6
 
-Hold uncertainty is 10 ps on every clock. At SS the latest ``core_clk`` clock pin, that of ring
-bank 0's SRAM, sees 333.3 ps with the late derate and the flow's extraction, and the skew is
-71.0 ps (the ECO stage's clock report of run 017). Sign-off gives 65.3 ps of skew. The spread
-comes from the ring region, which runs from 262.3 ps at ``u_search_engine.ring.macro_data[7]_reg``
-to that SRAM, while every other region stays within 31 ps. Sign-off's port skew at the registers
-behind the ports is 5.8 ps on ``core_clk``, 4.7 ps on ``smp_clk`` and 8.6 ps on ``fab_clk`` at SS.
-The three functional clocks are asynchronous to one another, and every crossing is inside the block.
+Hold uncertainty is 10 ps on every clock. At SS the latest ``core_clk`` clock pin, the read clock
+of FFT bank 3's register file (``u_symbol_engine.fft.banks[3].bank.regfile``), sees 333.6 ps with
+the late derate and the flow's extraction, and the skew is 44.5 ps (the ECO stage's clock report of
+run 021). Sign-off gives 31.7 ps of skew. The skew lies between two regions. The earliest pin,
+``u_clock_control.smp_reset_delay[1]_reg`` at 289.1 ps, hangs on the buffer of ungated flops
+beside ``cg_lq`` (``clk_free_cg_lq``), and the FFT region (``cg_fft``) runs from 304.2 ps to that
+register file. No region spreads more than the FFT region's 29.4 ps. Sign-off's port skew at the
+registers behind the ports is 17.1 ps on ``core_clk``, 5.5 ps on ``smp_clk`` and 9.3 ps on
+``fab_clk`` at SS. The three functional clocks are asynchronous to one another, and every crossing
+is inside the block.
 
 Resets
 ------
@@ -435,7 +430,7 @@ From release 1.4 the rejected-packet count in bits 23:16 of a report's header gi
 rejected since the previous report, or since the last core reset for the first report after it.
 It still saturates at 255. Releases up to 1.3 count from the last core reset, so their count
 saturates for good after 255 bad packets and the modem's software must subtract the previous
-report's value. With release 1.4 the software takes each report's count as it stands. A report
+report's value. From release 1.4 the software takes each report's count as it stands. A report
 takes the count when its header is written and clears it once the report is committed, and no
 packet is decoded in between, so the report of wake-up n counts the bad packets decoded between
 the start packets of wake-ups n - 1 and n. Packets that a fabric or core reset empties from the
@@ -444,12 +439,9 @@ with it, and the next report counts from that report's wake-up as usual. The int
 (Marimba-RLM interface, section Report packet) gives the outcome of every case where a reject
 meets a report or a reset.
 
-The change is made in the metal layers alone (run 018). It takes an ``AND2x2`` and an ``INVx1``
-of spare group 37 and rewires eight gate pins of the count's reset. The masks that change are M1,
-V1, M2, V2 and M3: the new wires lie on M2 and M3 with their vias, and eleven V1 vias are
-removed where old nets left the rewired pins. Every other mask is release 1.3's, and the LEF
-abstract is unchanged. The LEF and Liberty views written again from the ECO's database equal
-release 1.3's, because no port's timing moves.
+Release 1.4 made the change in the metal layers alone, with two spare cells on release 1.3's
+routed database (run 018). From release 1.5 it is part of the RTL, and the build uses no spare
+cell.
 
 Scan
 ----
@@ -461,15 +453,15 @@ is an ``SDFH`` flop, which has only a QN output, so a chain of odd length return
 inverted.
 
 The chains follow the clock regions, because a hop from one region to another sees the whole
-skew between the two regions as hold time. The placement stage orders the registers of each clock
-region by region from west to east, and inside a region down and up strips about 14 um wide, and
-then cuts the list into chains. A ``core_clk`` chain crosses between regions at most twice, and
-the ``smp_clk`` and ``fab_clk`` chains never do. The chains below were traced from ``scan_out``
-back to ``scan_in`` through the final netlist (``build/eco/marimba_rlm.v``) and agree with the
-order in ``build/global_place/scan_chains.txt`` (scan shift simulation of run 017). The hops are
-those that the global placement log reports.
+skew between the two regions as hold time. The global placement stage orders the registers of
+each clock region by region from west to east, and inside a region down and up strips about 14 um
+wide, and then cuts the list into chains. In run 021 a ``core_clk`` chain crosses between regions
+at most three times (chain 5), and the ``smp_clk`` and ``fab_clk`` chains never do. The chains
+below were traced from ``scan_out`` back to ``scan_in`` through the final netlist
+(``build/eco/marimba_rlm.v``) and agree with the order in ``build/global_place/scan_chains.txt``.
+The hops are those that the global placement log reports.
 
-.. list-table:: Scan chains, run 017 (commit b1cbb76)
+.. list-table:: Scan chains, run 021 (commit a536a24)
    :header-rows: 1
 
    * - chain
@@ -482,14 +474,14 @@ those that the global placement log reports.
    * - 0
      - ``core_clk``
      - ``scan_clk``
-     - 1,097
+     - 1,096
      - 1
-     - inverted
+     - true
      - 300 func, 4,000 shift
    * - 1
      - ``core_clk``
      - ``scan_clk``
-     - 1,098
+     - 1,096
      - 0
      - true
      - 300 func, 4,000 shift
@@ -503,61 +495,58 @@ those that the global placement log reports.
    * - 3
      - ``core_clk``
      - ``scan_clk``
-     - 1,098
+     - 1,096
      - 1
      - true
      - 300 func, 4,000 shift
    * - 4
      - ``core_clk``
      - ``scan_clk``
-     - 1,098
+     - 1,096
      - 0
      - true
      - 300 func, 4,000 shift
    * - 5
      - ``core_clk``
      - ``scan_clk``
-     - 1,113
-     - 2
-     - inverted
+     - 1,116
+     - 3
+     - true
      - 300 func, 4,000 shift
    * - 6
      - ``core_clk``
      - ``scan_clk``
-     - 1,098
-     - 2
+     - 1,096
+     - 1
      - true
      - 300 func, 4,000 shift
    * - 7
      - ``core_clk``
      - ``scan_clk``
-     - 1,098
+     - 1,097
      - 1
-     - true
+     - inverted
      - 300 func, 4,000 shift
    * - 8
      - ``smp_clk``
      - ``smp_clk``
-     - 541
+     - 545
      - 0
      - inverted
      - 4,000
    * - 9
      - ``fab_clk``
      - ``fab_clk``
-     - 624
+     - 627
      - 0
-     - true
+     - inverted
      - 1,300
 
 The chains hold 9,962 of the 9,978 registers. The 16 left out have an asynchronous set or clear,
-which no ASAP7 scan flop has. They are the twelve flops of the six reset synchronizers, the port
+which no ASAP7 scan flop has. They are the twelve flops of the six reset synchronizers (two of
+them the held stages through which a core reset closes the fab and sample ports), the port
 registers of ``smp_rf_on``, ``fab_in_ready`` and ``fab_out_valid``, and ``core_open``. The two
 modes are functional and shift, and no separate capture mode is constrained.
-
-Chain 8 has two stages fewer than in release 1.1 (543), because the short pulse fix removed the
-two flops of the sample side's plain core reset synchronizer, which headed it. Release 1.2's ECO
-database (run 015) has 541 stages on chain 8 as well.
 
 ``scan_en`` drives 9,970 pins. They are the SE pins of the 9,962 scan flops and of the seven
 regional gates, and one input of the gate in front of ``core_open``'s data pin, which keeps
@@ -566,7 +555,7 @@ into groups of at most 32 along the longer side of their box, each group gets a
 ``BUFx4_ASAP7_75t_L`` at its centroid, and the buffers are grouped the same way, at most 16 to a
 ``BUFx8_ASAP7_75t_L``.
 
-.. list-table:: ``scan_en`` tree, run 017 (commit b1cbb76)
+.. list-table:: ``scan_en`` tree, run 021 (commit a536a24)
    :header-rows: 1
 
    * - level
@@ -589,18 +578,17 @@ into groups of at most 32 along the longer side of their box, each group gets a
 The port buffer, a ``BUFx2_ASAP7_75t_L``, drives the two top buffers directly. ``scan_en`` is
 held constant in both modes and is not timed, so sign-off checks only the slew and capacitance of
 its tree, and the time that it needs to settle before the first shift edge or a capture edge is
-not signed off. We timed the tree in OpenSTA outside the flow, on the database and SPEF of run 017
-at SS with the 5% late derate and a ``BUFx2_ASAP7_75t_R`` driver. The latest SE pin
-(``u_clock_control.enable[6]_reg/SE``) switches 452.4 ps after the pin, and the driver adds
-38.5 ps ahead of the pin. The worst slew at an SE pin is 214.8 ps
-(``u_clock_control.enable[1]_reg/SE``), against a limit of 320 ps. The same query gave 443 ps and
-227 ps on run 011, and 2,300 ps and 283 ps on run 008, whose ``scan_en`` was buffered by timing
-repair alone.
+not signed off. We timed the tree in OpenSTA outside the flow, on the database and SPEF of run 021
+at SS with the 5% late derate and a ``BUFx2_ASAP7_75t_R`` driver with 10 fF outside. The latest SE
+pin (``u_clock_control.enable[1]_reg/SE``) switches 464.3 ps after the pin, and the driver adds
+38.5 ps ahead of the pin. The same pin has the worst slew, 223.8 ps, against a limit of 320 ps.
+In run 008, whose ``scan_en`` was buffered by timing repair alone, the latest SE pin switched
+2,300 ps after the pin, with 283 ps of slew.
 
 Spare cells
 -----------
 
-From release 1.3 the block carries 42 groups of spare cells (966 cells, run 017), so that a late
+From release 1.3 the block carries 42 groups of spare cells (966 cells, run 021), so that a late
 fix can be made in the metal layers alone, without a new base. Each group holds two
 ``DFFHQNx1``, three ``INVx1``, one ``BUFx2``, two each of ``NAND2x1``, ``NOR2x1`` and
 ``XNOR2x1``, one each of ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AO22x1`` and
@@ -610,10 +598,10 @@ net. The spares are not counted in the block's cell figures.
 
 Groups stand on a grid of 37.2 x 37.3 um tiles over the core, and every 18.6 um quarter tile that
 holds much of the control logic (packet port, report path, configuration, clock control, window
-controller, search sequencer and link quality) has a group of its own. In release 1.3 that is 23
-tile groups and 19 quarter groups, mostly in the north half. Every standard-cell site lies within
-38.5 um (Manhattan) of a group, and every site of a control quarter within 18.5 um. The layout
-picture in the README marks each group.
+controller, search sequencer and link quality) has a group of its own. In run 021 that is 22
+tile groups and 20 quarter groups, and every quarter group stands in the north half. Every
+standard-cell site lies within 38.5 um (Manhattan) of a group, and every site of a control
+quarter within 18.6 um. The layout picture in the README marks each group.
 
 A metal-only change uses them as follows:
 
@@ -632,8 +620,7 @@ A metal-only change uses them as follows:
   longer counts as full. It holds every site within 40 um of an unused spare of each kind, and
   lists the spares in use by group, the full groups left and each control quarter that lost its
   own full group.
-* Release 1.4 uses ``spare_37_and2_0`` and ``spare_37_inv_2`` (run 018). Group 37 keeps its other
-  21 cells.
+* No spare is in use in release 1.5, and all 42 groups are full (run 021).
 
 The plan (Marimba-RLM design plan, section Spare cells) gives the reasons for the mix and the
 grid.
@@ -645,10 +632,11 @@ The block has two rails, ``VDD`` and ``VSS``, each brought out as 26 M9 straps a
 height of the core. The modem's bumps are taken to stand 50 um apart for each rail, ``VDD`` at
 (25 + 50i, 25 + 50j) um and ``VSS`` halfway between, each with a 16 um pad that joins every
 strap of its rail beneath it. Sign-off feeds the grid at three points along the pad on each such
-strap (``[power]`` in ``signoff/marimba_rlm.toml``, written by ``scripts/bump_sources.tcl``).
+strap (``[power]`` in ``signoff/marimba_rlm.common.toml``, written by
+``scripts/bump_sources.tcl``).
 These bump positions are our assumption and must be checked against the modem's bump map.
 
-.. list-table:: M9 supply pins and feed points, run 017 (commit b1cbb76)
+.. list-table:: M9 supply pins and feed points, run 021 (commit a536a24)
    :header-rows: 1
 
    * - rail
@@ -675,7 +663,7 @@ because the modem's grid above it has its own budget and the two drops add. Sign
 at TT from the activity of the testbench's sustained workload and runs two windows, the search
 (ring macros clocked every cycle) and the symbol window (FFT banks clocked as well).
 
-.. list-table:: Power and static IR drop at TT, sign-off of run 017 (commit b1cbb76)
+.. list-table:: Power and static IR drop at TT, sign-off of run 021 (commit a536a24)
    :header-rows: 1
 
    * - window
@@ -686,24 +674,24 @@ at TT from the activity of the testbench's sustained workload and runs two windo
      - ``VDD`` drop
      - ``VSS`` drop
    * - search
-     - 51.7
-     - 19.7
-     - 6.6
+     - 52.0
+     - 19.8
+     - 6.8
      - 1.2
-     - 7.7 mV (1.10%)
-     - 11.7 mV (1.67%)
+     - 7.4 mV (1.05%)
+     - 11.1 mV (1.59%)
    * - symbols
-     - 40.0
+     - 40.1
      - 30.1
-     - 3.0
+     - 3.2
      - 1.2
      - 18.0 mV (2.57%)
      - 14.6 mV (2.08%)
 
 Sign-off takes the percentages against 0.7 V, the TT supply. Against the specification's 0.63 V
 at SS the worst drop (18.0 mV in the symbol window, at an FFT bank) is 2.86%, still within 3%.
-In the search window the worst drop is on ``VSS`` at a clock buffer of the correlator's tree (at
-21, 37 um).
+In the search window the worst drop is on ``VSS`` at a clock buffer of the ring's tree (at 167,
+29 um).
 The symbol window is run as ``signoff run --only power,ir -D window=symbols``
 (``build/signoff/symbols``).
 
@@ -715,7 +703,7 @@ The DFE abuts the east edge at x = 227.664 um. All 68 of its signals (``smp_clk`
 and no other signal pin is on that edge. The nearest supply straps are ``VDD`` at x = 224.48 um
 and ``VSS`` at 220.16 um, both inside the die. ``smp_clk`` comes from the DFE with its data, so
 the 7,300 ps input budget and the 6,500 ps output budget count from the DFE's own clock as it
-arrives at the block's reference register (134.3 ps after the pin at SS). Sign-off assumes the
+arrives at the block's reference register (133.9 ps after the pin at SS). Sign-off assumes the
 DFE drives each pin from a ``BUFx2_ASAP7_75t_R`` with 4 fF of wire.
 
 Hand-off views
@@ -727,11 +715,11 @@ Every file is written in an OpenROAD session of its own, one for the layout file
 each mode and corner of the constraints and the timing views, because with several corners
 loaded the fast view takes the slow clock-to-output delays. ``make handoff-views`` copies the LEF
 abstract and the five Liberty views into ``views/``, where they are committed, and sign-off holds
-the committed copies equal to the built ones. The committed views are those of run 017's
-database (commit 640b706). Their LEF is byte for byte release 1.1's. In their Liberty views
-``core_rst_n`` times against ``core_clk`` only, because it no longer reaches the fab and sample
-sides' synchronizers, as in release 1.2, whose views stand in ``views/reset_eco/`` at commit
-a6a8356.
+the committed copies equal to the built ones. Release 1.5's views are those that run 021 wrote from
+its database. Their LEF is byte for byte release 1.1's. In their Liberty views ``core_rst_n``
+times against ``core_clk`` only, because the pin reaches no register but the core's reset
+synchronizer and ``core_open``. ``smp_rst_n`` and ``fab_rst_n`` time against their own clock and
+``core_clk``.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -783,7 +771,7 @@ driving cell, so the slack at a port is the room that the view's arc must carry.
 * a late and an early clock-to-output arc on each output, indexed by the load,
 * the earliest and the latest clock insertion at the block's registers, as ``min_clock_tree_path``
   and ``max_clock_tree_path`` arcs of each clock pin,
-* the capacitance of each pin's net inside the block, and the cell area (18,577.1 um2 in run 017,
+* the capacitance of each pin's net inside the block, and the cell area (18,603.5 um2 in run 021,
   the sum of the cells' Liberty areas, with the 966 spares included).
 
 Every arc includes the 5% derates and the SRAM macros' 10%, so the modem must not derate the
@@ -803,8 +791,9 @@ it, so each output table is indexed by the outside load plus the pin's capacitan
 The tables span the slews and loads that the modem top can present at the two signal edges. The
 DFE abuts the east edge, so its drivers see little more than the block's own pin, while the
 fabric's repeaters on the north edge drive some wire. Sign-off's own ``BUFx2_ASAP7_75t_R`` with
-4 fF or 10 fF of wire gives 31 to 160 ps at SS and 16 to 68 ps at FF at the data inputs of run 017.
-Outside the range a timer extrapolates.
+4 fF or 10 fF of wire gives 41 to 160 ps at SS and 18 to 68 ps at FF at the data inputs of
+run 021, and 188 ps at SS and 80 ps at FF at ``core_rst_n``. Outside the range a timer
+extrapolates.
 
 .. list-table:: Range of the Liberty views' tables
    :header-rows: 1
@@ -815,7 +804,7 @@ Outside the range a timer extrapolates.
    * - input slew at the pin
      - 5, 10, 20, 40, 80, 160, 240 ps
      - a ``BUFx12_ASAP7_75t_R`` on a short wire at FF (about 9 ps) up to a ``BUFx2_ASAP7_75t_R``
-       on 10 fF of wire at SS (160 ps at ``fab_in_data[34]``, a 10.2 fF pin), with room above
+       on 10 fF of wire at SS (188 ps at ``core_rst_n``, a 14.2 fF pin), with room above
    * - load outside an output pin
      - 0.5, 1, 2, 4, 7, 10, 15, 20 fF
      - one small gate input (0.5 fF for a ``BUFx2`` input) up to a repeater input
@@ -832,19 +821,16 @@ well. ``make handoff-check-selftest`` moves the clock-to-output arcs of ``fab_ou
 15 ps in a copy of the SS view and must see the comparison fail there. The TT view is written in
 the same way but is not compared.
 
-On release 1.0's database the check passes, and every port is within 3.1 ps of flat. On release
-1.1's database (run 013) it passes too, with the largest difference 4.1 ps (``smp_data[0]`` hold at
-FF), and the ``write_timing_model`` views of the tag release-1.1 fail it at 30 ps on three inputs
-(``smp_valid`` 40.3 ps, ``fab_in_valid`` 39.6 ps and ``fab_out_ready`` 30.2 ps better on the SS view
-than flat). On release 1.2's ECO database (run 015) it passes with the same largest difference,
-4.1 ps (``smp_data[0]`` hold at FF), and its self test fails the spoiled ``fab_out_valid``. On
-release 1.3's database (run 017) the check passes, with the largest difference 3.6 ps (``scan_in[3]`` hold at
-SS), and its self test fails the spoiled ``fab_out_valid``. The table gives the largest difference of each view (view slack less flat
-slack, so a positive figure reads better on the view). Before is ``write_timing_model``'s views of
-run 011 with the reset ports left out. Counted with the resets at 10 ps, those views failed 289 port
-checks of each SS view and 30 of each FF view. Now is the view script's views of run 017.
+On run 021's database the check passes, with the largest difference 3.2 ps (``smp_data[62]`` hold
+at FF), and its self test fails the spoiled ``fab_out_valid``. The ``write_timing_model`` views of
+the tag release-1.1 fail it at 30 ps on three inputs (``smp_valid`` 40.3 ps, ``fab_in_valid``
+39.6 ps and ``fab_out_ready`` 30.2 ps better on the SS view than flat, run 013). The table gives
+the largest difference of each view (view slack less flat slack, so a positive figure reads better
+on the view). Before is ``write_timing_model``'s views of run 011 with the reset ports left out.
+Counted with the resets at 10 ps, those views failed 289 port checks of each SS view and 30 of
+each FF view. Now is the view script's views of run 021.
 
-.. list-table:: ``make handoff-check``, largest difference per view (ps), runs 011 and 017
+.. list-table:: ``make handoff-check``, largest difference per view (ps), runs 011 and 021
    :header-rows: 1
 
    * - view
@@ -854,24 +840,24 @@ checks of each SS view and 30 of each FF view. Now is the view script's views of
      - hold now
    * - func_ss
      - +38.8 (``fab_in_valid``)
-     - +3.1 (``scan_in[4]``)
+     - +3.1 (``scan_in[5]``)
      - +25.3 (``scan_in[5]``)
-     - +3.6 (``scan_in[3]``)
+     - +3.0 (``smp_data[62]``)
    * - func_ff
      - +21.9 (``fab_in_valid``)
-     - -2.9 (``scan_in[3]``)
+     - -2.9 (``smp_data[62]``)
      - +14.7 (``scan_in[5]``)
-     - +3.5 (``scan_in[3]``)
+     - +3.2 (``smp_data[62]``)
    * - shift_ss
      - +38.8 (``fab_in_valid``)
-     - +3.1 (``scan_in[4]``)
+     - +3.1 (``scan_in[5]``)
      - +25.3 (``scan_in[5]``)
-     - +3.6 (``scan_in[3]``)
+     - +3.0 (``smp_data[62]``)
    * - shift_ff
      - +21.9 (``fab_in_valid``)
-     - -2.9 (``scan_in[3]``)
+     - -2.9 (``smp_data[62]``)
      - +14.7 (``scan_in[5]``)
-     - +3.5 (``scan_in[3]``)
+     - +3.2 (``smp_data[62]``)
 
 What remains is that the top's driver sees each input pin as one lumped capacitance rather than
 the wired net behind it, and that a timer interpolates between the grid points. The modem needs
@@ -884,14 +870,14 @@ Estimates and unchecked items
   corner, and their power is what Liberty gives plus 0.85 mW on each ring macro. Every timing
   figure through a macro, the power and the IR drop are therefore estimates.
 * The kit has no antenna rules, so antennas are not checked.
-* One RC rule set serves every corner, so the wire capacitance is 66.27 pF at SS and at FF
-  (run 017).
+* One RC rule set serves every corner, so the wire capacitance is 66.78 pF at SS and at FF
+  (run 021).
 * Power comes from a simulation without cell delays, so glitch power is left out.
 * The drivers, loads and bump positions above are assumptions of this block, not the modem's
   figures.
-* Hold at FF has 8.7 ps of margin at sign-off of run 017, from
-  ``u_search_engine.taps.macro_data[9]_reg`` to the tap store macro's ``wd_in[9]``.
-* ``scan_en`` is not timed by sign-off (452.4 ps at SS in run 017 from one query outside the
+* Hold at FF has 6.0 ps of margin at sign-off of run 021, on the scan path from
+  ``u_symbol_engine.quality.arrival_data[36]_reg`` to the SI pin of ``arrival_data[40]_reg``.
+* ``scan_en`` is not timed by sign-off (464.3 ps at SS in run 021 from one query outside the
   flow, see Scan), and no capture mode is constrained.
 * The Liberty views are compared with flat timing at SS and FF only, and only as OpenSTA reads
   them. The TT view is not compared, and sign-off has not yet read the views written this way.
