@@ -193,3 +193,12 @@ Runs
      - 0
      - 0
      - 11,838
+   * - 021 release 1.5, clean build with the clock leaf moved, signed off
+     - 707f063 build (views c331d41, pending 78b2b3e), a536a24 release run
+     - sign-off PASS, hand-off check PASS, release PASS
+     - +9.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 11,838 (99.8 of spares, none in use)

@@ -10,8 +10,8 @@ gates, ten scan chains and 42 groups of spare cells.
 
 <img src="runs/layout.png" width="640" alt="final layout, cells coloured by unit, spare groups framed">
 
-The picture is release 1.4's routed database (run 018). Each black frame marks a group of spare
-cells, and the filled frame is group 37, whose spares release 1.4 uses.
+The picture is release 1.5's routed database (run 021). Each black frame marks a group of spare
+cells, and release 1.5 uses none of them.
 
 ## Releases
 
@@ -25,6 +25,11 @@ with an empty `build/`. The table is the record of the releases; tags are only a
 | 1.2 | a6a8356 | `signoff/marimba_rlm_reset_eco.toml` | 015, again in 016 | `make signoff`, then `make eco-signoff` and `make eco-handoff-check` |
 | 1.3 | 640b706 | `signoff/marimba_rlm.toml` | 017 | `make signoff`, then `make handoff-check` |
 | 1.4 | 43e5ef6 | `signoff/marimba_rlm_rejects_eco.toml` | 018 | `make signoff`, then `make eco-signoff` and `make eco-handoff-check` |
+| 1.5 | a536a24 | `signoff/marimba_rlm.toml` | 021 | `make signoff`, then `make handoff-check` |
+
+Run 021 built release 1.5 in a clean clone made at 707f063, which took c331d41 and 78b2b3e
+(views and the pending list, read by no stage) while its route stage ran. Commit a536a24 adds only
+the run's `runs/signoff.csv`, and the release run passed there.
 
 Run 018 rebuilt release 1.3 at c63a6dc and ran the ECO at 3a64911 and 66331d2 in the same clone;
 commit 43e5ef6 adds only the run's `runs/signoff.csv`, and the release run passed there. No input
@@ -34,24 +39,7 @@ Run 017 built release 1.3's database at b1cbb76. Commit 640b706 adds the hand-of
 run wrote, the `[[rebuilt]]` entries that compare them and the run's `runs/signoff.csv`, and the
 release run passed there. No input of any stage differs between the two commits.
 
-## On main after release 1.4
-
-Main holds release 1.5, which is built but not yet signed off or released. Release 1.4 at
-43e5ef6 stays the latest release, and every figure under Targets and results is still its own.
-
-Run 020 built main at e2a213d (`make gds`, `make handoff`) with an empty HOME, and its hand-off
-views are committed at 87ad515. Synthesis to placement ran in a clean clone at 3e295e3 with an
-empty `build/`, and their folders were copied into a second clean clone at e2a213d, whose stamps
-took them as current because no input of those stages differs; the clock tree stage onward ran
-there (run record 020). Its layout picture is `runs/020_layout.png`. The whole sign-off of that
-build (`make signoff`) passed 28 checks and failed one, `clocks`: three flop clock pins of one
-`cg_lq` leaf reach a 60.5 ps edge at TT against sign-off's 60 ps, because the clock tree
-stage's span cut left that leaf buffer 26 um outside its flops. The miss stands in
-`signoff/pending`. The ECO stage now moves such a buffer to its flops (bf3c738). On a copy of
-run 020's routed database it moved only that buffer, and sign-off's `clocks` check alone then
-passed, with a worst edge of 43.8 ps at TT. The hand-off, whole sign-off and release run of
-that database are the next run. Setup is +9.7 ps, hold +9.4 ps, IR drop 1.59%, power 52.0 mW,
-insertion 333.6 ps and skew 44.5 ps in run 020 before that step.
+## What changed in release 1.5
 
 Release 1.5 is a new base build, from synthesis up, with the same outline, pin map, macro
 places, power grid, clock plan and targets as release 1.3. Its RTL is frozen at ec47b0b
@@ -80,13 +68,19 @@ seven units and two clock domains' crossings, far beyond what the spares allow.
 - Thirteen bench runs cover the faults and the review findings. Each fails on the RTL before its
   mend and passes now. The two crossing hazards have their own bench with forced late edges
   (`make hazard`), whose hazard runs all fail on release 1.4's RTL (`make hazard-old`).
-- The clock tree stage takes two new steps (runs 019 and 020), and the ECO stage one. A flop that the tree builder left
-  on a buffer that also drives buffers moves to the nearest leaf buffer of its region, and a
-  gated region whose top branches arrive more than 20 ps apart gets its root, gate and enable
-  flop at the middle of those branches. The first took the ring's two `read_pending` flops off
-  second-level buffers, the cause of release 1.3's 71.0 ps skew. The second moved `cg_corr`'s
-  root 20 um west, among its 16 branches. The ECO stage moves a leaf clock buffer that stands more
-  than 10 um outside the box of its sinks to the middle of that box.
+- The clock tree stage takes two new steps and the ECO stage one (runs 019 to 021):
+  - a flop that the tree builder left on a buffer that also drives buffers moves to the nearest
+    leaf buffer of its region, which took the ring's two `read_pending` flops off second-level
+    buffers, the cause of release 1.3's 71.0 ps skew;
+  - a gated region whose top branches arrive more than 20 ps apart gets its root, gate and
+    enable flop at the middle of those branches, which moved `cg_corr`'s root 20 um west among
+    its 16 branches;
+  - the ECO stage moves a leaf clock buffer that stands more than 10 um outside the box of its
+    sinks to the middle of that box, which moved one `cg_lq` leaf 26.4 um to its 18 flops and
+    brought the worst flop clock edge at TT from 60.5 ps to 43.8 ps.
+- The views in `views/` are release 1.5's. The LEF abstract is unchanged from release 1.3, and
+  the Liberty views differ from release 1.4's in every figure that rests on placement and
+  routing.
 - `eco/` and `signoff/marimba_rlm_rejects_eco.toml` are release 1.4's ECO. Main's make no longer
   includes them, because main's RTL holds the change, and they run at 43e5ef6.
 
@@ -150,35 +144,33 @@ places, power grid, clock plan and targets as release 1.1.
 
 ## Targets and results
 
-Every figure is release 1.4's, from run 018 (`make eco-signoff` on the database that `make signoff`
-rebuilt from a clean clone, section Release run of the record), unless another run is named.
-Release 1.3's figure stands beside it, from run 017; run 018's rebuild of release 1.3 gave the same
-DEF and netlist byte for byte, and the same figures.
+Every figure is release 1.5's, from run 021 (`make signoff` from a clean clone with an empty
+`build/` and HOME, and the release run), unless another run is named. Release 1.4's figure
+stands beside it, from run 018.
 
-| target | specification | release 1.4, run 018 | release 1.3, run 017 |
+| target | specification | release 1.5, run 021 | release 1.4, run 018 |
 |---|---|---|---|
-| core_clk at SS, 5% OCV, 25 ps uncertainty | 888.9 ps | setup WNS +16.7 ps (func), +359.2 ps (shift at 10 ns), sign-off | the same |
-| hold at SS and FF, both modes | no violation | WNS +8.7 ps (FF, func and shift), +33.2 ps at SS, sign-off | the same |
-| the ECO's own paths (`make eco-paths`) | no violation | from `done_reg` to the count: setup +570.7 ps at SS, hold +55.9 ps at FF; from `rst_reg`: +532.7 ps, +78.4 ps | from `rst_reg`: +517.6 ps, +55.6 ps |
-| core_clk insertion at SS | 350 ps or less | 333.3 ps to the latest leaf (`make check-final`); sign-off's clock latency 277.2 ps | the same |
-| core_clk skew at SS | 80 ps or less | 71.0 ps over every flop and SRAM clock pin (`make check-final`); sign-off's 65.3 ps | the same |
-| core flops behind a regional gate | 85% or more | 95.4% (8,395 of 8,800) | the same |
-| SLVT cells | 25% or less | 0.8% (739 of 88,696 cells, spares apart) | the same |
+| core_clk at SS, 5% OCV, 25 ps uncertainty | 888.9 ps | setup WNS +9.7 ps (func), +452.2 ps (shift at 10 ns), sign-off | +16.7 ps, +359.2 ps |
+| hold at SS and FF, both modes | no violation | WNS +6.0 ps (FF, func and shift), +32.1 ps at SS, sign-off | +8.7 ps, +33.2 ps |
+| core_clk insertion at SS | 350 ps or less | 333.6 ps to the latest leaf (`make check-final`); sign-off's clock latency 282.4 ps | 333.3 ps; 277.2 ps |
+| core_clk skew at SS | 80 ps or less | 44.5 ps over every flop and SRAM clock pin (`make check-final`); sign-off's 31.7 ps | 71.0 ps; 65.3 ps |
+| core flops behind a regional gate | 85% or more | 95.5% (8,395 of 8,793) | 95.4% (8,395 of 8,800) |
+| SLVT cells | 25% or less | 0.9% (817 of 89,112 cells, spares apart) | 0.8% (739 of 88,696) |
 | outline (frozen at the RTL freeze) | die 34,880 to 34,950 um2, core aspect 1.49 to 1.51 | 227.664 x 153.36 um, 34,915 um2; core 223.344 x 149.04 um, aspect 1.499 | the same |
 | pins | a fixed map, each bus in index order | 225 signal pins where the map puts them (`make check-floorplan`); LEF pin shapes equal release 1.1's (`make check-lef-pins`) | the same |
-| frozen (ECO) | no cell added, removed, moved or resized | 0, 0, 0, 0; 7 nets rerouted (goal 7 or fewer); ports, pins, pin order, outline, placement, base layers, clock tree and every mask but M1, V1, M2, V2 and M3 unchanged | (base build) |
+| frozen (ECO) | no cell added, removed, moved or resized | (base build) | 0, 0, 0, 0; 7 nets rerouted; every mask but M1, V1, M2, V2 and M3 unchanged |
 | signal layers | M1 to M7 | M2 to M7 used, sign-off routing passes | the same |
-| static IR drop, each rail | 3% or less | 1.67% (11.7 mV) in the search window, 2.57% (18.0 mV) in the symbol window, sign-off (against 0.7 V) | 1.67%, 2.57% |
-| power at 888.9 ps | (no limit) | 51.7 mW in the search window, 40.0 mW in the symbol window | 51.7 mW, 40.0 mW |
+| static IR drop, each rail | 3% or less | 1.59% (11.1 mV) in the search window, 2.57% (18.0 mV) in the symbol window, sign-off (against 0.7 V) | 1.67%, 2.57% |
+| power at 888.9 ps | (no limit) | 52.0 mW in the search window, 40.1 mW in the symbol window | 51.7 mW, 40.0 mW |
 | DRC beyond a stock block's / router violations | none | 0 / 0 | 0 / 0 |
 | lanes L | 12 to 16 | 12 (bench run workload) | 12 |
 | lag cycles x L | 1,536 or less | 128 x 12 = 1,536 | the same |
-| coverage | 90% of lines and branches | 97.5% of lines, 96.5% of branches (patched copy) | 97.4%, 96.4% |
-| mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) with the extra runs, 86.7% by the twelve; 85% (17 of 20) in control (patched copy) | the same |
-| cells | about 82,000 at 12 lanes (the plan's 50,000 corrected at the first synthesis) | 82,094 at the patched synthesis (ABC maps the whole design again); 88,696 placed, spares apart, the same cells as release 1.3 | 81,955; 88,696 |
-| cell area and utilization | (no limit) | 11,812.1 um2 with 99.8 um2 of spares; 56.6% of the core with the macros | the same |
-| spare cells | the plan's groups, mix and distances | 42 groups, 966 cells, 2 in use (group 37), 41 full; every site within 38.5 um of a group, control quarters within 18.5 um, group 37's quarter within 18.6 um of a full group (`make check-floorplan`) | 42 groups, none in use |
-| CI | about 20 minutes | 37 min 56 s at 21fd3fc from a clean clone with an empty HOME, beside the release run and at lower priority, not alone (see Known weak points) | 27 min 33 s alone at 1ca5d76 |
+| coverage | 90% of lines and branches | 98.2% of lines, 97.4% of branches with the extra runs; 97.1%, 96.5% by the twelve runs | 97.5%, 96.5% (patched copy) |
+| mutants | 85% of 30, 70% of 20 in control | 90.0% (27 of 30) with the extra runs, 86.7% by the twelve; 85% (17 of 20) in control | the same (patched copy) |
+| cells | about 82,000 at 12 lanes (the plan's 50,000 corrected at the first synthesis) | 82,396 at synthesis; 89,112 placed, spares apart | 82,094 at the patched synthesis; 88,696 |
+| cell area and utilization | (no limit) | 11,838.4 um2 with 99.8 um2 of spares; 56.7% of the core with the macros | 11,812.1 um2; 56.6% |
+| spare cells | the plan's groups, mix and distances | 42 groups, 966 cells, none in use; every site within 38.5 um of a group, control quarters within 18.6 um (`make check-floorplan`) | 2 in use (group 37) |
+| CI | about 20 minutes | 29 min 5 s at ac18148 from a clean clone with an empty HOME, its first 14 minutes beside run 021's last checks; 28 min 7 s alone at 5ba8f9f (see Known weak points) | 37 min 56 s at 21fd3fc, beside the release run |
 
 The plan first estimated 50,000 cells. The first synthesis at 12 lanes gave about 82,000 (runs/001),
 because the lanes, post processor, tap rotator and FFT butterfly each came out larger than their
@@ -188,35 +180,34 @@ IR drop is given as sign-off reports it, against the TT supply of 0.7 V. Against
 specification's 0.63 V at SS the symbol window's 18.0 mV is 2.86%, within the 18.9 mV
 that 3% allows.
 
-Run 018's record gives the patch, the spares and their distances, the nets and masks that
-changed, and the slack on the changed paths before and after. The ECO moves no figure of the whole
-block: worst setup and hold, clock latency and skew, power and IR drop are release 1.3's, and the
-wire length grows by 62 um and the vias by 123.
+Setup ends 7 ps below release 1.4's, within the range of earlier base builds, and hold 2.7 ps
+below, after the leaf move (run record 021). The skew falls by 26.5 ps with the clock tree
+stage's two new steps. The cells and area grow with the mends (`close_sync`, the echo flop, the
+wider wait for link quality).
 
 ## What is closed and what is open
 
-- Release 1.4's sign-off (run 018, `signoff/marimba_rlm_rejects_eco.toml` on the ECO database
-  built on `make signoff`'s rebuild of release 1.3): SIGNOFF PASS with 30 checks passed: lock,
-  rebuilt, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
-  frozen, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack,
-  clocks, electrical, sdc, constrained, exceptions, goals. Antenna, levels and faults had nothing
-  to judge (no antenna rules in the kit, no hardened block, no project fault), and `--record`
-  wrote `runs/signoff.csv`. The symbol window's power and IR pass passes (40.0 mW, 2.57%).
-- Release 1.3's rebuild in the same run: SIGNOFF PASS with 28 checks passed, and its own checks.
-- The project's own checks on the ECO database: floorplan, pin map and spares with
-  both self tests and the self test of the rule for spares in use, the clock and cell-mix check,
-  scan shift through all ten chains, the four-state simulation of the patched RTL with its pulse
-  phase, both proofs on `core_open` with their self test, and the five pulse runs and three new
-  runs on both netlists (`make eco-gatesim-runs`), all passing in run 018.
-- `make eco-handoff-check` passes at 10 ps on every port (largest difference 3.6 ps), its self
-  test fails the spoiled view, and the LEF pins equal release 1.1's. `signoff run
-  signoff/marimba_rlm_rejects_eco.toml --release` at 43e5ef6: SIGNOFF PASS with 31 checks passed, `rebuilt`, `frozen`
+- Release 1.5's sign-off (run 021, `make signoff` from a clean clone with an empty `build/` and
+  HOME): SIGNOFF PASS with 29 checks passed: lock, rebuilt, design, bench, coverage, mutants,
+  gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir,
+  drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, goals.
+  Frozen, antenna, levels and faults had nothing to judge (a base build freezes nothing, no
+  antenna rules in the kit, no hardened block, no project fault), and `--record` wrote
+  `runs/signoff.csv`. The symbol window's power and IR pass passes (40.1 mW, 2.57%).
+- The project's own checks in the same run: floorplan, pin map and spares with both self tests,
+  the clock and cell-mix check, scan shift through all ten chains, the four-state simulation
+  with its pulse phase, both proofs on `core_open` with their self test, the 21 extra runs on
+  both netlists (`make gatesim-pulse`), the LEF pin check with its self test, the slack table by
+  mode, the slack near the spares, the layout pictures and the clock report, all passing.
+- `make handoff-check` passes at 10 ps on every port (largest difference 3.2 ps, `smp_data[62]`
+  hold in `func_ff`), and its self test fails the spoiled view. `signoff run
+  signoff/marimba_rlm.toml --release` at a536a24: SIGNOFF PASS with 30 checks passed, `rebuilt`
   and `record` (23 figures within 2% of `runs/signoff.csv`) among them.
-- `equiv` proves the ECO netlist equal to the patched RTL's synthesis, with `scan_en` at 0.
+- `equiv` proves the final netlist equal to the RTL's synthesis, with `scan_en` at 0.
 - The crossing from `core_rst_n` into `core_open_reg` is listed with the scheme `other`, which
   sign-off takes on its reason alone and prints as not verified (see Known weak points).
-- CI passes (37 min 56 s at 21fd3fc, measured beside the release run, not alone).
-- `signoff/pending` is empty at release 1.4. On main it lists run 020's `clocks` miss.
+- CI passes (29 min 5 s at ac18148, not alone).
+- `signoff/pending` is empty.
 
 ## Hand-off views
 
@@ -238,10 +229,11 @@ section Hand-off views).
 
 `make handoff-check` instantiates each Liberty view in an empty top under the block's port
 constraints, with the block's instance not derated again, and compares every port's setup and
-hold slack with the flat block's at SS and FF, with a tolerance of 10 ps. Release 1.4's views passed it on run 017's database and on release 1.4's ECO database in run 018 (largest difference 3.6 ps both times, `scan_in[3]` hold in `func_ss`). The views now in `views/` are run 020's, and on run 020's database, before the ECO stage's leaf move, the check passes with a largest difference of 3.2 ps (`smp_data[62]` hold in `func_ff`). Its self test
-moves the clock-to-output arcs of `fab_out_valid` by 15 ps in a copy of the SS view, and the check
-fails on that port, as it must. The views' tables span input slews of 5 to 240 ps and output
-loads of 0.5 to 20 fF (integration notes, section Hand-off views).
+hold slack with the flat block's at SS and FF, with a tolerance of 10 ps. Release 1.5's views
+pass it on run 021's database with a largest difference of 3.2 ps (`smp_data[62]` hold in
+`func_ff`). Its self test moves the clock-to-output arcs of `fab_out_valid` by 15 ps in a copy of
+the SS view, and the check fails on that port, as it must. The views' tables span input slews of
+5 to 240 ps and output loads of 0.5 to 20 fF (integration notes, section Hand-off views).
 
 ## Layout of the repository
 
@@ -257,8 +249,8 @@ loads of 0.5 to 20 fF (integration notes, section Hand-off views).
 | `flow/` | Yosys and OpenROAD scripts, one a stage, the hand-off, pictures and clock report, and the stage rules |
 | `scripts/` | the floorplan and spare check, the final clock and cell-mix check, the proofs on `core_open`, the LEF pin check, the spare cost report, the slack table by mode, the OCV table, the timing-abstract check and the bump feed points |
 | `signoff/` | the sign-off configuration of the base build with its shared part and bench variants, release 1.4's ECO configuration (run at 43e5ef6), the specification's limits and the pending list |
-| `views/` | the committed LEF and Liberty abstracts, generated by `make handoff-views` from run 020's build of release 1.5, which is not yet signed off (release 1.4's views are at 43e5ef6) |
-| `runs/` | the run table, run records, `signoff.csv`, the clock report and the two layout pictures |
+| `views/` | release 1.5's LEF and Liberty abstracts, generated by `make handoff-views` (release 1.4's views are at 43e5ef6) |
+| `runs/` | the run table, run records, `signoff.csv`, the clock report and the layout pictures |
 
 ## Building and testing
 
@@ -278,8 +270,9 @@ side the endpoint, constraint, macro and supply checks of the globally placed da
 the spare stage's database the floorplan and spare check with its self test, `signoff run
 --early`, and the scan shift simulation through all ten chains. Timing repair, legalization, the
 clock tree and routing are left to `make signoff`. From a clean clone of 5ba8f9f with an empty
-HOME, alone on the machine, CI passed in 28 min 7 s. The landing's own CI run at 3e295e3 passed
-in 33 min 11 s. From a clean clone with an empty HOME, alone on the machine, CI passed in 27 min
+HOME, alone on the machine, CI passed in 28 min 7 s. At ac18148 it passed in 29 min 5 s, its
+first 14 minutes beside the last checks of run 021, and the landing's own CI run at 707f063 in
+29 min 49 s. From a clean clone with an empty HOME, alone on the machine, CI passed in 27 min
 33 s at 1ca5d76, before the new runs, variants and hazard runs (synthesis to the power grid 4 min
 43 s, global placement 17 min 41 s, the spare stage 25 s, the checks after it about 4 min 45 s
 side by side; the function part runs beside the flow's chain and ends well before it).
@@ -354,8 +347,8 @@ results repeat, and the thread count of a check or report never marks a stage st
   stage from 40, so that legalization cannot move a quarter across the threshold. A quarter with
   40 to 49 is not held to the 20 um rule.
 - CI is over the 20 minutes aimed at. With the new runs, variants and hazard runs it passed
-  alone from a clean clone of 5ba8f9f in 28 min 7 s, and the landing's own CI run at 3e295e3 in
-  33 min 11 s. Before them it was timed alone at 27 min 33 s (1ca5d76), and took 14 min 16 s at ba4fef1 on the machine before this one. The flow part
+  alone from a clean clone of 5ba8f9f in 28 min 7 s, and at ac18148, partly beside other runs, in
+  29 min 5 s. Before them it was timed alone at 27 min 33 s (1ca5d76), and took 14 min 16 s at ba4fef1 on the machine before this one. The flow part
   is the critical path, and global placement is 17 min 41 s of it: its first timing-driven pass
   rebuffers all 79,849 driver pins on one thread (562 s of a 933 s placement in a timed run at
   efe96ab). Synthesis and scan insertion, also on one thread, take about 2.5 times run 011's
@@ -368,8 +361,10 @@ results repeat, and the thread count of a check or report never marks a stage st
   `scripts/check_floorplan.tcl`, `scripts/remove_spare_group.tcl`).
 - The clock tree stage's span cut still leaves the run of sinks nearest a leaf buffer on that
   buffer without moving it, and the ECO stage moves such a buffer afterwards, on the routed
-  database. The cut itself should place the buffer at its run, which changes the tree and so
-  waits for a later base build.
+  database (one `cg_lq` leaf, 26.4 um, and 11 nets routed again in release 1.5). The cut itself
+  should place the buffer at its run, which changes the tree and so waits for a later base
+  build. The ECO stage's step also repeats the sink-box code of `box_middle` in
+  `flow/cts.tcl`, because sharing it would change the clock tree stage's inputs.
 - Nothing in the flow keeps a hold buffer near its load. In a build with the earlier clock tree
   stage (run 020, build A) an `HB4xp67` drove a scan input 39 um away at 324.8 ps against the
   320 ps limit, which sign-off's `electrical` check failed. The release build has no such net,
