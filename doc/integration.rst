@@ -19,8 +19,8 @@ clock tree and routing are new. For the modem top, release 1.5 therefore differs
 clock arrivals, port timing, scan chain lengths, power and IR drop.
 
 Each table names the run that it was taken from. Release 1.5 is run 021, built by
-``make signoff`` from a clean checkout, and its release commit is a536a24. Its whole sign-off (``build/signoff/full``)
-gives SIGNOFF PASS with 29 checks passed. The figures that the new build cannot change, such as
+``make signoff`` from a clean checkout, and its release commit is a536a24. Its whole sign-off
+(``build/signoff/full``) gives SIGNOFF PASS with 29 checks passed. The figures that the new build cannot change, such as
 the outline, the pin map and the supply pins, were checked on run 021 and are given as its
 figures. An earlier run is named only where its figures are kept for comparison. Releases 1.1 to
 1.4 are described by these notes as they stand at commits 913fbdc, a6a8356, 640b706 and 43e5ef6.

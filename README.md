@@ -145,8 +145,8 @@ places, power grid, clock plan and targets as release 1.1.
 ## Targets and results
 
 Every figure is release 1.5's, from run 021 (`make signoff` from a clean clone with an empty
-`build/` and HOME, and the release run), unless another run is named. Release 1.4's figure
-stands beside it, from run 018.
+`build/` and HOME, and the release run at a536a24), unless another run is named. Release 1.4's
+figure stands beside it, from run 018 (43e5ef6).
 
 | target | specification | release 1.5, run 021 | release 1.4, run 018 |
 |---|---|---|---|
